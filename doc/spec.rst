@@ -75,7 +75,7 @@ cycle  place                work
 =====  ===================  ==============================================================
 C1     top, west strip      input register a lane; range, crossing and enable checks; slice hash; ingress FIFO bypass
 C2     top, west strip      steering; east credit, replay slot, staging entry and slice queue credit taken
-C3     top, spine           transport register at the slice
+C3     slice, port edge     input register of the slice, at its pins
 C4     slice S1             search table (match, block, count, allocate); SRAM address and enables
 C5     slice S2             read of all four SRAMs; tag compare of four ways; two-way select in each column
 C6     slice S3             final way select; sub-block, permission and domain check; RPA add; result register
@@ -239,10 +239,9 @@ Egress and staging
 ~~~~~~~~~~~~~~~~~~
 
 Results keep the lane fixed at issue. Each lane has a queue that takes up to
-four results a cycle (one from each slice) and sends one a cycle. A slice
-stall can hold at most ``SLICE_QUEUE`` lookups of each slice, and a lane is
-issued at most one lookup a cycle, so a lane queue of ``4 * SLICE_QUEUE`` = 16
-entries never overflows. Done results leave east on ``xlt_``. Misses and
+four results a cycle (one from each slice) and sends one a cycle. Every
+lookup of a lane holds one of the lane's 16 east credits from issue until it
+leaves the lane queue, so a lane queue of 16 entries never overflows. Done results leave east on ``xlt_``. Misses and
 blocked results go to the staging queue, which takes two a cycle and writes
 one a cycle into the replay buffer. It has 16 entries, two lanes times the
 eight-cycle loop, and each is reserved at issue.
@@ -294,10 +293,11 @@ top registers them, decodes the slice and sends the entry index on.
 Partition interfaces
 --------------------
 
-All partition ports are timed on ``core_clk``. Every partition input is
-registered at the partition edge or within the first stage behind it, and
-every output comes from a register, so the spine carries only wire and
-repeaters between a partition pin and the top's transport registers.
+All partition ports are timed on ``core_clk``. Every partition input goes
+into a register at the partition edge, and every output comes from a
+register, so a path between a partition pin and a top register carries only
+wire and repeaters across the spine. The C3 transport register of the
+pipeline is the slice's own input register.
 
 Slice (``rmu_slice``)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -309,7 +309,7 @@ clk                       in   1      ``core_clk``
 rst_n                     in   1      synchronous reset, active low
 scan_en, test_mode        in   1      scan controls
 scan_in, scan_out         in/out 4    scan chains
-lk_valid                  in   1      lookup from the top's C3 register
+lk_valid                  in   1      lookup from steering (C2 register of the top)
 lk_lane                   in   1      result lane
 lk_slot                   in   6      replay slot
 lk_replay                 in   1      header already held in the replay buffer
@@ -342,8 +342,10 @@ rpt_walk                  out  4
 init_done                 out  1      tag clear finished
 ========================  ===  =====  =======================================================
 
-Lookups wait in a queue of ``SLICE_QUEUE`` = 4 entries ahead of S1, bypassed
-when empty. The top holds four credits for each slice. A fill waits in a
+The slice holds up to ``SLICE_QUEUE`` = 4 lookups between its input register
+and S1, the input register included, and passes a lookup straight from the
+input register to S1 when none waits. The top holds four credits for each
+slice and gets one back on ``lk_credit`` each time a lookup enters S1. A fill waits in a
 one-entry buffer; ``fill_ready`` is high when it is empty. A shootdown step
 and a fill take S1 before a lookup. A done result for a fault carries GA[51:0]
 in the RPA field and zero in the node field.

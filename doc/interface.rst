@@ -142,7 +142,7 @@ a store to a cluster when the table is full           the slice stalls until an 
 a request to a blocked cluster                        parks and reissues after the release
 a walk or a fill that meets a shootdown               dropped; its waiters look up again
 a flush while walks are live                          those walks end stale; flush done after they retire
-a block command while one is active                  rejected, ``IRQ_STATUS.cmd_error``
+a block command while one is active                   rejected, ``IRQ_STATUS.cmd_error``
 ====================================================  ===========================================================
 
 A requester that needs two requests in order waits for the completion of
@@ -165,30 +165,59 @@ Registers
 ---------
 
 AXI4-Lite, 32-bit registers, byte strobes honoured. Every access answers
-OKAY. An unmapped address reads as zero and ignores writes.
+OKAY. An unmapped address reads as zero and ignores writes, and address bits
+[1:0] are ignored. The port takes one write and one read at a time. The
+address and the data of a write may come in either order or together, and
+the write takes effect on the AXI edge that raises ``s_axi_bvalid``. A read
+whose address is taken on that edge returns the value from before the write.
 
-=======  ===========  ======  ==========================================================
-offset   name         access  fields
-=======  ===========  ======  ==========================================================
-0x000    ID           RO      0x524D5530
-0x004    CTRL         RW      [0] enable (reset 0)
-0x008    ROOT_LO      RW      [31:12] root table address [31:12]; [11:0] read as zero
-0x00C    ROOT_HI      RW      [14:0] root table address [46:32]
-0x010    SD_KEY_LO    RW      shootdown key [31:0]
-0x014    SD_KEY_HI    RW      [9:0] shootdown key [41:32]
-0x018    CMD          WO      [0] block, [1] release, [2] flush walk caches; reads zero
-0x01C    STATUS       RO      [0] ready, [1] block busy, [2] blocked, [3] release busy, [4] flush busy
-0x020    IRQ_STATUS   W1C     [0] block_done, [1] release_done, [2] flush_done, [3] fault, [4] cpl_error, [5] cmd_error
-0x024    IRQ_ENABLE   RW      same bits (reset 0)
-0x028    FAULT_ADDR_LO RO     GA[31:0] of the first fault since ``IRQ_STATUS.fault`` was cleared
-0x02C    FAULT_ADDR_HI RO     [19:0] GA[51:32]
-0x030    FAULT_INFO   RO      [2:0] cause, [15:4] source, [27:16] tag, [31] valid
-=======  ===========  ======  ==========================================================
+=======  =============  ======  ==========================================================
+offset   name           access  fields
+=======  =============  ======  ==========================================================
+0x000    ID             RO      0x524D5530
+0x004    CTRL           RW      [0] enable (reset 0)
+0x008    ROOT_LO        RW      [31:12] root table address [31:12]; [11:0] read as zero
+0x00C    ROOT_HI        RW      [14:0] root table address [46:32]
+0x010    SD_KEY_LO      RW      shootdown key [31:0]
+0x014    SD_KEY_HI      RW      [9:0] shootdown key [41:32]
+0x018    CMD            WO      [0] block, [1] release, [2] flush walk caches; reads zero
+0x01C    STATUS         RO      [0] ready, [1] block busy, [2] blocked, [3] release busy, [4] flush busy
+0x020    IRQ_STATUS     W1C     [0] block_done, [1] release_done, [2] flush_done, [3] fault, [4] cpl_error, [5] cmd_error
+0x024    IRQ_ENABLE     RW      same bits (reset 0)
+0x028    FAULT_ADDR_LO  RO      GA[31:0] of the first fault since ``IRQ_STATUS.fault`` was cleared
+0x02C    FAULT_ADDR_HI  RO      [19:0] GA[51:32]
+0x030    FAULT_INFO     RO      [2:0] cause, [15:4] source, [27:16] tag, [31] valid
+=======  =============  ======  ==========================================================
 
-A command written while another of its kind cannot start (block while a
-shootdown is active, release while nothing is blocked, a second flush while
-one is busy, more than one bit at once) is ignored and sets ``cmd_error``.
-The fault log keeps the first fault and is cleared with ``IRQ_STATUS.fault``.
+``STATUS.ready`` is set once the caches are clear after reset. A shootdown
+shows block busy from its block command until ``block_done``, and blocked
+from then until ``release_done``. Release busy runs from the release command
+until ``release_done``, and flush busy from the flush command until
+``flush_done``.
+
+A write to CMD with the strobe of byte 0 set and exactly one command bit
+starts that command when STATUS allows it:
+
+=======  ==============================================
+command  starts when
+=======  ==============================================
+block    ready, and neither block busy nor blocked
+release  ready and blocked, and not release busy
+flush    ready, and not flush busy
+=======  ==============================================
+
+Any other command, including one written before ready or with more than one
+bit set, is ignored and sets ``cmd_error``. A write of zero, or one without
+the strobe of byte 0, is no command. A read of STATUS issued after the write
+response shows the command that the write started.
+
+An event that arrives on the AXI edge of a write that clears its
+``IRQ_STATUS`` bit leaves the bit set.
+
+The fault log keeps the first fault since ``IRQ_STATUS.fault`` was last
+clear. ``FAULT_INFO.valid`` is ``IRQ_STATUS.fault``, and the three fault
+registers read as zero while it is clear. A fault that arrives on the edge
+that clears ``IRQ_STATUS.fault`` is logged, and the bit stays set.
 
 Reset
 -----

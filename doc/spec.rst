@@ -129,6 +129,45 @@ the pointer then advances by one.
 After reset the slice writes zero to both tag SRAMs of all 256 sets, one set a
 cycle, and then raises ``init_done``. It takes no lookup before that.
 
+S1 takes a shootdown step first, then a fill, then the oldest lookup of the
+queue. The choice is made on registered state, so a block step that waits for
+a free entry still holds S1 for that cycle. Lookups leave the queue in order:
+a store that waits for an entry or a count also holds the lookups behind it,
+while fills and steps go on. A lookup with ``lk_cause`` not zero takes S1 in
+its turn and leaves as a fault, whatever the block flags, the counts and the
+write cycle.
+
+A fill or block step reads its set at S1 and writes it two cycles later. A
+lookup that reaches S1 in the cycle between sees the old set, one that would
+reach S1 in the write cycle is held there for that cycle, and later ones see
+the new set. Each lookup reads the four SRAMs in one cycle, so it never sees
+part of a fill. A second fill or block step waits at S1 until the first has
+written. A block step whose key is in no way writes nothing and holds no
+lookup. The fill buffer stays full until its fill has written the set or been
+dropped, so ``fill_ready`` rises with the fill's report.
+
+A missed or blocked lookup returns its request header unchanged, reserved bits
+included. For a release marker ``res_lane``, ``res_slot`` and ``res_replay``
+are zero and ``res_hdr`` is undefined.
+
+The slice answers at its pins with these latencies, counted from the cycle in
+which the request is on the pins (n) when nothing is ahead of it:
+
+=====================================  ==========================================================
+request in cycle n                     answer
+=====================================  ==========================================================
+``lk_valid``                           ``lk_credit`` in n+2, ``res_valid`` in n+4
+``fill_valid`` with ``fill_ready``     ``rpt_valid`` and ``fill_ready`` in n+4
+``sd_valid``, not the owner            ``sd_ack`` in n+2
+``sd_valid``, owner, release           release marker and ``sd_ack`` in n+4
+``sd_valid``, owner, block             ``sd_ack`` in n+5, or one cycle after the count reaches zero
+``cpl_valid``                          ``cpl_error`` in n+2
+first cycle with ``rst_n`` high (0)    ``init_done`` from cycle 256
+=====================================  ==========================================================
+
+An owner's step waits for ``init_done``. A non-owner acknowledges at once, even
+while the tags are being cleared.
+
 Search table
 ~~~~~~~~~~~~
 
@@ -142,8 +181,9 @@ completion decrements and one undo:
 * A store lookup finds the entry of its key, or allocates a free one, and
   increments the count. When no entry is free, or the count is at 63, the
   slice stalls at S1 until that changes.
-* A store that misses, is blocked or faults at S3 is undone: its entry's
-  count is decremented in the cycle after S3.
+* A store counted at S1 that misses or faults at S3 is undone: its entry's
+  count is decremented in the cycle after S3. A blocked store is never
+  counted.
 * A completion decrements the count of the entry in its handle. A
   decrement of a zero count is ignored and raises ``cpl_error``.
 * A load only looks for a block on its key.
@@ -159,6 +199,18 @@ completion decrements and one undo:
 
 The count update and the block check use a 42-bit key compare against all
 entries in one cycle, which sets the S1 timing of the slice.
+
+Decrements of one entry in one cycle are applied in the order undo,
+completion 0, completion 1, each only while the count held before that
+cycle's increment covers it. A store and a completion of one entry in one
+cycle therefore both count, and a completion of a zero count is refused even
+when a store allocates the entry in the same cycle. Each refused completion,
+and each whose index is ``ST_ENTRIES`` or more, sets its bit of ``cpl_error``.
+
+The block check is made at S1 only. A lookup that passed S1 before the block
+step leaves as it would have without the block. If it is a store, it keeps its
+count until its completion or its undo, and the block step waits for that
+before it acknowledges.
 
 Store handles
 ~~~~~~~~~~~~~
@@ -229,11 +281,42 @@ The sender holds eight credits a lane. The RMU returns one on ``req_credit``
 for each header that leaves the FIFO, and returns the first eight only after
 every slice and the walker have raised ``init_done``.
 
+The input register keeps header bits [107:0], since the reserved bits are
+passed nowhere. The C1 checks set the lookup's ``lk_cause``. When several
+apply, the lowest cause number is given: range (1), then length and crossing
+(2), then translation disabled (7). ``CTRL.enable`` reaches the checks
+through a register in the west strip, so a change applies from the second
+core cycle after the register block shows it.
+
 Steering issues up to two lookups a cycle, to different slices. A ready
 replay entry has priority over new requests. A lookup is issued only when it
 holds a slice queue credit, an east credit for its lane, a replay slot (a new
 request) and a staging entry. A hit returns the slot and the staging entry; a
 miss or block returns the east credit.
+
+We settle the details of steering as follows:
+
+* The two lanes take turns at priority among new requests, changing every
+  cycle. Lane 0 takes the lowest free slot and lane 1 the highest, so two new
+  requests in one cycle never share one.
+* A request leaves east on the lane on which it arrived, replayed or not.
+  The lane and the slice are written into the high register file with the
+  header (bits 44 and [46:45]).
+* A ready slot is picked in the east region, read from the register files,
+  and reaches steering as the replay candidate three cycles later. A
+  candidate that cannot issue in that cycle is handed back, and its slot is
+  ready again two cycles later, with its cause kept. The rotating priority
+  has moved on by then, so one slot whose slice or lane has no credit does
+  not hold up the others.
+* The counters in steering take each return from a register. A done result
+  returns its staging entry and its slot from the C7 transport register, so
+  an entry taken in one cycle can be taken again eight cycles later, and 16
+  entries carry two lookups a cycle. ``lk_credit`` comes back five cycles
+  after the issue, so steering sends one slice at most four lookups in five
+  cycles.
+* A release step takes two staging entries and one east credit on each lane
+  for its marker copies. While the shootdown controller waits for them,
+  steering issues no lookup, and a replay candidate is handed back.
 
 Egress and staging
 ~~~~~~~~~~~~~~~~~~
@@ -249,7 +332,21 @@ eight-cycle loop, and each is reserved at issue.
 A release marker from a slice enters both lane queues, and the two copies
 take two staging entries reserved by the shootdown controller. The entries
 waiting for release become ready only when both copies have left staging, so
-none is left behind and none overtakes the clear.
+none is left behind and none overtakes the clear. Each copy also holds the
+east credit of its lane that the release step took, so the bound of 16 on a
+lane queue still holds. Only the owning slice returns a marker.
+
+When a lane queue is empty, the arrival of the lowest slice number goes
+straight to the egress register. Arrivals of one cycle take the queue in
+slice order. A done result of slice k that is a translated store (opcode bit
+0 set, no fault) leaves with the handle {k, entry}. Every other result
+leaves with a zero handle, whatever the slice put in those bits. A miss, a
+blocked result or a marker copy returns its east credit as it leaves the
+lane queue, and its staging entry as it leaves staging.
+
+Egress raises one fault event a cycle for the register block. When both
+lanes send a fault in one cycle, lane 0's is reported, which is the one the
+fault log keeps.
 
 Replay buffer
 ~~~~~~~~~~~~~
@@ -276,6 +373,30 @@ report makes the starter ready with the fault cause and the others ready
 without. Reports can arrive from four slices and the walker in one cycle and
 wait in a queue of 16, since at most 16 walks are live.
 
+Free and reserved are kept by the slot allocator in steering. The replay
+buffer holds the other states and treats a slot that is free or reserved as
+idle. Its work in each cycle:
+
+* Staging drains one entry a cycle. A miss writes its header, unless it is a
+  replay whose header is already held, and sends its walk request in the same
+  cycle. A blocked result writes its header the same way and parks.
+* A refused walk request leaves its slot in walk needed. Such a slot is read
+  again from the register files for a retry, one retry at a time, and sends
+  it in a cycle in which staging sends no walk request. Ready slots and
+  retries take turns at the read port when both wait.
+* Reports are matched one a cycle against every walking slot, and the retire
+  of the walk goes out in the next cycle.
+
+The walker lets a request join a walk until it sees that walk's retire, so an
+answer can name a walk whose report has already been matched. The replay
+buffer therefore flags a walk ID from the match of its report until an answer
+starts a new walk under that ID. A slot that joins a flagged walk is ready at
+once, without a cause. Answers come in request order and the ID is reused
+only after the retire, so every late join arrives before that new start. A
+report that is matched before the answer of a join is handled the same way,
+so the order of answers, staging writes and reports never leaves a slot
+waiting for a walk that has ended.
+
 Shootdown controller
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -284,11 +405,56 @@ four slices (the owner flagged) and the walker, and completes when all five
 have acknowledged. A release command sends a release step the same way, and
 completes when both marker copies have left staging.
 
+The key and the owner are taken from ``cfg_sd_key`` when the block command
+starts and are held until the next block, so a key written during a
+shootdown does not change its release. The acknowledgements of a release
+step are not needed, because the marker copies show that the owner has
+cleared its flag.
+
 Completions
 ~~~~~~~~~~~
 
 ``cpl_`` carries up to two store handles a cycle, with no back-pressure. The
-top registers them, decodes the slice and sends the entry index on.
+top registers them, decodes the slice and sends the entry index on. A
+completion reaches the slice's ``cpl_valid`` two cycles after it is on the
+``cpl_`` pins, and a refused one raises ``IRQ_STATUS.cpl_error`` through two
+more registers.
+
+Register block
+~~~~~~~~~~~~~~
+
+``rmu_axi_regs`` holds the registers of the interface on ``axi_clk`` and
+exchanges these signals with the core on ``core_clk``:
+
+==================================  ===  =========  ===========================================
+signal                              dir  width      meaning
+==================================  ===  =========  ===========================================
+cfg_enable                          out  1          ``CTRL.enable``
+cfg_root                            out  35         root table address [46:12]
+cfg_sd_key                          out  42         shootdown key
+cmd_block, cmd_release, cmd_flush   out  1          command, a pulse of one core cycle
+st_ready, st_block_busy, ...        in   1          the five levels of ``STATUS``, in its order
+ev_block_done, ev_release_done      in   1          events, pulses of one core cycle
+ev_flush_done, ev_cpl_error         in   1          events, pulses of one core cycle
+ev_fault                            in   1          a fault, a pulse of one core cycle
+ev_fault_addr                       in   52         GA[51:0] of the fault
+ev_fault_cause, _source, _tag       in   3, 12, 12  cause, source and tag of the fault
+==================================  ===  =========  ===========================================
+
+The block follows these rules at its core side:
+
+* A command is checked against the status on the AXI edge that answers its
+  write. If that edge starts core cycle n, the pulse is in cycle n+1.
+* Two commands are at least four core cycles apart. The core must show a
+  started command in the status from cycle n+2, and must change the levels
+  that an event ends in the cycle of the event or the next. Block busy falls
+  in the cycle in which blocked rises.
+* An event in core cycle m is held in a core flop until the end of the first
+  cycle from m+1 on in which ``axi_clk_en`` is high. That AXI edge sets its
+  ``IRQ_STATUS`` bit, in cycle m+2 or m+3. Of several faults held together,
+  the first one's fields are kept.
+* The configuration outputs change on AXI edges only, and the core registers
+  them where it uses them.
 
 Partition interfaces
 --------------------
@@ -299,48 +465,85 @@ register, so a path between a partition pin and a top register carries only
 wire and repeaters across the spine. The C3 transport register of the
 pipeline is the slice's own input register.
 
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Each partition port has a delay outside the partition that stands for the
+top's part of the path, counted from the mean clock arrival at the
+partition's registers. Inside, an input needs only its wire to the edge
+register and that register's setup, and an output only the register's
+clock-to-output and its wire, about 100 ps each. The rest of the cycle goes
+to the top:
+
+* The longest spine paths run from the steering register in the west strip
+  to a slice of the east column, and from a slice of the west column to the
+  transport register in the east region. Both are about 400 um, which takes
+  about 250 ps at SS with repeaters every 60 um.
+* An input path also starts with the clock-to-output of the top's register
+  (about 60 ps), and an output path ends with the setup of the top's
+  register (about 25 ps). So inputs get the larger share.
+* The walker's ``ptw_`` pins face the top's east ports across a few microns.
+  They take the top's east budget (450 ps in, 500 ps out) plus 50 ps for
+  the top's port buffer and that wire.
+* ``scan_out`` carries the last flop of a chain in functional mode and goes
+  across the top to its south edge. It takes the top's south budget (500 ps)
+  plus up to 200 ps of wire, and ``scan_in`` the same.
+* In shift mode the top keeps 40% of the 5 ns period at its own ports, so
+  the partitions take half the period, leaving 500 ps for the wire between.
+
+=================================================  ===========  ============
+ports (functional mode, 1 ns)                      input delay  output delay
+=================================================  ===========  ============
+all others, ``rst_n``, ``scan_en``, ``test_mode``  550 ps       450 ps
+walker ``ptw_``                                    500 ps       550 ps
+``scan_in``, ``scan_out``                          700 ps       700 ps
+=================================================  ===========  ============
+
+Every minimum delay is zero. In shift mode every port takes 2.5 ns each
+way. The top's own budgets at its ports are those of the interface.
+
 Slice (``rmu_slice``)
 ~~~~~~~~~~~~~~~~~~~~~
 
-========================  ===  =====  =======================================================
-port                      dir  width  meaning
-========================  ===  =====  =======================================================
-clk                       in   1      ``core_clk``
-rst_n                     in   1      synchronous reset, active low
-scan_en, test_mode        in   1      scan controls
-scan_in, scan_out         in/out 4    scan chains
-lk_valid                  in   1      lookup from steering (C2 register of the top)
-lk_lane                   in   1      result lane
-lk_slot                   in   6      replay slot
-lk_replay                 in   1      header already held in the replay buffer
-lk_cause                  in   3      not zero: return a fault result with this cause
-lk_hdr                    in   128    request header
-lk_credit                 out  1      a lookup left the slice queue (steering credit)
-fill_valid                in   1      fill from the walker
-fill_ready                out  1      the slice can take a fill this cycle
-fill_walk                 in   4
-fill_key                  in   42
-fill_domain               in   8
-fill_entry                in   62     cluster entry
-sd_valid                  in   1      shootdown step
-sd_release                in   1      0 block, 1 release
-sd_owner                  in   1      this slice owns the key
-sd_key                    in   42
-sd_ack                    out  1      step complete (one-cycle pulse)
-cpl_valid                 in   2      completion decrements
-cpl_entry0, cpl_entry1    in   6      entry index of each
-cpl_error                 out  2      decrement of a zero count, or an index beyond the table
-res_valid                 out  1      result
-res_kind                  out  2      done, miss, blocked, release marker
-res_lane                  out  1
-res_slot                  out  6
-res_replay                out  1
-res_hdr                   out  128    translated header (done), request header (miss, blocked)
-rpt_valid                 out  1      walk report
-rpt_kind                  out  2      filled or dropped
-rpt_walk                  out  4
-init_done                 out  1      tag clear finished
-========================  ===  =====  =======================================================
+========================  ======  =====  =======================================================
+port                      dir     width  meaning
+========================  ======  =====  =======================================================
+clk                       in      1      ``core_clk``
+rst_n                     in      1      synchronous reset, active low
+scan_en, test_mode        in      1      scan controls
+scan_in, scan_out         in/out  4      scan chains
+lk_valid                  in      1      lookup from steering (C2 register of the top)
+lk_lane                   in      1      result lane
+lk_slot                   in      6      replay slot
+lk_replay                 in      1      header already held in the replay buffer
+lk_cause                  in      3      not zero: return a fault result with this cause
+lk_hdr                    in      128    request header
+lk_credit                 out     1      a lookup left the slice queue (steering credit)
+fill_valid                in      1      fill from the walker
+fill_ready                out     1      the slice can take a fill this cycle
+fill_walk                 in      4
+fill_key                  in      42
+fill_domain               in      8
+fill_entry                in      62     cluster entry
+sd_valid                  in      1      shootdown step
+sd_release                in      1      0 block, 1 release
+sd_owner                  in      1      this slice owns the key
+sd_key                    in      42
+sd_ack                    out     1      step complete (one-cycle pulse)
+cpl_valid                 in      2      completion decrements
+cpl_entry0, cpl_entry1    in      6      entry index of each
+cpl_error                 out     2      decrement of a zero count, or an index beyond the table
+res_valid                 out     1      result
+res_kind                  out     2      done, miss, blocked, release marker
+res_lane                  out     1
+res_slot                  out     6
+res_replay                out     1
+res_hdr                   out     128    translated header (done), request header (miss, blocked)
+rpt_valid                 out     1      walk report
+rpt_kind                  out     2      filled or dropped
+rpt_walk                  out     4
+init_done                 out     1      tag clear finished
+========================  ======  =====  =======================================================
 
 The slice holds up to ``SLICE_QUEUE`` = 4 lookups between its input register
 and S1, the input register included, and passes a lookup straight from the
@@ -353,50 +556,50 @@ in the RPA field and zero in the node field.
 Walker (``rmu_walker``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-========================  ===  =====  =======================================================
-port                      dir  width  meaning
-========================  ===  =====  =======================================================
-clk, rst_n                in   1      as the slice
-scan_en, test_mode        in   1
-scan_in, scan_out         in/out 4
-cfg_root                  in   35     root table address [46:12]
-wr_valid                  in   1      walk request
-wr_key                    in   42
-wr_page                   in   3
-wr_slot                   in   6
-wa_valid                  out  1      answer, exactly two cycles after the request
-wa_slot                   out  6
-wa_accept                 out  1      0: every context busy, ask again
-wa_walk                   out  4
-wa_new                    out  1      1: a new walk with this slot as starter; 0: joined
-fill_valid                out  1      fill for the owning slice
-fill_ready                in   1
-fill_walk                 out  4
-fill_key                  out  42
-fill_domain               out  8
-fill_entry                out  62
-wrpt_valid                out  1      walker's own report
-wrpt_kind                 out  2      stale or fault
-wrpt_walk                 out  4
-wrpt_cause                out  3      fault cause for the starter
-rt_valid                  in   1      retire a walk
-rt_walk                   in   4
-sd_valid                  in   1      shootdown step
-sd_release                in   1
-sd_key                    in   42
-sd_ack                    out  1
-flush_req                 in   1      walk-cache flush (pulse)
-flush_done                out  1      pulse
-init_done                 out  1      walk caches cleared
-ptw_req_valid             out  1      page-table line read
-ptw_req_ready             in   1
-ptw_req_line              out  46     line address, RPA[51:6]
-ptw_req_id                out  4      walk ID
-ptw_rsp_valid             in   1      line returned, any order, no back-pressure
-ptw_rsp_id                in   4
-ptw_rsp_data              in   512    entry i in bits [64i+63:64i]
-ptw_rsp_err               in   1
-========================  ===  =====  =======================================================
+========================  ======  =====  =======================================================
+port                      dir     width  meaning
+========================  ======  =====  =======================================================
+clk, rst_n                in      1      as the slice
+scan_en, test_mode        in      1
+scan_in, scan_out         in/out  4
+cfg_root                  in      35     root table address [46:12]
+wr_valid                  in      1      walk request
+wr_key                    in      42
+wr_page                   in      3
+wr_slot                   in      6
+wa_valid                  out     1      answer, exactly two cycles after the request
+wa_slot                   out     6
+wa_accept                 out     1      0: every context busy, ask again
+wa_walk                   out     4
+wa_new                    out     1      1: a new walk with this slot as starter; 0: joined
+fill_valid                out     1      fill for the owning slice
+fill_ready                in      1
+fill_walk                 out     4
+fill_key                  out     42
+fill_domain               out     8
+fill_entry                out     62
+wrpt_valid                out     1      walker's own report
+wrpt_kind                 out     2      stale or fault
+wrpt_walk                 out     4
+wrpt_cause                out     3      fault cause for the starter
+rt_valid                  in      1      retire a walk
+rt_walk                   in      4
+sd_valid                  in      1      shootdown step
+sd_release                in      1
+sd_key                    in      42
+sd_ack                    out     1
+flush_req                 in      1      walk-cache flush (pulse)
+flush_done                out     1      pulse
+init_done                 out     1      walk caches cleared
+ptw_req_valid             out     1      page-table line read
+ptw_req_ready             in      1
+ptw_req_line              out     46     line address, RPA[51:6]
+ptw_req_id                out     4      walk ID
+ptw_rsp_valid             in      1      line returned, any order, no back-pressure
+ptw_rsp_id                in      4
+ptw_rsp_data              in      512    entry i in bits [64i+63:64i]
+ptw_rsp_err               in      1
+========================  ======  =====  =======================================================
 
 While a block is active the walker keeps its key and marks stale every walk,
 live or new, with that key, until the release step. It acknowledges a block
@@ -413,10 +616,24 @@ AXI clock rises on. It is a generated clock with edges 1, 2 and 5 of
 the core domain raises for one cycle is held until a cycle in which
 ``axi_clk_en`` is high, so that the next AXI edge takes it.
 
-``rst_n`` is asynchronous in and synchronized in ``rmu_reset_sync``. Every
-flop has a synchronous reset or none, because no ASAP7 scan flop has an
-asynchronous one. The synchronized reset is registered once more on its way
-to each partition.
+The gate in ``rmu_clock_gate`` is the kit's integrated clock gate
+(``ICGx4_ASAP7_75t_R``), chosen over the x1 because it keeps the slew under
+60 ps up to about 14 fF at SS. Its latch is open while ``core_clk`` is low, so
+``axi_clk_en`` meets the gate's setup to the rising edge that it passes. The
+platform bars ICG cells from synthesis mapping, and the instance in the RTL is
+kept as it stands.
+
+``rst_n`` is asynchronous in and synchronized in ``rmu_reset_sync`` by two
+flops. Assertion goes through them too, so ``rst_n`` must be low for at
+least two cycles to be seen. Every flop has a synchronous reset or none,
+because no ASAP7 scan flop has an asynchronous one. The synchronized reset is
+registered once more on its way to each partition and to the top's own
+logic.
+
+While ``test_mode`` is 1, ``rmu_reset_sync`` holds its output inactive, so
+that shift and capture never depend on ``rst_n`` or on the values shifted
+through the two synchronizer flops. The reset registers after it are
+ordinary scan flops that the patterns load.
 
 Scan is full mux-D scan with chains of at most 1,000 flops, four a partition
 and four for the top's own logic, all brought to the south edge. Clock gates

@@ -130,12 +130,13 @@ After reset the slice writes zero to both tag SRAMs of all 256 sets, one set a
 cycle, and then raises ``init_done``. It takes no lookup before that.
 
 S1 takes a shootdown step first, then a fill, then the oldest lookup of the
-queue. The choice is made on registered state, so a block step that waits for
-a free entry still holds S1 for that cycle. Lookups leave the queue in order:
-a store that waits for an entry or a count also holds the lookups behind it,
-while fills and steps go on. A lookup with ``lk_cause`` not zero takes S1 in
-its turn and leaves as a fault, whatever the block flags, the counts and the
-write cycle.
+queue. The choice is made a cycle ahead on registered state, so a step or fill
+reaches S1 two cycles after it is on the pins, and a block step that waits for
+a free entry holds S1 in every cycle that it waits. Lookups leave the queue in
+order: a store that waits for an entry or a count also holds the lookups
+behind it, while fills and steps go on. A lookup with ``lk_cause`` not zero
+takes S1 in its turn and leaves as a fault, whatever the block flags, the
+counts and the write cycle.
 
 A fill or block step reads its set at S1 and writes it two cycles later. A
 lookup that reaches S1 in the cycle between sees the old set, one that would
@@ -153,17 +154,17 @@ are zero and ``res_hdr`` is undefined.
 The slice answers at its pins with these latencies, counted from the cycle in
 which the request is on the pins (n) when nothing is ahead of it:
 
-=====================================  ==========================================================
+=====================================  ======================================================================
 request in cycle n                     answer
-=====================================  ==========================================================
+=====================================  ======================================================================
 ``lk_valid``                           ``lk_credit`` in n+2, ``res_valid`` in n+4
-``fill_valid`` with ``fill_ready``     ``rpt_valid`` and ``fill_ready`` in n+4
+``fill_valid`` with ``fill_ready``     ``rpt_valid`` and ``fill_ready`` in n+5
 ``sd_valid``, not the owner            ``sd_ack`` in n+2
-``sd_valid``, owner, release           release marker and ``sd_ack`` in n+4
-``sd_valid``, owner, block             ``sd_ack`` in n+5, or one cycle after the count reaches zero
-``cpl_valid``                          ``cpl_error`` in n+2
+``sd_valid``, owner, release           release marker and ``sd_ack`` in n+5
+``sd_valid``, owner, block             ``sd_ack`` in n+6 if the entry's count is zero
+``cpl_valid``                          ``cpl_error`` in n+3, ``sd_ack`` in n+4 if it ends a waiting block
 first cycle with ``rst_n`` high (0)    ``init_done`` from cycle 256
-=====================================  ==========================================================
+=====================================  ======================================================================
 
 An owner's step waits for ``init_done``. A non-owner acknowledges at once, even
 while the tags are being cleared.

@@ -213,6 +213,11 @@ step leaves as it would have without the block. If it is a store, it keeps its
 count until its completion or its undo, and the block step waits for that
 before it acknowledges.
 
+Only one entry carries a flag at a time. With two or more entries, a store or
+block step that waits for a free entry therefore always waits for one that
+completions will free, and never for the release step, which would wait
+behind it at S1.
+
 Store handles
 ~~~~~~~~~~~~~
 
@@ -245,6 +250,18 @@ level-3 cache leaves two. Otherwise the walk reads all five levels from
 ``cfg_root``. Each directory entry read is written into its cache, unless the
 walk is stale.
 
+A cache word holds valid in bit 63 and the table address [46:12] in bits
+[34:0], with the tag between them: bits [62:35] in the leaf-table cache and
+bits [53:35] in the level-3 cache, whose bits [62:54] are zero. A clear
+writes valid as 0. The caches hold directory entries only, so a shootdown
+leaves them as they are, and firmware that changes a directory entry must
+flush them.
+
+Each SRAM takes one access a cycle: a clear first, then the lookup of a new
+walk, then a write. A write that meets a lookup waits for the next free
+cycle, and a newer write to the same cache replaces it. An entry can be lost
+that way, but never holds a wrong address.
+
 Each walk has at most one read outstanding on ``ptw_``. Responses return in
 any order, matched by ID, one a cycle with no back-pressure. A walk ends in
 exactly one of these ways:
@@ -258,6 +275,17 @@ exactly one of these ways:
 * stale: a shootdown of its key, or a walk-cache flush, was seen at any time
   during the walk. Its line is dropped and the walker reports ``stale``.
 
+Stale comes before every other outcome. Otherwise a read error gives cause 6,
+then an invalid entry cause 3, then a valid directory entry with any of
+address bits [51:47] set cause 6. A fault that waits for the report port
+when its walk turns stale is reported as ``stale``, and a ``stale`` report
+carries cause 0. The walker sends at most one report a cycle.
+
+A walk is marked stale only until its fill is sent. After that its report is
+the slice's ``filled`` or ``dropped``, so every walk has exactly one report.
+The walker sends no report of a walk before the walk's answer, so the replay
+buffer knows the starter of every walk before its report.
+
 A ``fault`` report faults only the walk's starter. The other waiters are made
 ready and look up again, so that a request which joined after its page was
 mapped is never faulted by a line read before that. If its page is still not
@@ -269,7 +297,48 @@ so a late report can never be taken for a new walk.
 
 A flush of the walk caches marks every live walk stale and bars their cache
 writes, clears both caches (256 cycles), and signals done once every walk that
-was live at the flush has retired.
+was live at the flush has retired. While the caches clear, walks treat them
+as missing and write nothing to them, because an entry that the clear has not
+reached yet may be older than memory.
+
+The flush takes effect in the cycle after ``flush_req``. Every walk answered
+as new in or before the cycle of ``flush_req`` ends stale and is waited for,
+and a walk answered later misses in the caches until the clear is done. A
+cache write checked before the flush lands before the clear starts. A
+``flush_req`` during a clear starts the clear again, and one ``flush_done``
+follows both.
+
+Walker timing
+~~~~~~~~~~~~~
+
+A walk request can come in every cycle, and each is answered exactly two
+cycles later. Requests with one key in consecutive cycles get one walk, with
+the first as its starter. A refused answer carries ``wa_walk`` = 0 and
+``wa_new`` = 0. A request sent before the cycle of ``rt_valid`` for walk w
+can still join w, so such an answer can come in the cycle after
+``rt_valid``. A request sent in
+the cycle of ``rt_valid`` or later can be answered with w as a new walk,
+which is then at least two cycles after ``rt_valid``. The first report of a
+walk comes at least five cycles after its answer.
+
+A block step marks stale every live walk of its key and every walk of the
+key answered as new before the cycle of the release step. A walk whose fill
+is offered when it turns stale is withdrawn: ``fill_valid`` falls without a
+transfer, and the walk reports ``stale``. A fill of the key can still be
+taken in the cycle after the block step, and none is offered after that
+cycle.
+
+``fill_ready`` and ``ptw_req_ready`` act on their output registers in the
+cycle in which they are high. Every other input passes at most a gate
+before its first register. The fill register is loaded only when it is empty, so the
+walker offers a fill at most every second cycle and ``fill_ready`` drives
+only the valid bit and the state of the offered walk. Reads can leave one a
+cycle.
+
+The walker registers ``rst_n`` once more at its edge. It clears both caches
+after reset and raises ``init_done`` 257 cycles after the first clock edge
+that samples ``rst_n`` high. A walk request before that is answered, and its
+walk reads nothing until ``init_done``.
 
 Top
 ---
@@ -287,7 +356,8 @@ passed nowhere. The C1 checks set the lookup's ``lk_cause``. When several
 apply, the lowest cause number is given: range (1), then length and crossing
 (2), then translation disabled (7). ``CTRL.enable`` reaches the checks
 through a register in the west strip, so a change applies from the second
-core cycle after the register block shows it.
+core cycle after the register block shows it. The checks are made once, at a
+request's arrival, and a replayed request is not checked again.
 
 Steering issues up to two lookups a cycle, to different slices. A ready
 replay entry has priority over new requests. A lookup is issued only when it
@@ -398,6 +468,12 @@ report that is matched before the answer of a join is handled the same way,
 so the order of answers, staging writes and reports never leaves a slot
 waiting for a walk that has ended.
 
+Two pages of one cluster whose PTEs are valid but not contiguous get a
+cluster entry each, and each fill replaces the other's. A request made ready
+by its walk's report misses again if the other walk's fill reaches the slice
+before it does. Progress rests on the page-table port not timing its answers
+to that window every time, so no bound on the number of walks is given.
+
 Shootdown controller
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -420,6 +496,15 @@ top registers them, decodes the slice and sends the entry index on. A
 completion reaches the slice's ``cpl_valid`` two cycles after it is on the
 ``cpl_`` pins, and a refused one raises ``IRQ_STATUS.cpl_error`` through two
 more registers.
+
+Queue storage
+~~~~~~~~~~~~~
+
+The kit has no flop with an enable, so each entry of the ingress FIFOs, the
+lane queues and the staging queue, the fill router's data register and the
+shootdown key register is clocked through its own ``rmu_clock_gate`` (66
+gates), with ``test_mode`` on the test enable. Their pointers, counts and
+valid bits, and every other register of the top, stay on ``core_clk``.
 
 Register block
 ~~~~~~~~~~~~~~
@@ -603,8 +688,12 @@ ptw_rsp_err               in      1
 ========================  ======  =====  =======================================================
 
 While a block is active the walker keeps its key and marks stale every walk,
-live or new, with that key, until the release step. It acknowledges a block
-or a release in the cycle after the step.
+live or new, with that key, until the release step. It acknowledges a release
+in the cycle after the step. It acknowledges a block once every walk of the
+key whose fill was taken up to the cycle after the step has retired, or two
+cycles after the step when there is none. A fill read before the block can wait in the
+fill router and the slice's fill buffer, and this keeps it from reaching S1
+after ``block_done``, when the page tables may have changed.
 
 Clocks, reset and test
 ----------------------

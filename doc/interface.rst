@@ -143,6 +143,10 @@ a request to a blocked cluster                        parks and reissues after t
 a walk or a fill that meets a shootdown               dropped; its waiters look up again
 a flush while walks are live                          those walks end stale; flush done after they retire
 a block command while one is active                   rejected, ``IRQ_STATUS.cmd_error``
+a walk's fill on its way when the block starts        written and invalidated, or dropped; ``block_done`` follows its report
+a load translated before a block                      may leave east after ``block_done``; only stores are waited for
+a request whose page is mapped while a walk is live   never faulted by that walk; it looks up again if the walk does not cover it
+two pages of a cluster, valid but not contiguous      both translate; each fill replaces the other's entry, so either may walk again
 ====================================================  ===========================================================
 
 A requester that needs two requests in order waits for the completion of

@@ -91,7 +91,13 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/rmu_model.py",
-  "macros": [],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "rmu_slice",
+    "rmu_walker"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/rmu_top/config.mk",

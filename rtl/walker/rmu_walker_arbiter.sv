@@ -1,0 +1,66 @@
+// Round-robin pick of one walk context out of sixteen requests.
+module rmu_walker_arbiter
+  import rmu_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [WALKS-1:0]  request,
+  input  logic              advance,      // the grant is taken this cycle
+  output logic [WALKS-1:0]  grant,
+  output logic [WALK_W-1:0] grant_walk,
+  output logic              granted
+);
+
+  logic [WALKS-1:0] last;                  // last grant taken
+  logic [WALKS-1:0] after_last;            // contexts after the last grant
+  logic [WALKS-1:0] masked;
+  logic [WALKS-1:0] pick;
+  logic             use_masked;
+  logic             seen;
+  logic             passed;
+
+  // FIRST REQUEST AFTER THE LAST GRANT, ELSE THE FIRST REQUEST
+  assign masked = request & after_last;
+  assign use_masked = |masked;
+  assign pick = use_masked ? masked : request;
+
+  always_comb begin
+    grant = '0;
+    seen = 1'b0;
+    for (int i = 0; i < WALKS; i++) begin
+      grant[i] = pick[i] & ~seen;
+      seen = seen | pick[i];
+    end
+  end
+
+  assign granted = |request;
+
+  always_comb begin
+    grant_walk = '0;
+    for (int i = 0; i < WALKS; i++) begin
+      if (grant[i]) begin
+        grant_walk = grant_walk | WALK_W'(i);
+      end
+    end
+  end
+
+  // POINTER
+  // The last grant is kept one-hot and widened to a mask in the next cycle, off the grant path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last <= '0;
+    end else if (advance && granted) begin
+      last <= grant;
+    end
+  end
+
+  always_comb begin
+    after_last = '0;
+    passed = 1'b0;
+    for (int i = 0; i < WALKS; i++) begin
+      after_last[i] = passed;
+      passed = passed | last[i];
+    end
+  end
+
+endmodule

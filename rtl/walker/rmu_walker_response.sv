@@ -1,0 +1,239 @@
+// Page-table responses: walk lookup, entry select and cluster compare, then the walk's next step.
+module rmu_walker_response
+  import rmu_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic                          ptw_rsp_valid,
+  input  logic [WALK_W-1:0]             ptw_rsp_id,
+  input  logic [511:0]                  ptw_rsp_data,
+  input  logic                          ptw_rsp_err,
+
+  input  logic [WALKS-1:0][2:0]         walk_entry,
+  input  logic [WALKS-1:0][2:0]         walk_level,
+  input  logic [WALKS-1:0][KEY_W-1:0]   walk_key,
+  input  logic [WALKS-1:0][2:0]         walk_page,
+  input  logic [WALKS-1:0]              walk_stale,
+  input  logic                          block_step,    // block key loaded in the last cycle
+  input  logic [KEY_W-1:0]              block_key,
+  input  logic                          flush,         // registered flush request
+
+  output logic [WALKS-1:0]              result,
+  output logic                          result_read,
+  output logic                          result_fill,
+  output logic                          result_walk_error,
+  output logic [40:0]                   result_line,
+  output logic [2:0]                    result_entry,
+  output logic [2:0]                    result_level,
+  output logic [11:0]                   result_node,
+  output logic [7:0]                    result_domain,
+  output logic [1:0]                    result_perm,
+  output logic [7:0]                    result_sub_valid,
+
+  output logic                          leaf_write,
+  output logic [7:0]                    leaf_index,
+  output logic [62:0]                   leaf_data,
+  output logic                          table_write,
+  output logic [7:0]                    table_index,
+  output logic [53:0]                   table_data
+);
+
+  // Stage 0 is the input register, stage 1 adds the walk's state, stage 2 the compare result.
+  logic                 line_valid [2];
+  logic [WALK_W-1:0]    line_walk [2];
+  logic [WALKS-1:0]     line_select;           // walk of the input register, one-hot
+  logic [2:0]           looked_entry;
+  logic [2:0]           looked_level;
+  logic [KEY_W-1:0]     looked_key;
+  logic [2:0]           looked_page;
+  logic                 line_error [2];
+  logic [511:0]         line_data;
+  logic [7:0][62:0]     line_normal;
+  logic [7:0]           line_pick;
+  logic [2:0]           line_level;
+  logic [KEY_W-1:0]     line_key;
+  logic [2:0]           line_page;
+
+  logic                 present;
+  logic [11:0]          node;
+  logic [7:0]           domain;
+  logic [1:0]           perm;
+  logic [39:0]          base;
+  logic [7:0]           sub_valid;
+  logic                 leaf;
+  logic [7:0][39:0]     reduced;
+  logic [7:0][39:0]     line_frame;
+
+  logic                 step_valid;
+  logic [WALK_W-1:0]    step_walk;
+  logic                 step_error;
+  logic [2:0]           step_level;
+  logic [KEY_W-1:0]     step_key;
+  logic [2:0]           step_page;
+  logic                 step_stale;
+  logic                 step_present;
+  logic [11:0]          step_node;
+  logic [7:0]           step_domain;
+  logic [1:0]           step_perm;
+  logic [39:0]          step_base;            // table address, or base frame of a leaf
+  logic [7:0]           step_sub_valid;
+
+  logic                 stale;
+  logic                 directory;
+  logic                 above_range;
+  logic                 usable;
+  logic [8:0]           field;
+  logic [34:0]          write_table;
+  logic [27:0]          write_tag;
+
+  // INPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_valid[0] <= 1'b0;
+      line_valid[1] <= 1'b0;
+    end else begin
+      line_valid[0] <= ptw_rsp_valid;
+      line_valid[1] <= line_valid[0];
+    end
+  end
+
+  // The ID is also taken one-hot, so that each bit selects one walk's state in the lookup
+  // below rather than steering a mux tree over all sixteen.
+  always_ff @(posedge clk) begin
+    line_walk[0] <= ptw_rsp_id;
+    line_select <= WALKS'(1) << ptw_rsp_id;
+    line_error[0] <= ptw_rsp_err;
+    line_data <= ptw_rsp_data;
+  end
+
+  // WALK STATE AND REDUCED FRAMES
+  // The line waits a cycle while its walk's entry, level and key are looked up by ID. In that
+  // cycle each frame of a leaf line is reduced by its position, so that page i continues page
+  // p's mapping when the two reduced frames are equal, and the compare starts from registers.
+  // Directory lines keep their frames, which are the next table addresses.
+  always_comb begin
+    looked_entry = '0;
+    looked_level = '0;
+    looked_key = '0;
+    looked_page = '0;
+    for (int c = 0; c < WALKS; c++) begin
+      looked_entry = looked_entry | (walk_entry[c] & {3{line_select[c]}});
+      looked_level = looked_level | (walk_level[c] & {3{line_select[c]}});
+      looked_key = looked_key | (walk_key[c] & {KEY_W{line_select[c]}});
+      looked_page = looked_page | (walk_page[c] & {3{line_select[c]}});
+    end
+  end
+
+  assign leaf = looked_level == 3'd4;
+
+  always_ff @(posedge clk) begin
+    line_walk[1] <= line_walk[0];
+    line_error[1] <= line_error[0];
+    line_pick <= 8'(1) << looked_entry;
+    line_level <= looked_level;
+    line_key <= looked_key;
+    line_page <= looked_page;
+    for (int i = 0; i < 8; i++) begin
+      line_normal[i] <= {line_data[64*i + PTE_NODE_LSB +: 12], line_frame[i], line_data[64*i +: 11]};
+    end
+  end
+
+  // The level selects after the subtract, so the ID lookup and the subtract run side by side.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      reduced[i] = line_data[64*i + PTE_FRAME_LSB +: 40] - 40'(i);
+      line_frame[i] = leaf ? reduced[i] : line_data[64*i + PTE_FRAME_LSB +: 40];
+    end
+  end
+
+  // ENTRY SELECT AND CLUSTER COMPARE
+  rmu_walker_cluster u_cluster (
+    .normal    (line_normal),
+    .pick      (line_pick),
+    .present   (present),
+    .node      (node),
+    .domain    (domain),
+    .perm      (perm),
+    .base      (base),
+    .sub_valid (sub_valid)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+    end else begin
+      step_valid <= line_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    step_walk <= line_walk[1];
+    step_error <= line_error[1];
+    step_level <= line_level;
+    step_key <= line_key;
+    step_page <= line_page;
+    step_stale <= walk_stale[line_walk[1]];
+    step_present <= present;
+    step_node <= node;
+    step_domain <= domain;
+    step_perm <= perm;
+    step_base <= base;
+    step_sub_valid <= sub_valid;
+  end
+
+  // NEXT STEP
+  // A walk's stale bit only accumulates, so the registered copy misses only a mark made in this
+  // cycle, which comes from a new block key or from the flush register.
+  assign stale = step_stale | flush | (block_step & (step_key == block_key));
+  assign directory = step_level != 3'd4;
+  assign above_range = |step_base[39:35];
+  assign usable = ~stale & ~step_error & step_present;
+
+  assign result = step_valid ? WALKS'(1) << step_walk : '0;
+  assign result_read = usable & directory & ~above_range;
+  assign result_fill = usable & ~directory;
+  assign result_walk_error = step_error | (directory & above_range);
+
+  // GA bits of the next level: [47:39], [38:30], [29:21] and [20:12]
+  always_comb begin
+    case (step_level)
+      3'd0:    field = step_key[32:24];
+      3'd1:    field = step_key[23:15];
+      3'd2:    field = step_key[14:6];
+      default: field = {step_key[5:0], step_page};
+    endcase
+  end
+
+  assign result_line = directory ? {step_base[34:0], field[8:3]} : {1'b0, step_base};
+  assign result_entry = field[2:0];
+  assign result_level = step_level + 3'd1;
+  assign result_node = step_node;
+  assign result_domain = step_domain;
+  assign result_perm = step_perm;
+  assign result_sub_valid = step_sub_valid;
+
+  // CACHE WRITES
+  // A level-2 entry addresses a level-3 table, a level-3 entry a leaf table. A write leaves a
+  // cycle after its check, and one that meets the flush register still lands before the clear.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leaf_write <= 1'b0;
+      table_write <= 1'b0;
+    end else begin
+      leaf_write <= step_valid & result_read & (step_level == 3'd3);
+      table_write <= step_valid & result_read & (step_level == 3'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    leaf_index <= step_key[13:6];
+    table_index <= step_key[22:15];
+    write_tag <= step_key[41:14];
+    write_table <= step_base[34:0];
+  end
+
+  assign leaf_data = {write_tag, write_table};
+  assign table_data = {write_tag[27:9], write_table};
+
+endmodule

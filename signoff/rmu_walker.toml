@@ -1,0 +1,58 @@
+include = "signoff/rmu_walker.limits.toml"
+design = "designs/rmu_walker.json"
+
+[files]
+synth = "build/flow/rmu_walker/results/asap7/rmu_walker/base/1_2_yosys.v"
+odb = "build/flow/rmu_walker/results/asap7/rmu_walker/base/6_final.odb"
+gds = "build/flow/rmu_walker/results/asap7/rmu_walker/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rmu_walker/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rmu_walker/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Mux-D scan is inserted after the floorplan and stitched after placement. Both controls are held off, as the functional bench never raises them."
+
+# PORT BUDGETS
+# Every port meets a register at the partition edge. The spine of the top
+# takes the time outside, and the page-table pins add the top's port buffer
+# and wire to its own east budget (the specification's partition budgets).
+[[timing.port]]
+name = ["cfg_root*", "wr_*", "wa_*", "fill_*", "wrpt_*", "rt_*", "sd_*", "flush_*", "init_done", "rst_n", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["ptw_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

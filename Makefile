@@ -21,3 +21,4 @@ model:
 	model/protocol/run.sh
 
 -include flow/flow.mk
+-include scripts/targets/targets.mk

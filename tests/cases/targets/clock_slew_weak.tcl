@@ -8,7 +8,12 @@ set weakened 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^BUFx\d+\w*_ASAP7_75t_(\w+)$} $master -> flavour]} continue
-  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
   if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
   $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
   incr weakened

@@ -27,12 +27,11 @@
   "bench": {
     "top": "rmu_tb",
     "files": [
-      "rtl/common/rmu_clock_div.sv",
-      "rtl/common/rmu_clock_gate.sv",
-      "rtl/common/rmu_reset_sync.sv",
-      "rtl/common/rmu_rf_64x64.sv",
       "rtl/common/rmu_sram_256x64.sv",
-      "rtl/walker/rmu_walker.sv",
+      "rtl/common/rmu_rf_64x64.sv",
+      "rtl/common/rmu_clock_gate.sv",
+      "rtl/common/rmu_clock_div.sv",
+      "rtl/common/rmu_reset_sync.sv",
       "rtl/walker/rmu_walker_arbiter.sv",
       "rtl/walker/rmu_walker_cache.sv",
       "rtl/walker/rmu_walker_cache_port.sv",
@@ -44,20 +43,21 @@
       "rtl/walker/rmu_walker_report.sv",
       "rtl/walker/rmu_walker_response.sv",
       "rtl/walker/rmu_walker_sequencer.sv",
+      "rtl/walker/rmu_walker.sv",
       "rtl/top/rmu_axi_regs.sv",
-      "rtl/top/rmu_cpl_decode.sv",
-      "rtl/top/rmu_egress.sv",
-      "rtl/top/rmu_event_collect.sv",
-      "rtl/top/rmu_fill_router.sv",
       "rtl/top/rmu_first_one.sv",
-      "rtl/top/rmu_ingress.sv",
-      "rtl/top/rmu_lane_queue.sv",
-      "rtl/top/rmu_replay.sv",
-      "rtl/top/rmu_report_queue.sv",
       "rtl/top/rmu_rotate_pick.sv",
-      "rtl/top/rmu_shootdown.sv",
-      "rtl/top/rmu_staging.sv",
+      "rtl/top/rmu_ingress.sv",
       "rtl/top/rmu_steer.sv",
+      "rtl/top/rmu_lane_queue.sv",
+      "rtl/top/rmu_egress.sv",
+      "rtl/top/rmu_staging.sv",
+      "rtl/top/rmu_report_queue.sv",
+      "rtl/top/rmu_replay.sv",
+      "rtl/top/rmu_fill_router.sv",
+      "rtl/top/rmu_cpl_decode.sv",
+      "rtl/top/rmu_shootdown.sv",
+      "rtl/top/rmu_event_collect.sv",
       "rtl/top/rmu_top.sv",
       "tb/rmu_tb_pkg.sv",
       "tb/rmu_tb_seq_pkg.sv",

@@ -16,16 +16,16 @@
     "rtl/slice/rmu_slice_result.sv",
     "rtl/slice/rmu_slice.sv",
     "rtl/walker/rmu_walker_arbiter.sv",
-    "rtl/walker/rmu_walker_cache.sv",
-    "rtl/walker/rmu_walker_cache_port.sv",
-    "rtl/walker/rmu_walker_cluster.sv",
     "rtl/walker/rmu_walker_context.sv",
-    "rtl/walker/rmu_walker_fill.sv",
     "rtl/walker/rmu_walker_join.sv",
-    "rtl/walker/rmu_walker_read.sv",
-    "rtl/walker/rmu_walker_report.sv",
+    "rtl/walker/rmu_walker_cache_port.sv",
+    "rtl/walker/rmu_walker_cache.sv",
+    "rtl/walker/rmu_walker_cluster.sv",
     "rtl/walker/rmu_walker_response.sv",
     "rtl/walker/rmu_walker_sequencer.sv",
+    "rtl/walker/rmu_walker_read.sv",
+    "rtl/walker/rmu_walker_fill.sv",
+    "rtl/walker/rmu_walker_report.sv",
     "rtl/walker/rmu_walker.sv",
     "rtl/top/rmu_axi_regs.sv",
     "rtl/top/rmu_first_one.sv",

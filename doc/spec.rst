@@ -329,16 +329,20 @@ taken in the cycle after the block step, and none is offered after that
 cycle.
 
 ``fill_ready`` and ``ptw_req_ready`` act on their output registers in the
-cycle in which they are high. Every other input passes at most a gate
-before its first register. The fill register is loaded only when it is empty, so the
-walker offers a fill at most every second cycle and ``fill_ready`` drives
-only the valid bit and the state of the offered walk. Reads can leave one a
-cycle.
+cycle in which they are high, and the walk learns of the transfer a cycle
+later. Every other input passes at most a gate before its first register.
+The fill register is loaded only when it is empty, so the walker offers a
+fill at most every second cycle. Reads can leave one a cycle.
+
+The kit has no flop with an enable, so the key and the walk position of
+each context, the fill register, the shootdown key and the write word of
+each cache are clocked through their own ``rmu_clock_gate`` (36 gates), with
+``test_mode`` on the test enable.
 
 The walker registers ``rst_n`` once more at its edge. It clears both caches
-after reset and raises ``init_done`` 257 cycles after the first clock edge
-that samples ``rst_n`` high. A walk request before that is answered, and its
-walk reads nothing until ``init_done``.
+after reset, and ``init_done`` is first sampled high at the 257th clock edge
+after the first edge that samples ``rst_n`` high. A walk request before that
+is answered, and its walk reads nothing until ``init_done``.
 
 Top
 ---
@@ -690,10 +694,11 @@ ptw_rsp_err               in      1
 While a block is active the walker keeps its key and marks stale every walk,
 live or new, with that key, until the release step. It acknowledges a release
 in the cycle after the step. It acknowledges a block once every walk of the
-key whose fill was taken up to the cycle after the step has retired, or two
-cycles after the step when there is none. A fill read before the block can wait in the
-fill router and the slice's fill buffer, and this keeps it from reaching S1
-after ``block_done``, when the page tables may have changed.
+key whose fill was offered or taken up to the cycle after the step has
+retired, or two cycles after the step when there is none. A fill read
+before the block can wait in the fill router and the slice's fill buffer,
+and this keeps it from reaching S1 after ``block_done``, when the page
+tables may have changed.
 
 Clocks, reset and test
 ----------------------

@@ -70,6 +70,7 @@ module rmu_walker
   logic [WALKS-1:0]            block_wait_next;
   logic                        block_busy;
   logic [KEY_W-1:0]            block_key;
+  logic                        block_key_clk;
   logic                        flush;
 
   logic                        clearing;
@@ -185,10 +186,15 @@ module rmu_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sd_valid && !sd_release) begin
-      block_key <= sd_key;
-    end
+  rmu_clock_gate u_block_key_gate (
+    .clk         (clk),
+    .enable      (sd_valid & ~sd_release),
+    .test_enable (test_mode),
+    .gated_clk   (block_key_clk)
+  );
+
+  always_ff @(posedge block_key_clk) begin
+    block_key <= sd_key;
   end
 
   // JOIN OR ALLOCATE

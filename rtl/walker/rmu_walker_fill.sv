@@ -40,7 +40,6 @@ module rmu_walker_fill
   logic [KEY_W-1:0]     key;
   logic [CE_W-1:0]      cluster_entry;
   logic [7:0]           domain;
-  logic [40:0]          base;
   logic                 load_clk;
 
   // PICK
@@ -84,9 +83,8 @@ module rmu_walker_fill
     cluster_entry = '0;
     domain = '0;
     for (int c = 0; c < WALKS; c++) begin
-      base = walk_line[c];
       key = key | (walk_key[c] & {KEY_W{pick[c]}});
-      cluster_entry = cluster_entry | ({walk_sub_valid[c], walk_perm[c], base[39:0], walk_node[c]} & {CE_W{pick[c]}});
+      cluster_entry = cluster_entry | ({walk_sub_valid[c], walk_perm[c], 40'(walk_line[c]), walk_node[c]} & {CE_W{pick[c]}});
       domain = domain | (walk_domain[c] & {8{pick[c]}});
     end
   end

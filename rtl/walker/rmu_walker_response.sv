@@ -61,9 +61,10 @@ module rmu_walker_response
   logic [1:0]           perm;
   logic [39:0]          base;
   logic [7:0]           sub_valid;
-  logic                 leaf;
+  logic [7:0][39:0]     frame;
   logic [7:0][39:0]     reduced;
-  logic [7:0][39:0]     line_frame;
+  logic [39:0]          looked_table;
+  logic [39:0]          line_table;
 
   logic                 step_valid;
   logic [WALK_W-1:0]    step_walk;
@@ -87,6 +88,20 @@ module rmu_walker_response
   logic [34:0]          write_table;
   logic [27:0]          write_tag;
 
+  // Frame minus position, written as a borrow into the upper bits so that the borrow reaches
+  // each bit through its own zero test, not a ripple.
+  function automatic logic [39:0] reduce_frame(input logic [39:0] value, input logic [2:0] position);
+    logic       borrow;
+    logic [3:0] low;
+    logic [36:0] upper;
+    low = {1'b0, value[2:0]} - {1'b0, position};
+    borrow = low[3];
+    for (int k = 0; k < 37; k++) begin
+      upper[k] = value[3 + k] ^ (borrow & ~|(value[39:3] & ((37'(1) << k) - 37'(1))));
+    end
+    return {upper, low[2:0]};
+  endfunction
+
   // INPUT REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,9 +124,9 @@ module rmu_walker_response
 
   // WALK STATE AND REDUCED FRAMES
   // The line waits a cycle while its walk's entry, level and key are looked up by ID. In that
-  // cycle each frame of a leaf line is reduced by its position, so that page i continues page
-  // p's mapping when the two reduced frames are equal, and the compare starts from registers.
-  // Directory lines keep their frames, which are the next table addresses.
+  // cycle each frame is reduced by its position, so that page i continues page p's mapping
+  // when the two reduced frames are equal, and the compare starts from registers. The entry
+  // of a directory line is taken unreduced beside them.
   always_comb begin
     looked_entry = '0;
     looked_level = '0;
@@ -125,7 +140,14 @@ module rmu_walker_response
     end
   end
 
-  assign leaf = looked_level == 3'd4;
+  always_comb begin
+    looked_table = '0;
+    for (int i = 0; i < 8; i++) begin
+      frame[i] = line_data[64*i + PTE_FRAME_LSB +: 40];
+      reduced[i] = reduce_frame(frame[i], 3'(i));
+      looked_table = looked_table | (frame[i] & {40{looked_entry == 3'(i)}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     line_walk[1] <= line_walk[0];
@@ -134,16 +156,9 @@ module rmu_walker_response
     line_level <= looked_level;
     line_key <= looked_key;
     line_page <= looked_page;
+    line_table <= looked_table;
     for (int i = 0; i < 8; i++) begin
-      line_normal[i] <= {line_data[64*i + PTE_NODE_LSB +: 12], line_frame[i], line_data[64*i +: 11]};
-    end
-  end
-
-  // The level selects after the subtract, so the ID lookup and the subtract run side by side.
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      reduced[i] = line_data[64*i + PTE_FRAME_LSB +: 40] - 40'(i);
-      line_frame[i] = leaf ? reduced[i] : line_data[64*i + PTE_FRAME_LSB +: 40];
+      line_normal[i] <= {line_data[64*i + PTE_NODE_LSB +: 12], reduced[i], line_data[64*i +: 11]};
     end
   end
 
@@ -178,7 +193,7 @@ module rmu_walker_response
     step_node <= node;
     step_domain <= domain;
     step_perm <= perm;
-    step_base <= base;
+    step_base <= (line_level == 3'd4) ? base : line_table;
     step_sub_valid <= sub_valid;
   end
 

@@ -10,6 +10,15 @@ gds = "build/flow/rmu_slice/results/asap7/rmu_slice/base/6_final.gds"
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# The top-level bench around the slice needs the other memories too.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rmu_slice/func.sdc"]

@@ -77,7 +77,7 @@ package rmu_tb_pkg;
   bit [511:0] mem_line [bit [45:0]];
   bit         mem_error [bit [45:0]];
   bit         leaf_line [bit [45:0]];   // lines of PTEs, one cluster each
-  bit [46:0]  next_table;
+  bit         table_used [bit [34:0]];   // tables taken, by address [46:12]
   bit [46:0]  root;
   bit         enable;
 
@@ -250,7 +250,7 @@ package rmu_tb_pkg;
       mem_line.delete();
       mem_error.delete();
       leaf_line.delete();
-      next_table = 47'h41_0000_0000;
+      table_used.delete();
     endfunction
 
     static function bit [63:0] read_entry(bit [51:0] address);
@@ -281,11 +281,19 @@ package rmu_tb_pkg;
       return {5'd0, table_base} + {40'd0, index, 3'b000};
     endfunction
 
+    // A free 4 KB table anywhere below 2^47, so that every address bit of the walk caches toggles.
     static function bit [46:0] allocate_table();
-      bit [46:0] address;
-      address = next_table;
-      next_table += 47'h1000;
-      return address;
+      bit [34:0] frame;
+      bit        taken;
+      do begin
+        frame = {3'($urandom), $urandom};
+        taken = table_used.exists(frame) || frame == root[46:12] || frame < 35'h100;
+        for (int line = 0; line < 64 && !taken; line++) begin
+          taken = mem_line.exists({frame, 6'(line)});
+        end
+      end while (taken);
+      table_used[frame] = 1'b1;
+      return {frame, 12'h000};
     endfunction
 
     // Table address of a level on the path of ga, creating missing directories.

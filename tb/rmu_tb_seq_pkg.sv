@@ -358,6 +358,9 @@ package rmu_tb_seq_pkg;
       sd_key = key;
       sd_done_seen = 1'b0;
       sd_window = 1'b0;
+      if (trace) begin
+        $display("cycle %0d: block %011h", cycle, key);
+      end
       axi_write(REG_CMD, CMD_BLOCK);
       command_shown(ST_BLOCK_BUSY, ST_BLOCKED, IRQ_BLOCK_DONE);
     endtask
@@ -371,6 +374,9 @@ package rmu_tb_seq_pkg;
       end
       sd_done_seen = 1'b1;
       sd_window = 1'b1;
+      if (trace) begin
+        $display("cycle %0d: block_done", cycle);
+      end
       sd_window_start = cycle + DRAIN_GRACE;
       axi_expect(REG_IRQ_STATUS, 32'h1 << IRQ_BLOCK_DONE, 32'h3F & ~(32'h1 << IRQ_FAULT));
       axi_expect(REG_STATUS, (32'h1 << ST_READY) | (32'h1 << ST_BLOCKED), 32'h1F);
@@ -380,6 +386,9 @@ package rmu_tb_seq_pkg;
     static task release_command(int timeout = 2000);
       sd_window = 1'b0;
       sd_done_seen = 1'b0;
+      if (trace) begin
+        $display("cycle %0d: release", cycle);
+      end
       axi_write(REG_CMD, CMD_RELEASE);
       command_shown(ST_RELEASE_BUSY, ST_RELEASE_BUSY, IRQ_RELEASE_DONE);
       wait_irq("release_done", timeout);
@@ -580,12 +589,12 @@ package rmu_tb_seq_pkg;
       end
 
       // REFILL ORDER: invalid way first, else the pointer, which then advances
-      begin
+      for (int slice_number = 0; slice_number < 4; slice_number++) begin
         bit [41:0] way_keys [$];
         int        set;
         set = $urandom_range(255);
         for (int i = 0; i < 6; i++) begin
-          way_keys.push_back(fresh_cluster(9'h0A8, 2, 2'b11, 8'h3C, set));
+          way_keys.push_back(fresh_cluster(9'h0A8, slice_number, 2'b11, 8'h3C, set));
         end
         for (int i = 0; i < 4; i++) begin
           expect_hit(way_keys[i], 1'b0, "filling an empty set");
@@ -849,14 +858,25 @@ package rmu_tb_seq_pkg;
       expect_cpl_error("completion of entry 63", 1'b1);
       expect_cpl_error("no completion", 1'b0);
 
-      // STORES THAT MISS OR FAULT ARE UNDONE
+      // STORES THAT MISS OR FAULT ARE UNDONE, ON EVERY ENTRY
+      // Each store misses first, so its count is undone, then hits and keeps its entry, so that the
+      // next miss undoes another entry.
       begin
         bit [41:0] cold [$];
+        for (int i = 0; i < 8; i++) begin
+          cold.push_back(fresh_cluster(9'h0B2, 0, 2'b01));
+          send(store(cold[i], i), -1, $urandom_range(2));
+        end
+        wait_idle();
+        cold.delete();
         for (int i = 0; i < ST_ENTRIES; i++) begin
-          cold.push_back(fresh_cluster(9'h0B2, 0, i % 4 == 0 ? 2'b01 : 2'b11));
+          cold.push_back(fresh_cluster(9'h0B2, 0));
+          cpl_hold_key[cold[i]] = 1'b1;
+          send(store(cold[i], i % 8));
+          wait_idle();
         end
         foreach (cold[i]) begin
-          send(store(cold[i], i % 8), -1, $urandom_range(2));
+          cpl_hold_key.delete(cold[i]);
         end
         wait_idle();
         table_is_free(0, "after stores that missed or faulted");
@@ -1126,6 +1146,51 @@ package rmu_tb_seq_pkg;
         release_command();
         wait_idle();
       end
+
+      // A FILL OFFERED BEFORE THE BLOCK, QUEUED BEHIND OTHER FILLS OF ITS SLICE
+      // Fifteen fills of one slice go first, so the blocked cluster's fill can still wait for the
+      // slice when the release comes, and must not land then with the old mapping.
+      for (int delay = 0; delay < 25; delay += 6) begin
+        bit [41:0] others [$];
+        bit [41:0] late_key;
+        int        slice_number;
+        slice_number = delay % 4;
+        late_key = fresh_cluster(9'h0E4, slice_number);
+        ptw_hold_line[leaf_line_of(late_key)] = 1'b1;
+        for (int i = 0; i < WALKS - 1; i++) begin
+          others.push_back(fresh_cluster(9'h0E5, slice_number));
+          ptw_hold_line[leaf_line_of(others[i])] = 1'b1;
+          send(load(others[i], i % 8));
+        end
+        send(load(late_key, 4));
+        send(store(late_key, 6));
+        foreach (others[i]) begin
+          wait_line_read(leaf_line_of(others[i]));
+        end
+        wait_line_read(leaf_line_of(late_key));
+        write_sd_key(late_key);
+        ptw_latency_min = 1;
+        ptw_latency_max = 2;
+        foreach (others[i]) begin
+          ptw_hold_line.delete(leaf_line_of(others[i]));
+        end
+        while (ptw_reads.size() > 1) begin
+          @(rising);
+        end
+        ptw_hold_line.delete(leaf_line_of(late_key));
+        while (ptw_reads.size() > 0) begin
+          @(rising);
+        end
+        tick(delay);
+        block_command(late_key);
+        block_done_wait();
+        migrate(late_key);
+        release_command();
+        every_cycle(late_key, 20);
+        wait_idle();
+      end
+      ptw_latency_min = 2;
+      ptw_latency_max = 20;
 
       // A WALK OF THE CLUSTER LIVE AT THE BLOCK, ITS FILL BEFORE OR AFTER
       foreach (offsets[i]) begin
@@ -1577,6 +1642,17 @@ package rmu_tb_seq_pkg;
       end
       for (int i = 0; i < 6; i++) begin
         keys.push_back(fresh_cluster(9'h144, 2, 2'b11, 8'h3C, 8'hA7));
+      end
+
+      // neighbours share a leaf table and cousins a level-3 table, so the walk caches hit
+      for (int i = 8; i < 32; i++) begin
+        bit [41:0] related;
+        related = keys[i] ^ (i % 2 == 0 ? 42'($urandom_range(63, 1)) : 42'($urandom_range(511, 1)) << 6);
+        if (!used_key.exists(related)) begin
+          used_key[related] = 1'b1;
+          map_cluster(related, 12'($urandom), random_frame(), 2'b11, 8'h3C);
+          keys.push_back(related);
+        end
       end
       mem_error[leaf_line_of(keys[7])] = 1'b1;
       ptw_latency_min = $urandom_range(1, 4);

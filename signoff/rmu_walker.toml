@@ -10,6 +10,15 @@ gds = "build/flow/rmu_walker/results/asap7/rmu_walker/base/6_final.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The top-level bench around the walker needs the top's memories too.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rmu_walker/func.sdc"]

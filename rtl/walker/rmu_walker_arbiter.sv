@@ -11,13 +11,14 @@ module rmu_walker_arbiter
   output logic              granted
 );
 
-  logic [WALKS-1:0] last;                  // last grant taken
+  // Synthesis would recode the pointer one-hot, four times the flops.
+  (* fsm_encoding = "none" *)
+  logic [WALK_W-1:0] last;                 // last grant taken
   logic [WALKS-1:0] after_last;            // contexts after the last grant
   logic [WALKS-1:0] masked;
   logic [WALKS-1:0] pick;
   logic             use_masked;
   logic             seen;
-  logic             passed;
 
   // FIRST REQUEST AFTER THE LAST GRANT, ELSE THE FIRST REQUEST
   assign masked = request & after_last;
@@ -45,21 +46,19 @@ module rmu_walker_arbiter
   end
 
   // POINTER
-  // The last grant is kept one-hot and widened to a mask in the next cycle, off the grant path.
+  // The last grant is kept as a walk number and widened to a mask in the next cycle, off the
+  // grant path. Its reset value leaves the mask empty, so the first request wins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last <= '0;
+      last <= WALK_W'(WALKS - 1);
     end else if (advance && granted) begin
-      last <= grant;
+      last <= grant_walk;
     end
   end
 
   always_comb begin
-    after_last = '0;
-    passed = 1'b0;
     for (int i = 0; i < WALKS; i++) begin
-      after_last[i] = passed;
-      passed = passed | last[i];
+      after_last[i] = WALK_W'(i) > last;
     end
   end
 

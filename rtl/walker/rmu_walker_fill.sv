@@ -37,6 +37,8 @@ module rmu_walker_fill
   logic [WALKS-1:0]     offered;
   logic                 taken;
   logic                 withdraw;
+  logic                 taken_held;        // transfer in the last cycle
+  logic                 withdraw_held;     // withdrawal in the last cycle
   logic [KEY_W-1:0]     key;
   logic [CE_W-1:0]      cluster_entry;
   logic [7:0]           domain;
@@ -96,15 +98,19 @@ module rmu_walker_fill
   assign withdraw = fill_valid & ~fill_ready & |(offered & walk_stale);
 
   // fill_ready comes late from the owning slice, so the walk learns of the transfer a cycle on.
+  // The output register loads nothing while it is full, so fill_walk still names that walk.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_taken <= '0;
-      fill_withdraw <= '0;
+      taken_held <= 1'b0;
+      withdraw_held <= 1'b0;
     end else begin
-      fill_taken <= fill_ready ? offered : '0;
-      fill_withdraw <= withdraw ? offered : '0;
+      taken_held <= taken;
+      withdraw_held <= withdraw;
     end
   end
+
+  assign fill_taken = taken_held ? WALKS'(1) << fill_walk : '0;
+  assign fill_withdraw = withdraw_held ? WALKS'(1) << fill_walk : '0;
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin

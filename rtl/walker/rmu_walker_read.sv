@@ -26,6 +26,8 @@ module rmu_walker_read
   logic [WALK_W-1:0]  grant_walk;
   logic               granted;
   logic [WALKS-1:0]   offered;
+  logic               sent_valid;          // read taken by the port in the last cycle
+  logic [WALK_W-1:0]  sent_walk;
   logic [40:0]        line;
 
   // PICK
@@ -92,11 +94,17 @@ module rmu_walker_read
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_sent <= '0;
+      sent_valid <= 1'b0;
     end else begin
-      read_sent <= ptw_req_ready ? offered : '0;
+      sent_valid <= ptw_req_valid & ptw_req_ready;
     end
   end
+
+  always_ff @(posedge clk) begin
+    sent_walk <= ptw_req_id;
+  end
+
+  assign read_sent = sent_valid ? WALKS'(1) << sent_walk : '0;
 
   assign read_busy = (pick_valid ? pick : '0) | offered | read_sent;
 

@@ -39,32 +39,37 @@ module rmu_walker_response
   output logic [53:0]                   table_data
 );
 
-  // Stage 0 is the input register, stage 1 adds the walk's state, stage 2 the compare result.
+  // Stage 0 is the input register, stage 1 holds the picked entry and the cluster compare,
+  // stage 2 adds the walk's key.
   logic                 line_valid [2];
   logic [WALK_W-1:0]    line_walk [2];
   logic [WALKS-1:0]     line_select;           // walk of the input register, one-hot
-  logic [2:0]           looked_entry;
-  logic [2:0]           looked_level;
-  logic [KEY_W-1:0]     looked_key;
-  logic [2:0]           looked_page;
   logic                 line_error [2];
   logic [511:0]         line_data;
-  logic [7:0][62:0]     line_normal;
-  logic [7:0]           line_pick;
   logic [2:0]           line_level;
-  logic [KEY_W-1:0]     line_key;
-  logic [2:0]           line_page;
+  logic                 line_present;
+  logic [11:0]          line_node;
+  logic [7:0]           line_domain;
+  logic [1:0]           line_perm;
+  logic [39:0]          line_base;             // table address, or base frame of a leaf
+  logic [7:0]           line_sub_valid;
 
+  logic [2:0]           looked_entry;
+  logic [2:0]           looked_level;
+  logic [7:0]           pick;
+  logic [7:0][39:0]     frame;
+  logic [7:0][62:0]     normal;
+  logic [39:0]          looked_table;
   logic                 present;
   logic [11:0]          node;
   logic [7:0]           domain;
   logic [1:0]           perm;
   logic [39:0]          base;
   logic [7:0]           sub_valid;
-  logic [7:0][39:0]     frame;
-  logic [7:0][39:0]     reduced;
-  logic [39:0]          looked_table;
-  logic [39:0]          line_table;
+
+  logic [WALKS-1:0]     step_select;           // walk of stage 1, one-hot
+  logic [KEY_W-1:0]     looked_key;
+  logic [2:0]           looked_page;
 
   logic                 step_valid;
   logic [WALK_W-1:0]    step_walk;
@@ -77,7 +82,7 @@ module rmu_walker_response
   logic [11:0]          step_node;
   logic [7:0]           step_domain;
   logic [1:0]           step_perm;
-  logic [39:0]          step_base;            // table address, or base frame of a leaf
+  logic [39:0]          step_base;
   logic [7:0]           step_sub_valid;
 
   logic                 stale;
@@ -122,50 +127,33 @@ module rmu_walker_response
     line_data <= ptw_rsp_data;
   end
 
-  // WALK STATE AND REDUCED FRAMES
-  // The line waits a cycle while its walk's entry, level and key are looked up by ID. In that
-  // cycle each frame is reduced by its position, so that page i continues page p's mapping
-  // when the two reduced frames are equal, and the compare starts from registers. The entry
-  // of a directory line is taken unreduced beside them.
+  // ENTRY SELECT AND CLUSTER COMPARE
+  // The walk's entry and level are looked up by ID while each frame is reduced by its position.
+  // Page i continues page p's mapping when the two reduced frames are equal. Only the picked
+  // entry and the eight compare results are registered. A directory entry is taken unreduced.
   always_comb begin
     looked_entry = '0;
     looked_level = '0;
-    looked_key = '0;
-    looked_page = '0;
     for (int c = 0; c < WALKS; c++) begin
       looked_entry = looked_entry | (walk_entry[c] & {3{line_select[c]}});
       looked_level = looked_level | (walk_level[c] & {3{line_select[c]}});
-      looked_key = looked_key | (walk_key[c] & {KEY_W{line_select[c]}});
-      looked_page = looked_page | (walk_page[c] & {3{line_select[c]}});
     end
   end
+
+  assign pick = 8'(1) << looked_entry;
 
   always_comb begin
     looked_table = '0;
     for (int i = 0; i < 8; i++) begin
       frame[i] = line_data[64*i + PTE_FRAME_LSB +: 40];
-      reduced[i] = reduce_frame(frame[i], 3'(i));
-      looked_table = looked_table | (frame[i] & {40{looked_entry == 3'(i)}});
+      normal[i] = {line_data[64*i + PTE_NODE_LSB +: 12], reduce_frame(frame[i], 3'(i)), line_data[64*i +: 11]};
+      looked_table = looked_table | (frame[i] & {40{pick[i]}});
     end
   end
 
-  always_ff @(posedge clk) begin
-    line_walk[1] <= line_walk[0];
-    line_error[1] <= line_error[0];
-    line_pick <= 8'(1) << looked_entry;
-    line_level <= looked_level;
-    line_key <= looked_key;
-    line_page <= looked_page;
-    line_table <= looked_table;
-    for (int i = 0; i < 8; i++) begin
-      line_normal[i] <= {line_data[64*i + PTE_NODE_LSB +: 12], reduced[i], line_data[64*i +: 11]};
-    end
-  end
-
-  // ENTRY SELECT AND CLUSTER COMPARE
   rmu_walker_cluster u_cluster (
-    .normal    (line_normal),
-    .pick      (line_pick),
+    .normal    (normal),
+    .pick      (pick),
     .present   (present),
     .node      (node),
     .domain    (domain),
@@ -173,6 +161,32 @@ module rmu_walker_response
     .base      (base),
     .sub_valid (sub_valid)
   );
+
+  always_ff @(posedge clk) begin
+    line_walk[1] <= line_walk[0];
+    line_error[1] <= line_error[0];
+    line_level <= looked_level;
+    line_present <= present;
+    line_node <= node;
+    line_domain <= domain;
+    line_perm <= perm;
+    line_base <= (looked_level == 3'd4) ? base : looked_table;
+    line_sub_valid <= sub_valid;
+  end
+
+  // WALK KEY
+  // The key and page are looked up a cycle later than the entry. They are held from the
+  // walk's allocation to its retire, so the later lookup reads the same values.
+  assign step_select = WALKS'(1) << line_walk[1];
+
+  always_comb begin
+    looked_key = '0;
+    looked_page = '0;
+    for (int c = 0; c < WALKS; c++) begin
+      looked_key = looked_key | (walk_key[c] & {KEY_W{step_select[c]}});
+      looked_page = looked_page | (walk_page[c] & {3{step_select[c]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,15 +200,15 @@ module rmu_walker_response
     step_walk <= line_walk[1];
     step_error <= line_error[1];
     step_level <= line_level;
-    step_key <= line_key;
-    step_page <= line_page;
-    step_stale <= walk_stale[line_walk[1]];
-    step_present <= present;
-    step_node <= node;
-    step_domain <= domain;
-    step_perm <= perm;
-    step_base <= (line_level == 3'd4) ? base : line_table;
-    step_sub_valid <= sub_valid;
+    step_key <= looked_key;
+    step_page <= looked_page;
+    step_stale <= |(walk_stale & step_select);
+    step_present <= line_present;
+    step_node <= line_node;
+    step_domain <= line_domain;
+    step_perm <= line_perm;
+    step_base <= line_base;
+    step_sub_valid <= line_sub_valid;
   end
 
   // NEXT STEP

@@ -37,15 +37,15 @@ Timing budgets at the ports
 Budgets are counted from the mean clock arrival at the block's port
 registers, as the chip's own constraints should count them.
 
-===========================  =============  ==============
-ports                        input delay    output delay
-===========================  =============  ==============
-``req_``                     400 ps         500 ps
-``xlt_``, ``cpl_``, ``ptw_`` 450 ps         500 ps
-``axi_clk_en``               500 ps
-``s_axi_``, ``irq``          900 ps         900 ps
-every port, shift mode       40% of 5 ns    40% of 5 ns
-===========================  =============  ==============
+=============================  =============  ==============
+ports                          input delay    output delay
+=============================  =============  ==============
+``req_``                       400 ps         500 ps
+``xlt_``, ``cpl_``, ``ptw_``   450 ps         500 ps
+``axi_clk_en``                 500 ps
+``s_axi_``, ``irq``            900 ps         900 ps
+every port, shift mode         40% of 5 ns    40% of 5 ns
+=============================  =============  ==============
 
 ``s_axi_`` and ``irq`` are timed against ``axi_clk``. Every other port is
 timed against ``clk``. Ports are driven by a cell no stronger than BUFx4 and

@@ -172,7 +172,7 @@ while the tags are being cleared.
 Search table
 ~~~~~~~~~~~~
 
-The search table has ``ST_ENTRIES`` entries, 20 from the sizing below (32 planned, 16 to 48 accepted).
+The search table has ``ST_ENTRIES`` entries, 16 from the sizing below (32 planned, 16 to 48 accepted).
 An entry holds a cluster key, a count of in-flight stores (six bits) and a
 block flag. It is free when the count is zero and the block flag is clear.
 
@@ -748,21 +748,23 @@ about 115,000 placed cells. Counts are cells after synthesis (Yosys in the
 flow, ASAP7 SS) and after placement (ORFS, with taps, repair buffers and scan
 flops), macros included:
 
-=========================  ===========  ==========  =============================================
+=========================  ===========  ==========  ==========================
 level                      synthesis    placement   source
-=========================  ===========  ==========  =============================================
+=========================  ===========  ==========  ==========================
 ``rmu_slice``, 32 entries  18,344       19,977      flow run slice-3
+``rmu_slice``, 20 entries               16,987      flow run slice-4
 ``rmu_slice``, 16 entries  12,521                   synthesis only
 ``rmu_slice``, 48 entries  23,921                   synthesis only
-``rmu_walker``             15,822       24,663      flow run walker-2, before the flop cut
-``rmu_top`` own logic      35,930                   flow synthesis of the top
-=========================  ===========  ==========  =============================================
+``rmu_walker``             15,822       19,387      flow run walker-3
+``rmu_top`` own logic      35,930       38,600      synthesis and placement
+=========================  ===========  ==========  ==========================
 
-The top's own logic is well above the 13,000 cells of the first estimate.
-Most of it is storage that the interface fixes: two 8-entry ingress FIFOs, two
-16-entry lane queues and the 16-entry staging queue of 128-bit headers, and the
-64-slot replay state. With 32 entries a slice, the total comes to about
-135,000 placed cells. Each search-table entry costs about 370 cells a slice
-after synthesis, or about 1,600 over the four slices, so 20 entries come
-nearest 115,000 (about 116,000), and ``ST_ENTRIES`` is 20. With 20 entries a
-store to a 21st cluster in flight stalls its slice.
+The top's own logic is three times the first estimate of 13,000 cells. Most
+of it is storage that the interface fixes: two 8-entry ingress FIFOs, two
+16-entry lane queues and the 16-entry staging queue of 128-bit headers, and
+the 64-slot replay state. Each search-table entry costs about 370 cells a
+slice, or about 1,500 over the four slices. With 32 entries the total is about
+138,000 placed cells and with 20 about 126,000, so 16 entries, the smallest
+size accepted, come nearest the planned 115,000 (about 120,000), and
+``ST_ENTRIES`` is 16. With 16 entries a store to a 17th cluster in flight
+stalls its slice.

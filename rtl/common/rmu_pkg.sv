@@ -6,7 +6,7 @@ package rmu_pkg;
   localparam int SLICES      = 4;
   localparam int WAYS        = 4;
   localparam int SETS        = 256;
-  localparam int ST_ENTRIES  = 20;   // search-table entries a slice, 16 to 48
+  localparam int ST_ENTRIES  = 16;   // search-table entries a slice, 16 to 48
   localparam int ST_IDX_W    = 6;    // entry index in a store handle
   localparam int ST_COUNT_W  = 6;    // in-flight stores an entry
   localparam int WALKS       = 16;

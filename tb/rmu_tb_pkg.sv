@@ -10,6 +10,7 @@ package rmu_tb_pkg;
   localparam int CLEAR_CYCLES = 256;
   localparam int ST_ENTRIES   = rmu_pkg::ST_ENTRIES;
   localparam int COUNT_MAX    = 63;
+  localparam int SLICE_QUEUE  = rmu_pkg::SLICE_QUEUE;
   localparam int WALKS        = 16;
   localparam int SLOTS        = 64;
   localparam int KEY_W        = 42;

@@ -310,12 +310,42 @@ package rmu_tb_seq_pkg;
       unmap_page(key, $urandom_range(7));
     endfunction
 
+    // Points the region's level-3 entry at a new leaf table that maps only this cluster.
+    static function void move_leaf_table(bit [41:0] key, bit [11:0] node, bit [39:0] frame);
+      bit [46:0] new_leaf;
+      bit [63:0] ga;
+      ga = ga_of(key, 0, 12'h0);
+      new_leaf = allocate_table();
+      for (int page = 0; page < 8; page++) begin
+        write_entry(entry_address(new_leaf, ga_of(key, page, 12'h0), 4),
+                    make_pte(1'b1, 2'b11, 8'h3C, frame + 40'(page), node));
+      end
+      leaf_line[entry_address(new_leaf, ga, 4) >> 6] = 1'b1;
+      write_entry(entry_address(table_of(ga, 3), ga, 3), make_directory(new_leaf));
+    endfunction
+
+    // Polls IRQ_STATUS until every bit of the mask is set, then clears them.
+    static task wait_events(bit [31:0] mask, string what, int timeout);
+      bit [31:0] status;
+      longint    start;
+      start = cycle;
+      status = '0;
+      while ((status & mask) != mask) begin
+        if (cycle - start > timeout) begin
+          fail($sformatf("IRQ_STATUS %08h: %s not seen", status, what));
+          return;
+        end
+        axi_read(REG_IRQ_STATUS, status);
+      end
+      axi_write(REG_IRQ_STATUS, mask);
+    endtask
+
     // Sends one load alone and checks from the page-table reads whether it hit.
-    static task expect_hit(bit [41:0] key, bit hit, string what);
+    static task expect_hit(bit [41:0] key, bit hit, string what, int page = -1);
       longint reads;
       wait_idle();
       reads = ptw_read_count;
-      send(load(key, $urandom_range(7)));
+      send(load(key, page < 0 ? int'($urandom_range(7)) : page));
       wait_idle();
       if (hit && ptw_read_count != reads) begin
         fail($sformatf("%s: cluster %011h missed, it should still be cached", what, key));
@@ -596,12 +626,18 @@ package rmu_tb_seq_pkg;
         for (int i = 0; i < 6; i++) begin
           way_keys.push_back(fresh_cluster(9'h0A8, slice_number, 2'b11, 8'h3C, set));
         end
+        unmap_page(way_keys[3], 7);
         for (int i = 0; i < 4; i++) begin
-          expect_hit(way_keys[i], 1'b0, "filling an empty set");
+          expect_hit(way_keys[i], 1'b0, "filling an empty set", $urandom_range(6));
         end
         for (int i = 0; i < 4; i++) begin
-          expect_hit(way_keys[i], 1'b1, "a full set");
+          expect_hit(way_keys[i], 1'b1, "a full set", $urandom_range(6));
         end
+
+        // a fill that rewrites its own way in a full set leaves the pointer
+        remap_page(way_keys[3], 7);
+        expect_hit(way_keys[3], 1'b0, "a page that its cached entry lacked", 7);
+        expect_hit(way_keys[3], 1'b1, "the rewritten way", 7);
         axi_write(REG_IRQ_ENABLE, (32'h1 << IRQ_BLOCK_DONE) | (32'h1 << IRQ_RELEASE_DONE));
         shootdown(way_keys[2], 1'b0);
         axi_write(REG_IRQ_ENABLE, 32'h0);
@@ -686,6 +722,25 @@ package rmu_tb_seq_pkg;
       tick(20);
       ptw_hold_line.delete(line);
       wait_idle();
+
+      // A READ ERROR ON EVERY WALK CONTEXT
+      // Every context holds a walk at once, and each walk's leaf read returns an error.
+      begin
+        bit [41:0] broken [$];
+        for (int i = 0; i < WALKS; i++) begin
+          broken.push_back(fresh_cluster(9'h0A9, i % 4));
+          mem_error[leaf_line_of(broken[i])] = 1'b1;
+          ptw_hold_line[leaf_line_of(broken[i])] = 1'b1;
+          send(load(broken[i], i % 8));
+        end
+        foreach (broken[i]) begin
+          wait_line_read(leaf_line_of(broken[i]));
+        end
+        foreach (broken[i]) begin
+          ptw_hold_line.delete(leaf_line_of(broken[i]));
+        end
+        wait_idle();
+      end
 
       // VALID PAGES THAT ARE NOT CONTIGUOUS
       key = fresh_cluster(9'h0A6, 0);
@@ -832,22 +887,141 @@ package rmu_tb_seq_pkg;
       wait_idle();
       tick(50);
 
-      // 64 STORES TO ONE CLUSTER
-      fill_table(0, 1, single);
-      count_before = received_count;
-      for (int i = 0; i < COUNT_MAX + 1; i++) begin
-        send(store(single[0], i % 8));
+      // 64 STORES TO ONE CLUSTER, IN EACH SLICE
+      // Once 63 stores are in flight, each round sends one more store, which waits at S1 for a
+      // count, and enough loads behind it to fill the slice's queue. They must all wait for a
+      // completion. Every round moves the queue's ring on by one place.
+      for (int slice_number = 0; slice_number < 4; slice_number++) begin
+        fill_table(slice_number, 1, single);
+        count_before = received_count;
+        for (int i = 0; i < COUNT_MAX; i++) begin
+          send(store(single[0], i % 8));
+        end
+        wait_received(count_before + COUNT_MAX, 2000);
+        for (int round = 0; round < SLICE_QUEUE; round++) begin
+          count_before = received_count;
+          send(store(single[0], round));
+          for (int i = 0; i < SLICE_QUEUE - 1; i++) begin
+            send(load(single[0], i));
+          end
+          tick(60);
+          if (received_count != count_before) begin
+            fail($sformatf("slice %0d: %0d requests passed a store that waits for its count", slice_number,
+                           received_count - count_before));
+          end
+          freed = complete_one(single[0]);
+          wait_received(count_before + SLICE_QUEUE, 300);
+        end
+        cpl_hold_key.delete(single[0]);
+        wait_idle();
+        tick(60);
       end
-      wait_received(count_before + COUNT_MAX, 2000);
-      tick(150);
-      if (received_count != count_before + COUNT_MAX) begin
-        fail($sformatf("%0d stores to one cluster in flight, %0d allowed", received_count - count_before, COUNT_MAX));
+
+      // 63 STORES ON EVERY ENTRY
+      // Each slice covers a quarter of the entries: slice k first holds one store on each entry
+      // below its quarter, so that its heavy clusters take the entries of that quarter.
+      begin
+        bit [41:0] pads [$];
+        bit [41:0] heavy [$];
+        int        per;
+        per = (ST_ENTRIES + 3) / 4;
+        for (int slice_number = 0; slice_number < 4; slice_number++) begin
+          for (int i = 0; i < per * slice_number && i < ST_ENTRIES; i++) begin
+            pads.push_back(fresh_cluster(9'h0B3, slice_number));
+          end
+        end
+        for (int i = 0; i < per; i++) begin
+          for (int slice_number = 0; slice_number < 4; slice_number++) begin
+            if (per * slice_number + i < ST_ENTRIES) begin
+              heavy.push_back(fresh_cluster(9'h0B3, slice_number));
+            end
+          end
+        end
+        foreach (pads[i]) begin
+          send(load(pads[i], 0));
+          cpl_hold_key[pads[i]] = 1'b1;
+        end
+        foreach (heavy[i]) begin
+          send(load(heavy[i], 0));
+          cpl_hold_key[heavy[i]] = 1'b1;
+        end
+        wait_idle();
+        foreach (pads[i]) begin
+          send(store(pads[i], i % 8));
+        end
+        wait_idle();
+        count_before = received_count;
+        for (int round = 0; round < COUNT_MAX; round++) begin
+          for (int i = 0; i < heavy.size(); i += 2) begin
+            if (i + 1 < heavy.size()) begin
+              send_pair(store(heavy[i], round % 8), store(heavy[i + 1], (round + 3) % 8));
+            end else begin
+              send(store(heavy[i], round % 8));
+            end
+          end
+        end
+        wait_received(count_before + COUNT_MAX * heavy.size(), 4000);
+        foreach (heavy[i]) begin
+          if (key_stores[heavy[i]] != COUNT_MAX) begin
+            fail($sformatf("cluster %011h holds %0d stores in flight, %0d expected", heavy[i],
+                           key_stores[heavy[i]], COUNT_MAX));
+          end
+        end
+        foreach (pads[i]) begin
+          cpl_hold_key.delete(pads[i]);
+        end
+        foreach (heavy[i]) begin
+          cpl_hold_key.delete(heavy[i]);
+        end
+        wait_idle(4000);
+        tick(60);
       end
-      freed = complete_one(single[0]);
-      wait_received(count_before + COUNT_MAX + 1, 300);
-      cpl_hold_key.delete(single[0]);
-      wait_idle();
-      tick(60);
+
+      // TWO STORES ON EVERY ENTRY OF EVERY SLICE
+      // Each entry holds two stores of one cluster, first with random keys and then with the
+      // complement of the key that the entry held, so that every key bit of every entry's compare
+      // is seen at both values. The first stores go in order on one lane.
+      begin
+        bit [41:0] entry_key [bit [7:0]];
+        for (int round = 0; round < 2; round++) begin
+          bit [41:0] keys_now [$];
+          for (int slice_number = 0; slice_number < 4; slice_number++) begin
+            for (int i = 0; i < ST_ENTRIES; i++) begin
+              bit [41:0] key;
+              key = {10'($urandom), $urandom};
+              if (round == 1 && entry_key.exists({2'(slice_number), 6'(i)})) begin
+                key = ~entry_key[{2'(slice_number), 6'(i)}];
+              end
+              key = key_in_slice(key, slice_number);
+              while (used_key.exists(key)) begin
+                key = key_in_slice(key ^ 42'h4, slice_number);
+              end
+              used_key[key] = 1'b1;
+              map_cluster(key, 12'($urandom), random_frame(), 2'b11, 8'h3C);
+              keys_now.push_back(key);
+              cpl_hold_key[key] = 1'b1;
+              send(load(key, i % 8));
+            end
+          end
+          wait_idle(4000);
+          foreach (keys_now[i]) begin
+            send(store(keys_now[i], 1), 0);
+          end
+          foreach (keys_now[i]) begin
+            send(store(keys_now[i], 6));
+          end
+          wait_idle(4000);
+          foreach (keys_now[i]) begin
+            if (key_stores[keys_now[i]] != 2) begin
+              fail($sformatf("cluster %011h holds %0d stores in flight, 2 expected", keys_now[i],
+                             key_stores[keys_now[i]]));
+            end
+            entry_key[last_handle[keys_now[i]]] = keys_now[i];
+            cpl_hold_key.delete(keys_now[i]);
+          end
+          wait_idle(4000);
+        end
+      end
 
       // COMPLETIONS OF A ZERO COUNT AND BEYOND THE TABLE
       cpl_inject.push_back(freed);
@@ -904,6 +1078,40 @@ package rmu_tb_seq_pkg;
       block_done_wait(300);
       release_command();
       table_is_free(3, "after bad completions");
+
+      // A BLOCK ON EVERY ENTRY WAITS FOR THAT ENTRY'S STORE
+      // Slice 1 owned none of the keys blocked above. Each of its entries holds one store, and the
+      // blocks go in entry order, so each must wait for its own completion and for no later entry.
+      fill_table(1, ST_ENTRIES, single);
+      foreach (single[i]) begin
+        send(store(single[i], i % 8));
+      end
+      wait_idle();
+      for (int entry = 0; entry < ST_ENTRIES; entry++) begin
+        bit [41:0] owner_key;
+        bit        found;
+        found = 1'b0;
+        foreach (single[i]) begin
+          if (last_handle[single[i]] == {2'd1, 6'(entry)}) begin
+            owner_key = single[i];
+            found = 1'b1;
+          end
+        end
+        if (!found) begin
+          fail($sformatf("no store of slice 1 took entry %0d", entry));
+          break;
+        end
+        write_sd_key(owner_key);
+        block_command(owner_key);
+        tick(40);
+        if (irq_level) begin
+          fail($sformatf("block_done while the store on entry %0d is not completed", entry));
+        end
+        cpl_hold_key.delete(owner_key);
+        block_done_wait(300);
+        release_command();
+      end
+      table_is_free(1, "after a block on every entry");
 
       // COMPLETIONS FROM BEFORE A RESET
       fill_table(1, 8, single);
@@ -1421,8 +1629,6 @@ package rmu_tb_seq_pkg;
       bit [41:0] neighbour;
       bit [41:0] later;
       bit [41:0] walking [$];
-      bit [46:0] new_leaf;
-      bit [63:0] ga;
       longint    live [$];
       longint    reads;
       start_rmu(1);
@@ -1456,14 +1662,7 @@ package rmu_tb_seq_pkg;
       end
 
       // move the leaf table of the region, then flush
-      ga = ga_of(later, 0, 12'h0);
-      new_leaf = allocate_table();
-      for (int page = 0; page < 8; page++) begin
-        write_entry(entry_address(new_leaf, ga_of(later, page, 12'h0), 4),
-                    make_pte(1'b1, 2'b11, 8'h3C, 40'h77_0000 + 40'(page), 12'h7F0));
-      end
-      leaf_line[entry_address(new_leaf, ga, 4) >> 6] = 1'b1;
-      write_entry(entry_address(table_of(ga, 3), ga, 3), make_directory(new_leaf));
+      move_leaf_table(later, 12'h7F0, 40'h77_0000);
       foreach (ptw_reads[i]) begin
         live.push_back(ptw_reads[i].serial);
       end
@@ -1500,6 +1699,90 @@ package rmu_tb_seq_pkg;
       send(store(later, 5));
       send(load(later, 6));
       wait_idle();
+
+      // THE LAST CACHE WRITE BEFORE A FLUSH
+      // One walk is the last to write both caches before its region's leaf table moves and the
+      // caches are flushed, so the walk of a neighbour after the flush must read all five levels.
+      begin
+        bit [41:0] writer;
+        bit [41:0] reader;
+        writer = fresh_cluster(9'h112, 0);
+        reader = key_in_slice(writer ^ 42'h2A, 3);
+        used_key[reader] = 1'b1;
+        map_cluster(reader, 12'h0C3, random_frame(), 2'b11, 8'h3C);
+        reads = ptw_read_count;
+        send(load(writer, 1));
+        wait_idle();
+        expect_reads("a walk from cold caches", reads, 5);
+        move_leaf_table(reader, 12'h7F1, 40'h78_0000);
+        axi_write(REG_CMD, CMD_FLUSH);
+        wait_irq("flush_done", 1500);
+        clear_irq_status();
+        reads = ptw_read_count;
+        send(load(reader, 2));
+        wait_idle();
+        expect_reads("a walk after the flush in the region of the last cache write", reads, 5);
+      end
+
+      // A FILL OFFERED AT THE FLUSH
+      // Slice 2 holds a store on every entry, and a block step of a new cluster waits there for a
+      // free one, so the fills of slice 2 stop. The first waits in the slice's fill buffer, the
+      // second in the fill router, and the walker still offers the third when that walk's region
+      // moves and the caches are flushed. The offered fill must be withdrawn and its walk end stale.
+      begin
+        bit [41:0] held_keys [$];
+        bit [41:0] early [$];
+        bit [41:0] blocker;
+        bit [41:0] moved;
+        bit [45:0] old_line;
+        axi_write(REG_IRQ_ENABLE, 32'h0);
+        fill_table(2, ST_ENTRIES, held_keys);
+        foreach (held_keys[i]) begin
+          send(store(held_keys[i], i % 8));
+        end
+        wait_idle();
+        blocker = fresh_cluster(9'h113, 2);
+        early.push_back(fresh_cluster(9'h113, 2));
+        early.push_back(fresh_cluster(9'h113, 2));
+        moved = fresh_cluster(9'h114, 2);
+        old_line = leaf_line_of(moved);
+        foreach (early[i]) begin
+          ptw_hold_line[leaf_line_of(early[i])] = 1'b1;
+          send(load(early[i], 2 * i));
+        end
+        ptw_hold_line[old_line] = 1'b1;
+        send(load(moved, 5));
+        foreach (early[i]) begin
+          wait_line_read(leaf_line_of(early[i]));
+        end
+        wait_line_read(old_line);
+        write_sd_key(blocker);
+        block_command(blocker);
+        tick(20);
+        foreach (early[i]) begin
+          ptw_hold_line.delete(leaf_line_of(early[i]));
+          tick(30);
+        end
+        ptw_hold_line.delete(old_line);
+        tick(30);
+        move_leaf_table(moved, 12'h7F2, 40'h79_0000);
+        axi_write(REG_CMD, CMD_FLUSH);
+        tick(40);
+        void'(complete_one(held_keys[0]));
+        wait_events((32'h1 << IRQ_BLOCK_DONE) | (32'h1 << IRQ_FLUSH_DONE), "block_done and flush_done", 1500);
+        sd_done_seen = 1'b1;
+        axi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_RELEASE_DONE);
+        release_command();
+        foreach (held_keys[i]) begin
+          cpl_hold_key.delete(held_keys[i]);
+        end
+        wait_idle();
+        expect_leaf_reads(moved, 1, "the walk after the flush, through the moved leaf table");
+        if (line_reads[old_line] != 1) begin
+          fail($sformatf("old leaf line of cluster %011h read %0d times, once expected", moved,
+                         line_reads[old_line]));
+        end
+      end
     endtask
 
     // =====================================================================================================
@@ -1534,6 +1817,39 @@ package rmu_tb_seq_pkg;
         if (west_first_send != west_first_credit) begin
           fail("the first header after the reset did not leave in the cycle its credit arrived");
         end
+      end
+
+      // A RESET WITH SETS ACROSS EACH SLICE CACHED, THEN NEW PAGE TABLES
+      // The tag clear must reach every set, so no cluster cached before the reset translates by its
+      // old entry once its pages have moved.
+      begin
+        bit [41:0] cached [$];
+        for (int slice_number = 0; slice_number < 4; slice_number++) begin
+          for (int i = 0; i < 16; i++) begin
+            cached.push_back(fresh_cluster(9'h121, slice_number, 2'b11, 8'h3C,
+                                           16 * i + (i + 4 * slice_number) % 16));
+          end
+        end
+        foreach (cached[i]) begin
+          send(load(cached[i], i % 8));
+        end
+        wait_idle();
+        traffic_on = 1'b1;
+        fork
+          traffic(cached, 70, 30);
+        join_none
+        tick(60);
+        traffic_on = 1'b0;
+        reset_rmu(1);
+        foreach (cached[i]) begin
+          migrate(cached[i]);
+        end
+        configure();
+        wait_ready();
+        foreach (cached[i]) begin
+          send(load(cached[i], (i + 3) % 8));
+        end
+        wait_idle();
       end
     endtask
 

@@ -581,14 +581,18 @@ to the top:
 * In shift mode the top keeps 40% of the 5 ns period at its own ports, so
   the partitions take half the period, leaving 500 ps for the wire between.
 
-=================================================  ===========  ============
-ports (functional mode, 1 ns)                      input delay  output delay
-=================================================  ===========  ============
-all others, ``rst_n``, ``scan_en``, ``test_mode``  550 ps       450 ps
-walker ``ptw_``                                    500 ps       550 ps
-``scan_in``, ``scan_out``                          700 ps       700 ps
-=================================================  ===========  ============
+=====================================  ===========  ============
+ports (functional mode, 1 ns)          input delay  output delay
+=====================================  ===========  ============
+all others and ``rst_n``               550 ps       450 ps
+walker ``ptw_``                        500 ps       550 ps
+``scan_in``, ``scan_out``              700 ps       700 ps
+``scan_en``, ``test_mode``             0 ps
+=====================================  ===========  ============
 
+``scan_en`` and ``test_mode`` are static in functional mode, and their trees
+are timed from the clock edge so that they reach every flop and clock gate
+within one core period, at the top as in the partitions.
 Every minimum delay is zero. In shift mode every port takes 2.5 ns each
 way. The top's own budgets at its ports are those of the interface.
 

@@ -37,7 +37,7 @@ reason = "Mux-D scan is inserted after the floorplan and stitched after placemen
 # Every port meets a register at the partition edge, and the spine of the top
 # takes the time outside (the specification's partition budgets).
 [[timing.port]]
-name = ["lk_*", "fill_*", "sd_*", "cpl_*", "res_*", "rpt_*", "init_done", "rst_n", "scan_en", "test_mode"]
+name = ["lk_*", "fill_*", "sd_*", "cpl_*", "res_*", "rpt_*", "init_done", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.550]
 output_ns = [0.0, 0.450]

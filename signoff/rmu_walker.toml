@@ -38,7 +38,7 @@ reason = "Mux-D scan is inserted after the floorplan and stitched after placemen
 # takes the time outside, and the page-table pins add the top's port buffer
 # and wire to its own east budget (the specification's partition budgets).
 [[timing.port]]
-name = ["cfg_root*", "wr_*", "wa_*", "fill_*", "wrpt_*", "rt_*", "sd_*", "flush_*", "init_done", "rst_n", "scan_en", "test_mode"]
+name = ["cfg_root*", "wr_*", "wa_*", "fill_*", "wrpt_*", "rt_*", "sd_*", "flush_*", "init_done", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.550]
 output_ns = [0.0, 0.450]

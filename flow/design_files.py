@@ -1,0 +1,4 @@
+import json
+import sys
+
+print(" ".join(json.load(open(sys.argv[1]))["files"]))

@@ -1,0 +1,88 @@
+# OPENROAD-FLOW-SCRIPTS BY LEVEL
+# Each level builds in build/flow/LEVEL from the project's root with a fixed
+# thread count, so that runs repeat. A stage reruns when the content of its
+# inputs changes (flow/stage.py). make flow-LEVEL-STAGE runs one stage and
+# those before it, make flow-LEVEL all of them up to the placement report.
+
+FLOW_WORK := build/flow
+FLOW_THREADS := 8
+PYTHON ?= python3
+
+# The platform's list is replaced on the command line, where it wins. DFFHQx4
+# has no scan twin, and the scan flops must stay usable for repair.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+flow_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK)/$(1) NUM_CORES=$(FLOW_THREADS)
+flow_orfs = $(call flow_run,$(1)) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(if $(FLOW_FILES_$(1)),VERILOG_FILES='$(abspath $(FLOW_FILES_$(1)))')
+flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
+flow_stage = $(PYTHON) flow/stage.py --stamp $(FLOW_WORK)/$(1)/$(2).stamp --log $(FLOW_WORK)/$(1)/$(2).log
+# FLOW_FILES_LEVEL on the command line replaces the design's file list.
+flow_rtl = $(or $(FLOW_FILES_$(1)),$(shell $(PYTHON) flow/design_files.py designs/$(1).json))
+flow_common = flow/common.mk flow/$(1)/config.mk
+
+# The top reads the partitions' abstracts and timing views.
+flow_blocks_rmu_top := rmu_slice rmu_walker
+flow_views = $(foreach block,$(flow_blocks_$(1)),$(FLOW_WORK)/$(block)/abstract.stamp)
+flow_corners := slow typical fast
+
+.PHONY: flow $(foreach level,$(LEVELS),flow-$(level) $(foreach stage,synth floorplan place report abstract early,flow-$(level)-$(stage)))
+
+flow: $(foreach level,$(LEVELS),flow-$(level))
+
+define FLOW_LEVEL
+flow-$(1): flow-$(1)-report
+
+flow-$(1)-synth: $(foreach block,$(flow_blocks_$(1)),flow-$(block)-abstract)
+	$(call flow_stage,$(1),synth) --results $(call flow_results,$(1))/1_synth.odb \
+	  --inputs $(call flow_rtl,$(1)) $(call flow_common,$(1)) $(wildcard flow/$(1)/synth*.tcl) constraints/$(1)/timing.sdc $(call flow_views,$(1)) \
+	  -- $(call flow_orfs,$(1)) clean_synth synth
+
+flow-$(1)-floorplan: flow-$(1)-synth
+	$(call flow_stage,$(1),floorplan) --results $(call flow_results,$(1))/2_floorplan.odb \
+	  --inputs $(FLOW_WORK)/$(1)/synth.stamp $(call flow_common,$(1)) $(wildcard flow/$(1)/*.tcl) \
+	    flow/scripts/core_size.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn_partition.tcl \
+	  -- $(call flow_orfs,$(1)) do-floorplan
+
+flow-$(1)-place: flow-$(1)-floorplan
+	$(call flow_stage,$(1),place) --results $(call flow_results,$(1))/3_place.odb \
+	  --inputs $(FLOW_WORK)/$(1)/floorplan.stamp $(call flow_common,$(1)) flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl \
+	  -- $(call flow_orfs,$(1)) do-place
+
+# Figures, worst paths, congestion and a picture of the placed level
+flow-$(1)-report: flow-$(1)-place
+	$(call flow_stage,$(1),report) --results $(FLOW_WORK)/$(1)/place.json $(FLOW_WORK)/$(1)/place.png \
+	  --inputs $(FLOW_WORK)/$(1)/place.stamp flow/scripts/report_place.tcl flow/scripts/image.tcl flow/scripts/image_view.tcl \
+	  -- sh -c "$(call flow_run,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report \
+	    RMU_REPORT=$(CURDIR)/$(FLOW_WORK)/$(1)/place.json && \
+	    QT_QPA_PLATFORM=offscreen RMU_IMAGE_DB=$(CURDIR)/$(call flow_results,$(1))/3_place.odb \
+	    RMU_IMAGE=$(CURDIR)/$(FLOW_WORK)/$(1)/place.png openroad -no_init -exit flow/scripts/image.tcl"
+
+# Timing views, one corner a session, and the abstract LEF. They are written
+# from the placed block until the routed one is at hand.
+flow-$(1)-abstract: flow-$(1)-place
+	$(call flow_stage,$(1),abstract) \
+	  --results $(foreach corner,$(flow_corners),$(call flow_results,$(1))/$(1)_$(corner).lib) $(call flow_results,$(1))/$(1).lef \
+	  --inputs $(FLOW_WORK)/$(1)/place.stamp flow/scripts/write_views.tcl constraints/$(1)/timing.sdc \
+	  -- sh -c "$(foreach corner,$(flow_corners),$(call flow_run,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$(corner) RMU_VIEW_CORNER=$(corner) RMU_VIEW_SOURCE=3_place &&) true"
+
+# Constraints and taps of the placed level against the signoff limits
+flow-$(1)-early: flow-$(1)-place
+	signoff run signoff/$(1).toml --early $(call flow_results,$(1))/3_place.odb --out $(FLOW_WORK)/early_$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call FLOW_LEVEL,$(level))))
+
+# FLOORPLAN CHECK
+# check-floorplan-fails builds a placed slice that breaks the targets from
+# tests/cases/floorplan_bad.tcl, and passes only if the check refuses it.
+.PHONY: check-floorplan check-floorplan-fails $(foreach level,$(LEVELS),check-floorplan-$(level))
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+$(foreach level,$(LEVELS),check-floorplan-$(level)): check-floorplan-%: flow-%-place
+	$(PYTHON) scripts/check_floorplan.py $* $(call flow_results,$*)/3_place.odb
+
+check-floorplan-fails: flow-rmu_slice-place
+	openroad -no_init -exit -threads 1 tests/cases/floorplan_bad.tcl
+	! $(PYTHON) scripts/check_floorplan.py rmu_slice $(FLOW_WORK)/floorplan_bad.odb > $(FLOW_WORK)/floorplan_bad.log
+	grep -q "FLOORPLAN CHECK FAILED" $(FLOW_WORK)/floorplan_bad.log

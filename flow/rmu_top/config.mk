@@ -1,0 +1,45 @@
+export DESIGN_NAME = rmu_top
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+# HARDENED PARTITIONS AND REGISTER FILES
+# The partitions come in as their abstracts and timing views, written by
+# flow-LEVEL-abstract one corner a session.
+RMU_BLOCKS = rmu_slice rmu_walker
+rmu_block = $(RMU_ROOT)/build/flow/$(1)/results/asap7/$(1)/base/$(1)$(2)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(foreach block,$(RMU_BLOCKS),$(call rmu_block,$(block),.lef))
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(foreach block,$(RMU_BLOCKS),$(call rmu_block,$(block),_slow.lib))
+# Synthesis keeps the partitions as black boxes from their RTL: their timing
+# views, read as white boxes, fail elaboration. It reads the SRAM views only
+# so that the SRAM wrappers among the design's files elaborate.
+export SYNTH_BLACKBOXES = $(RMU_BLOCKS)
+export SYNTH_CANONICALIZE_TCL = $(RMU_FLOW)/rmu_top/synth_blocks.tcl
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(foreach block,$(RMU_BLOCKS),$(call rmu_block,$(block),_fast.lib))
+export ADDITIONAL_TYPICAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(foreach block,$(RMU_BLOCKS),$(call rmu_block,$(block),_typical.lib))
+export ADDITIONAL_GDS = $(foreach block,$(RMU_BLOCKS),$(RMU_ROOT)/build/flow/$(block)/results/asap7/$(block)/base/6_final.gds)
+# The register file ships no layout.
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# West to east: a strip for the input registers, FIFOs and steering, two
+# columns of slices with a plain channel after each, and the walker over the
+# east region. The spine of top logic runs between the two rows of slices.
+export PRE_FLOORPLAN_TCL = $(RMU_FLOW)/rmu_top/outline.tcl
+export RMU_WEST_STRIP = 48
+export RMU_CHANNEL = 12
+export RMU_SPINE = 40
+export MACRO_PLACEMENT_TCL = $(RMU_FLOW)/rmu_top/macros.tcl
+export IO_CONSTRAINTS = $(RMU_FLOW)/rmu_top/pins.tcl
+export PDN_TCL = $(RMU_FLOW)/rmu_top/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+# The reset synchroniser keeps its stages in order within a chain.
+export RMU_SCAN_ORDERED = *reset_sync*
+
+# CLOCK TREE
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,42 @@
+# PINS
+# req_ on the west edge; ptw_ on the east edge beside the walker, xlt_ and
+# cpl_ below it beside the east region; s_axi_ and irq on the north edge
+# above the east region; clock, reset and test on the south edge in the
+# channel between the slice columns, the one gap there that leads to the spine.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_urx [expr {[$core xMax] / double($dbu)}]
+set core_ury [expr {[$core yMax] / double($dbu)}]
+set slice [[ord::get_db] findMaster rmu_slice]
+set walker [[ord::get_db] findMaster rmu_walker]
+set slice_width [expr {[$slice getWidth] / double($dbu)}]
+set walker_width [expr {[$walker getWidth] / double($dbu)}]
+set walker_height [expr {[$walker getHeight] / double($dbu)}]
+
+proc ports {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+set walker_south [expr {$core_ury - $walker_height}]
+set east_region [expr {$core_urx - $walker_width}]
+set channel_west [expr {$core_llx + $::env(RMU_WEST_STRIP) + $slice_width}]
+set channel_east [expr {$channel_west + $::env(RMU_CHANNEL)}]
+
+set_io_pin_constraint -pin_names [ports req_*] -region left:*
+set_io_pin_constraint -pin_names [ports ptw_*] -region [format "right:%.2f-%.2f" $walker_south $core_ury]
+set_io_pin_constraint -pin_names [ports {xlt_* cpl_*}] -region [format "right:%.2f-%.2f" $core_lly [expr {$walker_south - 2.0}]]
+set_io_pin_constraint -pin_names [ports {s_axi_* irq}] -region [format "top:%.2f-%.2f" $east_region $core_urx]
+set_io_pin_constraint -pin_names [ports {clk rst_n axi_clk_en scan_en test_mode scan_in* scan_out*}] \
+  -region [format "bottom:%.2f-%.2f" $channel_west $channel_east]

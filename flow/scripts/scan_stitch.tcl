@@ -1,0 +1,204 @@
+# SCAN CHAINS
+# A chain runs from a scan_in bit that drives nothing to the scan_out bit of
+# the same index that the RTL ties low. The scan flops are split by x into as
+# many groups of equal length, and each group is stitched in a serpentine
+# over bands of RMU_SCAN_BAND um. Flops that match RMU_SCAN_ORDERED (a
+# synchroniser) stay together in the order of their data path, and never end
+# a chain. The scan enable reaches the flops through a tree of buffers, each
+# driving RMU_SCAN_FANOUT neighbours along the chains: left as one net of
+# 11,000 loads, it stalls the resizer.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc driven_by_logic {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set bits {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit]} continue
+  set scan_in [$block findBTerm "scan_in\[$bit\]"]
+  if {[driven_by_logic [$bterm getNet]]} continue
+  if {$scan_in eq "NULL" || [llength [[$scan_in getNet] getITerms]] > 0} {
+    utl::error FLW 905 "scan_out\[$bit\] is tied off but scan_in\[$bit\] is not free."
+  }
+  lappend bits $bit
+}
+set bits [lsort -integer $bits]
+if {![llength $bits]} {
+  utl::error FLW 906 "No free scan ports."
+}
+
+# Scan flops and the units they are stitched in
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
+}
+# The flop among members that feeds D, through at most two buffers or inverters
+proc source_flop {inst members} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {$driver in $members} { return $driver }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    }
+    if {[llength $inputs] != 1} { return "" }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+set ordered_patterns [expr {[info exists ::env(RMU_SCAN_ORDERED)] ? $::env(RMU_SCAN_ORDERED) : {}}]
+set ordered {}
+set units {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm SI] getNet] ne "NULL"} continue
+  set grouped 0
+  foreach pattern $ordered_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      dict lappend ordered $pattern $inst
+      set grouped 1
+    }
+  }
+  if {!$grouped} {
+    lappend units [list {*}[center $inst] $inst]
+  }
+}
+
+# Each synchroniser in data-path order: every flop after the one that feeds it
+dict for {pattern members} $ordered {
+  set chain {}
+  foreach inst $members {
+    if {[source_flop $inst $members] eq ""} { set chain [list $inst] }
+  }
+  while {[llength $chain] < [llength $members]} {
+    set next ""
+    foreach inst $members {
+      if {$inst ni $chain && [source_flop $inst $members] eq [lindex $chain end]} { set next $inst }
+    }
+    if {$next eq ""} {
+      utl::error FLW 907 "Flops matching $pattern do not form one chain of stages."
+    }
+    lappend chain $next
+  }
+  lappend units [list {*}[center [lindex $chain 0]] {*}$chain]
+}
+
+# Split by x into chains of equal length
+set flop_count 0
+foreach unit $units { incr flop_count [expr {[llength $unit] - 2}] }
+set per_chain [expr {int(ceil(double($flop_count) / [llength $bits]))}]
+set band [expr {round($::env(RMU_SCAN_BAND) * $dbu * 2)}]
+
+set groups {}
+set group {}
+set length 0
+foreach unit [lsort -integer -index 0 $units] {
+  lappend group $unit
+  incr length [expr {[llength $unit] - 2}]
+  if {$length >= $per_chain && [llength $groups] < [llength $bits] - 1} {
+    lappend groups $group
+    set group {}
+    set length 0
+  }
+}
+lappend groups $group
+
+# Stitch each group
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+set stitched {}
+foreach bit $bits group $groups {
+  set serpentine {}
+  foreach unit $group {
+    lassign $unit x y
+    set column [expr {$x / $band}]
+    lappend serpentine [list $column [expr {$column % 2 ? -$y : $y}] $unit]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $serpentine]] {
+    lappend order [lindex $entry 2]
+  }
+  if {[llength [lindex $order end]] > 3 && [llength $order] > 1} {
+    set order [list {*}[lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+  }
+
+  set flops {}
+  foreach unit $order { lappend flops {*}[lrange $unit 2 end] }
+  lappend stitched {*}$flops
+
+  set scan_in [$block findBTerm "scan_in\[$bit\]"]
+  set net [$scan_in getNet]
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $net
+    }
+  }
+
+  # The scan output leaves its tie-off for the last flop.
+  set scan_out [$block findBTerm "scan_out\[$bit\]"]
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  set terms [$tie_net getITerms]
+  if {![llength [$tie_net getBTerms]] && [llength $terms] <= 1} {
+    foreach iterm $terms {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tie_net
+  }
+
+  puts $report "scan_in\[$bit\] -> scan_out\[$bit\]: [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+  if {[llength $flops] > $::env(RMU_SCAN_MAX_LENGTH)} {
+    utl::warn FLW 908 "Chain $bit has [llength $flops] flops, over $::env(RMU_SCAN_MAX_LENGTH)."
+  }
+}
+close $report
+
+# Scan enable tree, built from the flops up
+proc enable_tree {block loads level} {
+  set fanout $::env(RMU_SCAN_FANOUT)
+  set enable_net [[$block findBTerm scan_en] getNet]
+  if {[llength $loads] <= $fanout} {
+    foreach iterm $loads { $iterm connect $enable_net }
+    return
+  }
+  set master [[ord::get_db] findMaster $::env(RMU_SCAN_BUFFER)]
+  set inputs {}
+  for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+    set group [lrange $loads $first [expr {$first + $fanout - 1}]]
+    set name "scan_enable_${level}_[expr {$first / $fanout}]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    set x 0
+    set y 0
+    foreach iterm $group {
+      $iterm connect $net
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {[$box xMin] / [llength $group]}]
+      incr y [expr {[$box yMin] / [llength $group]}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    lappend inputs [$buffer findITerm A]
+  }
+  enable_tree $block $inputs [expr {$level + 1}]
+}
+enable_tree $block [lmap flop $stitched { $flop findITerm SE }] 0
+global_connect
+utl::info FLW 909 "Stitched $flop_count scan flops into [llength $bits] chains."

@@ -1,0 +1,22 @@
+# TIMING VIEWS AND ABSTRACT
+# One corner a session: with several loaded, every view gets the slow
+# clock-to-output. The SDC is read without its driving cell, which
+# write_timing_model would count into every arc.
+set corner $::env(RMU_VIEW_CORNER)
+set design $::env(DESIGN_NAME)
+set libraries [dict get {slow SLOW_LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES} $corner]
+foreach library $::env($libraries) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/$::env(RMU_VIEW_SOURCE).odb
+set ::env(RMU_TIMING_VIEW) 1
+read_sdc $::env(RMU_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The view counts from the clock pin; the top adds its own latency.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner $::env(RESULTS_DIR)/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
+}

@@ -1,0 +1,8 @@
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,utilization_pct,hold_within_5ps,data_nets_70_90ps,slvt_pct,flops,note
+slice-1,rmu_slice,place,-221.2,-382258.5,1.4,not run,n/a at placement,3176.9,23101,53.1,12,4,17.6,3087,first slice RTL; repair_design only at placement
+slice-2,rmu_slice,place,-5.3,-57.5,5.2,0,n/a at placement,2891.5,20458,49.6,0,2,18.0,3089,slice RTL of 01:02; setup repair at placement (worst 10%)
+walker-1,rmu_walker,place,46.0,0.0,-12.1,0,n/a at placement,3451.0,24735,47.2,320,13,16.0,3314,first walker RTL; core 114.2 x 90.7 at growth 1.45
+slice-3,rmu_slice,place,7.6,0.0,2.2,0,n/a at placement,2840.7,19977,48.9,1,5,11.5,3089,core 178.2 x 98.0 for a 2.2:1 top; RTL of 01:28
+walker-2,rmu_walker,place,30.1,0.0,-12.2,0,n/a at placement,3437.8,24663,50.5,376,15,16.0,3314,"core 98.6 x 98.0, growth 1.32"
+slice-4,rmu_slice,place,11.2,0.0,-1.4,0,n/a at placement,2425.5,16987,49.7,12,4,11.0,2592,scan enable tree at stitch; slice RTL with clock gates
+walker-3,rmu_walker,place,-0.4,-0.4,-13.3,0,n/a at placement,3065.5,19387,52.2,420,22,10.6,3641,scan enable tree at stitch; walker RTL with clock gates

@@ -29,7 +29,7 @@ cpl_valid            in   2      east    a store completion
 cpl_handle0, 1       in   8      east    store handle of each completion
 ptw_req_valid        out  1      east    page-table line read
 ptw_req_ready        in   1      east
-ptw_req_line         out  46     east    line address, RPA[51:6]
+ptw_req_line         out  41     east    line address, RPA[46:6]
 ptw_req_id           out  4      east    read ID
 ptw_rsp_valid        in   1      east    line returned
 ptw_rsp_id           in   4      east
@@ -119,7 +119,7 @@ before a reset can arrive after it.
 Page-table port
 ---------------
 
-The RMU reads 64-byte lines by ID. A read is taken when ``ptw_req_valid`` and
+The RMU reads 64-byte lines by ID. Page tables lie below 2^47 bytes, so a line address has 41 bits. A read is taken when ``ptw_req_valid`` and
 ``ptw_req_ready`` are both high. Each ID has at most one read outstanding.
 Responses may come back in any order and at any later cycle, one a cycle,
 and are always taken. The memory behind the port must discard every

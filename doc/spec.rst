@@ -634,7 +634,7 @@ res_slot                  out     6
 res_replay                out     1
 res_hdr                   out     128    translated header (done), request header (miss, blocked)
 rpt_valid                 out     1      walk report
-rpt_kind                  out     2      filled or dropped
+rpt_dropped               out     1      0 filled, 1 dropped
 rpt_walk                  out     4
 init_done                 out     1      tag clear finished
 ========================  ======  =====  =======================================================
@@ -673,7 +673,7 @@ fill_key                  out     42
 fill_domain               out     8
 fill_entry                out     62
 wrpt_valid                out     1      walker's own report
-wrpt_kind                 out     2      stale or fault
+wrpt_fault                out     1      0 stale, 1 fault
 wrpt_walk                 out     4
 wrpt_cause                out     3      fault cause for the starter
 rt_valid                  in      1      retire a walk
@@ -687,7 +687,7 @@ flush_done                out     1      pulse
 init_done                 out     1      walk caches cleared
 ptw_req_valid             out     1      page-table line read
 ptw_req_ready             in      1
-ptw_req_line              out     46     line address, RPA[51:6]
+ptw_req_line              out     41     line address, RPA[46:6]
 ptw_req_id                out     4      walk ID
 ptw_rsp_valid             in      1      line returned, any order, no back-pressure
 ptw_rsp_id                in      4

@@ -59,3 +59,12 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift mode the synchroniser's flops are part of a scan chain and test_mode holds the synchronised reset inactive"
+
+# PORT BUDGETS
+# The specification gives scan ports no functional budget. They take the
+# south edge's 500 ps each way, as written in the SDC.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]

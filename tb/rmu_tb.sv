@@ -20,7 +20,7 @@ module rmu_tb;
   logic [7:0]   cpl_handle1;
   logic         ptw_req_valid;
   logic         ptw_req_ready;
-  logic [45:0]  ptw_req_line;
+  logic [40:0]  ptw_req_line;
   logic [3:0]   ptw_req_id;
   logic         ptw_rsp_valid;
   logic [3:0]   ptw_rsp_id;

@@ -4,7 +4,7 @@ module rmu_tb_ptw (
   input  logic         rst_n,
   input  logic         ptw_req_valid,
   output logic         ptw_req_ready,
-  input  logic [45:0]  ptw_req_line,
+  input  logic [40:0]  ptw_req_line,
   input  logic [3:0]   ptw_req_id,
   output logic         ptw_rsp_valid,
   output logic [3:0]   ptw_rsp_id,

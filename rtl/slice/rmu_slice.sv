@@ -45,7 +45,7 @@ module rmu_slice
   output logic [HDR_W-1:0]       res_hdr,
 
   output logic                   rpt_valid,
-  output logic [1:0]             rpt_kind,
+  output logic                   rpt_dropped,
   output logic [WALK_W-1:0]      rpt_walk,
 
   output logic                   init_done
@@ -553,7 +553,7 @@ module rmu_slice
       res_slot <= '0;
       res_replay <= 1'b0;
       rpt_valid <= 1'b0;
-      rpt_kind <= RPT_FILLED;
+      rpt_dropped <= 1'b0;
       rpt_walk <= '0;
       lk_credit <= 1'b0;
       sd_ack <= 1'b0;
@@ -573,7 +573,7 @@ module rmu_slice
       end
       rpt_valid <= s3_fill;
       if (s3_fill) begin
-        rpt_kind <= s3_blocked ? RPT_DROPPED : RPT_FILLED;
+        rpt_dropped <= s3_blocked;
         rpt_walk <= fill_walk_q;
       end
       lk_credit <= lookup_take;

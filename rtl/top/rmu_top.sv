@@ -32,7 +32,7 @@ module rmu_top
   // east page-table port
   output logic         ptw_req_valid,
   input  logic         ptw_req_ready,
-  output logic [45:0]  ptw_req_line,
+  output logic [40:0]  ptw_req_line,
   output logic [3:0]   ptw_req_id,
   input  logic         ptw_rsp_valid,
   input  logic [3:0]   ptw_rsp_id,
@@ -120,6 +120,7 @@ module rmu_top
   logic [SLICES-1:0]        res_replay;
   logic [SLICES-1:0][127:0] res_hdr;
   logic [SLICES-1:0]        rpt_valid;
+  logic [SLICES-1:0]        rpt_dropped;
   logic [SLICES-1:0][1:0]   rpt_kind;
   logic [SLICES-1:0][3:0]   rpt_walk;
 
@@ -168,6 +169,7 @@ module rmu_top
   logic [3:0]               wa_walk;
   logic                     wa_new;
   logic                     wrpt_valid;
+  logic                     wrpt_fault;
   logic [1:0]               wrpt_kind;
   logic [3:0]               wrpt_walk;
   logic [2:0]               wrpt_cause;
@@ -361,7 +363,7 @@ module rmu_top
     .res_replay  (res_replay[0]),
     .res_hdr     (res_hdr[0]),
     .rpt_valid   (rpt_valid[0]),
-    .rpt_kind    (rpt_kind[0]),
+    .rpt_dropped (rpt_dropped[0]),
     .rpt_walk    (rpt_walk[0]),
     .init_done   (slice_init_done[0])
   );
@@ -402,7 +404,7 @@ module rmu_top
     .res_replay  (res_replay[1]),
     .res_hdr     (res_hdr[1]),
     .rpt_valid   (rpt_valid[1]),
-    .rpt_kind    (rpt_kind[1]),
+    .rpt_dropped (rpt_dropped[1]),
     .rpt_walk    (rpt_walk[1]),
     .init_done   (slice_init_done[1])
   );
@@ -443,7 +445,7 @@ module rmu_top
     .res_replay  (res_replay[2]),
     .res_hdr     (res_hdr[2]),
     .rpt_valid   (rpt_valid[2]),
-    .rpt_kind    (rpt_kind[2]),
+    .rpt_dropped (rpt_dropped[2]),
     .rpt_walk    (rpt_walk[2]),
     .init_done   (slice_init_done[2])
   );
@@ -484,7 +486,7 @@ module rmu_top
     .res_replay  (res_replay[3]),
     .res_hdr     (res_hdr[3]),
     .rpt_valid   (rpt_valid[3]),
-    .rpt_kind    (rpt_kind[3]),
+    .rpt_dropped (rpt_dropped[3]),
     .rpt_walk    (rpt_walk[3]),
     .init_done   (slice_init_done[3])
   );
@@ -538,6 +540,15 @@ module rmu_top
     .head_slice  (staging_slice),
     .head_hdr    (staging_hdr)
   );
+
+  // Slices report filled or dropped, the walker stale or fault.
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      rpt_kind[k] = {1'b0, rpt_dropped[k]};
+    end
+  end
+
+  assign wrpt_kind = {1'b1, wrpt_fault};
 
   rmu_replay u_replay (
     .clk            (clk),
@@ -604,7 +615,7 @@ module rmu_top
     .fill_domain   (walker_fill_domain),
     .fill_entry    (walker_fill_entry),
     .wrpt_valid    (wrpt_valid),
-    .wrpt_kind     (wrpt_kind),
+    .wrpt_fault    (wrpt_fault),
     .wrpt_walk     (wrpt_walk),
     .wrpt_cause    (wrpt_cause),
     .rt_valid      (rt_valid),

@@ -29,7 +29,7 @@ module rmu_walker
   output logic [CE_W-1:0]        fill_entry,
 
   output logic                   wrpt_valid,
-  output logic [1:0]             wrpt_kind,
+  output logic                   wrpt_fault,
   output logic [WALK_W-1:0]      wrpt_walk,
   output logic [2:0]             wrpt_cause,
 
@@ -47,7 +47,7 @@ module rmu_walker
 
   output logic                   ptw_req_valid,
   input  logic                   ptw_req_ready,
-  output logic [45:0]            ptw_req_line,
+  output logic [40:0]            ptw_req_line,
   output logic [WALK_W-1:0]      ptw_req_id,
   input  logic                   ptw_rsp_valid,
   input  logic [WALK_W-1:0]      ptw_rsp_id,
@@ -396,7 +396,7 @@ module rmu_walker
     .walk_error   (walk_error),
     .report_grant (report_grant),
     .wrpt_valid   (wrpt_valid),
-    .wrpt_kind    (wrpt_kind),
+    .wrpt_fault   (wrpt_fault),
     .wrpt_walk    (wrpt_walk),
     .wrpt_cause   (wrpt_cause)
   );

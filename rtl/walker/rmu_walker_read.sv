@@ -12,7 +12,7 @@ module rmu_walker_read
 
   output logic                       ptw_req_valid,
   input  logic                       ptw_req_ready,
-  output logic [45:0]                ptw_req_line,
+  output logic [40:0]                ptw_req_line,
   output logic [WALK_W-1:0]          ptw_req_id
 );
 
@@ -81,13 +81,10 @@ module rmu_walker_read
 
   always_ff @(posedge clk) begin
     if (open) begin
-      ptw_req_line[40:0] <= line;
+      ptw_req_line <= line;
       ptw_req_id <= pick_walk;
     end
   end
-
-  // Tables lie below 2^47.
-  assign ptw_req_line[45:41] = '0;
 
   // WALK STATE
   assign offered = ptw_req_valid ? WALKS'(1) << ptw_req_id : '0;

@@ -10,7 +10,7 @@ module rmu_walker_report
   output logic [WALKS-1:0]     report_grant,
 
   output logic                 wrpt_valid,
-  output logic [1:0]           wrpt_kind,
+  output logic                 wrpt_fault,
   output logic [WALK_W-1:0]    wrpt_walk,
   output logic [2:0]           wrpt_cause
 );
@@ -50,10 +50,10 @@ module rmu_walker_report
   always_ff @(posedge clk) begin
     wrpt_walk <= grant_walk;
     if (stale) begin
-      wrpt_kind <= RPT_STALE;
+      wrpt_fault <= 1'b0;
       wrpt_cause <= CAUSE_NONE;
     end else begin
-      wrpt_kind <= RPT_FAULT;
+      wrpt_fault <= 1'b1;
       wrpt_cause <= walk_err ? CAUSE_WALK_ERR : CAUSE_UNMAPPED;
     end
   end

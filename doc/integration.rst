@@ -56,8 +56,8 @@ Test
 
 * ``test_mode`` = 1 opens every clock gate and holds the internal reset
   inactive. ``scan_en`` = 1 shifts.
-* There are 24 chains: 0 to 15 through the four slices (four each), 16 to
-  19 through the walker and 20 to 23 through the top's own logic. Each holds
+* There are 32 chains: 0 to 15 through the four slices (four each), 16 to
+  19 through the walker and 20 to 31 through the top's own logic. Each holds
   at most 1,000 flops. The scan flops have only an inverting output, so a
   chain inverts every stage.
 * Shift runs at 200 MHz.

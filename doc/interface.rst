@@ -17,8 +17,8 @@ rst_n                in   1      south   reset, active low, asynchronous in
 axi_clk_en           in   1      south   one-in-two enable of the chip's AXI clock; high in the core cycle before each AXI edge
 scan_en              in   1      south   scan shift enable
 test_mode            in   1      south   test mode: clock gates open
-scan_in              in   24     south   scan chain inputs
-scan_out             out  24     south   scan chain outputs
+scan_in              in   32     south   scan chain inputs
+scan_out             out  32     south   scan chain outputs
 req_valid            in   2      west    a header on lane 0 or 1
 req_hdr0, req_hdr1   in   128    west    request header of each lane
 req_credit           out  2      west    one credit returned on the lane

@@ -735,7 +735,9 @@ through the two synchronizer flops. The reset registers after it are
 ordinary scan flops that the patterns load.
 
 Scan is full mux-D scan with chains of at most 1,000 flops, four a partition
-and four for the top's own logic, all brought to the south edge. Clock gates
+and twelve for the top's own logic, all brought to the south edge. The
+top's own logic holds about 11,500 flops after synthesis, so it needs at
+least twelve chains. Clock gates
 take ``test_mode`` on their test enable.
 
 Floorplan

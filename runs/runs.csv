@@ -6,3 +6,5 @@ slice-3,rmu_slice,place,7.6,0.0,2.2,0,n/a at placement,2840.7,19977,48.9,1,5,11.
 walker-2,rmu_walker,place,30.1,0.0,-12.2,0,n/a at placement,3437.8,24663,50.5,376,15,16.0,3314,"core 98.6 x 98.0, growth 1.32"
 slice-4,rmu_slice,place,11.2,0.0,-1.4,0,n/a at placement,2425.5,16987,49.7,12,4,11.0,2592,scan enable tree at stitch; slice RTL with clock gates
 walker-3,rmu_walker,place,-0.4,-0.4,-13.3,0,n/a at placement,3065.5,19387,52.2,420,22,10.6,3641,scan enable tree at stitch; walker RTL with clock gates
+slice-5,rmu_slice,place,57.1,0.0,-0.6,0,n/a at placement,2149.3,14936,49.9,5,8,10.0,2381,scan_en and test_mode timed from the clock edge
+walker-4,rmu_walker,place,42.8,0.0,-13.3,0,n/a at placement,3066.5,19395,52.2,418,24,10.6,3641,scan_en and test_mode timed from the clock edge

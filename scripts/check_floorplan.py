@@ -18,7 +18,7 @@ UTILIZATION = {"rmu_slice": 52.0, "rmu_walker": 54.0}
 PLACED_MARGIN = 6.0
 TOP_LAYER = {"rmu_slice": "M6", "rmu_walker": "M6", "rmu_top": "M7"}
 CHANNEL_MAX_UM = 12.0
-SCAN_CHAINS = 4
+SCAN_CHAINS = {"rmu_slice": 4, "rmu_walker": 4, "rmu_top": 12}  # chains of the level's own flops
 SCAN_LENGTH_MAX = 1000
 PIN_SIDES = {
     "rmu_slice": [("*", "south")],
@@ -267,7 +267,8 @@ class Check:
             self.expect(end is not None and end.getName() == f"scan_out[{bit}]",
                         f"chain from scan_in[{bit}] ends on scan_out[{bit}] ({end.getName() if end else 'nowhere'})")
             self.expect(length <= SCAN_LENGTH_MAX, f"chain {bit} has {length} flops, at most {SCAN_LENGTH_MAX}")
-        self.expect(chains == SCAN_CHAINS, f"{SCAN_CHAINS} chains of this level's own flops ({chains})")
+        expected = SCAN_CHAINS[level]
+        self.expect(chains == expected, f"{expected} chains of this level's own flops ({chains})")
         self.expect(len(chained) == len(flops), f"every scan flop is on a chain ({len(flops) - len(chained)} not)")
 
 

@@ -6,7 +6,7 @@ module rmu_tb;
   logic         clk;
   logic         rst_n;
   logic         axi_clk_en;
-  logic [23:0]  scan_out;
+  logic [31:0]  scan_out;
   logic [1:0]   req_valid;
   logic [127:0] req_hdr0;
   logic [127:0] req_hdr1;
@@ -83,7 +83,7 @@ module rmu_tb;
     .axi_clk_en    (axi_clk_en),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (24'd0),
+    .scan_in       (32'd0),
     .scan_out      (scan_out),
     .req_valid     (req_valid),
     .req_hdr0      (req_hdr0),

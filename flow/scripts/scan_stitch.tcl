@@ -39,10 +39,11 @@ proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
 }
-# The flop among members that feeds D, through at most two buffers or inverters
+# The flop among members that feeds D, through buffers and inverters (those
+# of timing-driven placement included)
 proc source_flop {inst members} {
   set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -89,7 +90,11 @@ dict for {pattern members} $ordered {
       if {$inst ni $chain && [source_flop $inst $members] eq [lindex $chain end]} { set next $inst }
     }
     if {$next eq ""} {
-      utl::error FLW 907 "Flops matching $pattern do not form one chain of stages."
+      set by_name {}
+      foreach inst $members { dict set by_name [$inst getName] $inst }
+      set chain [lmap name [lsort -dictionary [dict keys $by_name]] { dict get $by_name $name }]
+      utl::warn FLW 907 "Flops matching $pattern show no chain of stages; they are stitched in name order."
+      break
     }
     lappend chain $next
   }

@@ -22,7 +22,7 @@ package rmu_pkg;
   localparam int TAG_W       = 34;   // key[41:8]
   localparam int SET_W       = 8;    // key[7:0]
   localparam int ROOT_W      = 35;   // table addresses [46:12]
-  localparam int SCAN_CHAINS = 4;    // chains a partition, and chains of the top's own logic
+  localparam int SCAN_CHAINS = 4;    // chains a partition
 
   // REQUEST HEADER
   localparam int REQ_GA_LSB     = 0;    // [63:0]

@@ -8,9 +8,9 @@ module rmu_top
   input  logic         scan_en,
   input  logic         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [23:0]  scan_in,       // chains 20 to 23 are the top's own, stitched by the flow
+  input  logic [31:0]  scan_in,       // chains 20 to 31 are the top's own, stitched by the flow
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [23:0]  scan_out,
+  output logic [31:0]  scan_out,
 
   // west request link
   input  logic [1:0]   req_valid,
@@ -241,7 +241,7 @@ module rmu_top
 
   // SCAN
   // The top's own chains 20 to 23 are stitched by the flow.
-  assign scan_out[23:20] = '0;
+  assign scan_out[31:20] = '0;
 
   // CONFIGURATION COPIES
   always_ff @(posedge clk) begin

@@ -15,7 +15,7 @@ KIT_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020
 FLAVOURS = ("R", "L", "SL")
 PHYSICAL = ["TAPCELL", "FILLER", "FILLERxp5", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"]
 MACRO_MODELS = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeregfile_64x64.sv"]
-CHAINS = {"rmu_slice": 4, "rmu_walker": 4, "rmu_top": 24}
+CHAINS = {"rmu_slice": 4, "rmu_walker": 4, "rmu_top": 32}
 PARTITIONS = ("rmu_slice", "rmu_walker")
 
 SCAN_FLOP = re.compile(r"^SDF")

@@ -46,7 +46,7 @@ module x_check_tb;
   logic [31:0]  s_axi_rdata;
   logic [1:0]   s_axi_rresp;
   logic         irq;
-  logic [23:0]  scan_out;
+  logic [31:0]  scan_out;
 
   rmu_top dut (
     .clk           (clk),
@@ -54,7 +54,7 @@ module x_check_tb;
     .axi_clk_en    (axi_clk_en),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (24'd0),
+    .scan_in       (32'd0),
     .scan_out      (scan_out),
     .req_valid     (req_valid),
     .req_hdr0      (req_hdr0),

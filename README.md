@@ -17,25 +17,26 @@ size. Clock trees, routing, GDS and the full sign-off run are not done yet.
 
 ## Targets and results
 
-Figures are from the runs named, at commit level of the run's record in
-`runs/`. Placement figures use ideal clocks and estimated wires; nothing is
-routed yet, so every layout target past placement is still open.
+Figures come from the runs named in `runs/runs.csv`, each with its record.
+Placement figures use ideal clocks and estimated wires, and SRAM timing rests
+on typical-only views with a 10% derate, so they are estimates. Nothing is
+routed yet, so every layout target past placement is open.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +11.2 ps, walker -0.4 ps, top TOP_WNS (placed) | slice-4, walker-3, TOP_RUN |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +57.1 ps, walker +42.8 ps (placed); top: placement not finished, -172.9 ps on scan-enable paths in run top-1 | slice-5, walker-4, top-1 |
 | hold at SS and FF, 5 ps uncertainty | >= 0 | not judged before the clock tree | |
-| port budgets | locked limits | in the SDC; `signoff --early` passes on the placed slice and walker | early_rmu_slice, early_rmu_walker |
+| port budgets | locked limits | in the SDC; `signoff --early` passes on the placed slice and walker and on the synthesized top | CI, commit of this README |
 | hit latency, west to east, no contention | at most 10 cycles | 8 cycles, every hit alike | bench test=workload |
 | lookups a cycle to different slices | at least 1.95 | 2.00 | bench test=workload |
 | bench, coverage, mutants | pass | pass at every level (slice mutants 30/30, 18/20 control) | function checks, commit of this README |
-| utilization | 52% slice, 54% walker | 49.7%, 52.2% (placed; the tree and hold buffers come on top) | slice-4, walker-3 |
+| utilization | 52% slice, 54% walker | 49.9%, 52.2% (placed; the tree and hold buffers come on top) | slice-5, walker-4 |
 | max transition | 90 ps data, 60 ps clock | not measured before routing | |
-| SLVT share of cells | at most 25% | slice 11.0%, walker 10.6% | slice-4, walker-3 |
+| SLVT share of cells | at most 25% | slice 10.0%, walker 10.6% | slice-5, walker-4 |
 | hold buffers | under 10% slice, 8% elsewhere | none yet (no hold repair before the tree) | |
 | static IR drop | 3% a rail (1% + 2%) | not run | |
-| placed cells, all levels | about 115,000 | about 120,000 with 16 search-table entries a slice | doc/spec.rst, Sizes |
-| top channels | at most 12 um | TOP_CHANNELS | TOP_RUN |
+| placed cells, all levels | about 115,000 | about 118,000: slice 14,936 (x4), walker 19,395, top about 38,600 | slice-5, walker-4, top-1 |
+| top channels | at most 12 um | 12 um in the floorplan script; not measured on a finished top | |
 | DRC, LVS, antennas | clean | not run | |
 
 ## Building and testing

@@ -8,3 +8,4 @@ slice-4,rmu_slice,place,11.2,0.0,-1.4,0,n/a at placement,2425.5,16987,49.7,12,4,
 walker-3,rmu_walker,place,-0.4,-0.4,-13.3,0,n/a at placement,3065.5,19387,52.2,420,22,10.6,3641,scan enable tree at stitch; walker RTL with clock gates
 slice-5,rmu_slice,place,57.1,0.0,-0.6,0,n/a at placement,2149.3,14936,49.9,5,8,10.0,2381,scan_en and test_mode timed from the clock edge
 walker-4,rmu_walker,place,42.8,0.0,-13.3,0,n/a at placement,3066.5,19395,52.2,418,24,10.6,3641,scan_en and test_mode timed from the clock edge
+top-2,rmu_top,place,-4.7,not recorded,not judged,congestion 1.11 at the placement report,n/a at placement,80910 (with partitions),about 38600,70 (with partitions),not recorded,not recorded,not recorded,11466,"24 scan chains, scan enable tree; partitions as placed views with 20 search-table entries"

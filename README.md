@@ -13,7 +13,8 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 ![placed slice](doc/images/rmu_slice_place.png)
 
 **Status: not signed off.** Every level is synthesized and placed at full
-size. Clock trees, routing, GDS and the full sign-off run are not done yet.
+size (the top on the RTL before its last scan-port change). Clock trees,
+routing, GDS and the full sign-off run are not done yet.
 
 ## Targets and results
 
@@ -24,7 +25,7 @@ routed yet, so every layout target past placement is open.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +57.1 ps, walker +42.8 ps (placed); top: placement not finished, -172.9 ps on scan-enable paths in run top-1 | slice-5, walker-4, top-1 |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +57.1 ps, walker +42.8 ps (placed); top -4.7 ps (placed on the RTL before its twelve scan chains; to be placed again) | slice-5, walker-4, top-2 |
 | hold at SS and FF, 5 ps uncertainty | >= 0 | not judged before the clock tree | |
 | port budgets | locked limits | in the SDC; `signoff --early` passes on the placed slice and walker and on the synthesized top | CI, commit of this README |
 | hit latency, west to east, no contention | at most 10 cycles | 8 cycles, every hit alike | bench test=workload |
@@ -35,7 +36,7 @@ routed yet, so every layout target past placement is open.
 | SLVT share of cells | at most 25% | slice 10.0%, walker 10.6% | slice-5, walker-4 |
 | hold buffers | under 10% slice, 8% elsewhere | none yet (no hold repair before the tree) | |
 | static IR drop | 3% a rail (1% + 2%) | not run | |
-| placed cells, all levels | about 115,000 | about 118,000: slice 14,936 (x4), walker 19,395, top about 38,600 | slice-5, walker-4, top-1 |
+| placed cells, all levels | about 115,000 | about 118,000: slice 14,936 (x4), walker 19,395, top about 38,600 | slice-5, walker-4, top-2 |
 | top channels | at most 12 um | 12 um in the floorplan script; not measured on a finished top | |
 | DRC, LVS, antennas | clean | not run | |
 

@@ -173,7 +173,7 @@ var
   old_completion: boolean;
   cpl_error: boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function outstanding_stores(): 0..REQUESTS;
 var c: 0..REQUESTS;

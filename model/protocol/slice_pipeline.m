@@ -77,7 +77,7 @@ var
   outstanding: array [Entry] of 0..MAX_COUNT;  -- translated stores not yet completed
   fill_first: boolean;       -- order of a fill and a step that wait together
 
--- HELPERS
+-- FUNCTIONS
 
 function is_write(o: Op): boolean;
 begin

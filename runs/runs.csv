@@ -9,3 +9,7 @@ walker-3,rmu_walker,place,-0.4,-0.4,-13.3,0,n/a at placement,3065.5,19387,52.2,4
 slice-5,rmu_slice,place,57.1,0.0,-0.6,0,n/a at placement,2149.3,14936,49.9,5,8,10.0,2381,scan_en and test_mode timed from the clock edge
 walker-4,rmu_walker,place,42.8,0.0,-13.3,0,n/a at placement,3066.5,19395,52.2,418,24,10.6,3641,scan_en and test_mode timed from the clock edge
 top-2,rmu_top,place,-4.7,not recorded,not judged,congestion 1.11 at the placement report,n/a at placement,80910 (with partitions),about 38600,70 (with partitions),not recorded,not recorded,not recorded,11466,"24 scan chains, scan enable tree; partitions as placed views with 20 search-table entries"
+slice-6,rmu_slice,place,41.5,0.0,-0.9,0,n/a at placement,2154.7,14955,50.0,11,11,9.2,2381,committed RTL of 06:00; json file list; final of this session
+walker-5,rmu_walker,place,92.0,0.0,-13.0,0,n/a at placement,3068.2,19479,52.3,360,28,9.7,3641,committed RTL of 06:00 (41-bit line address); final of this session
+top-3,rmu_top,place,-2.2,-3.6,-2.0,68200,n/a at placement,8228.3,47883,70.9,65,194,5.6,11461,"top cells only; 12 chains of its own flops, soft blockages in the channels; ptw_ port buffers detour across the walker"
+top-4,rmu_top,place,-4.7,-7.9,1.5,309,n/a at placement,8193.4,47407,70.8,81,225,5.6,11461,top cells only; walker 6 um in from the east edge over a strip of port buffers

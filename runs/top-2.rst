@@ -29,3 +29,16 @@ What this run does not show:
 * Its picture and the floorplan check of the top were not finished when the
   session stopped.
 * Hold, slew and the clock tree are not judged at placement.
+
+Found on the same database afterwards:
+
+* The placer had filled both 12 um channels beside the slice columns with
+  logic (406 cells other than buffers), which the floorplan calls plain. The
+  channels now carry soft placement blockages outside the spine, so that only
+  repair buffers go there, and the floorplan check counts the logic in them.
+* Place_macro's move onto the tracks had made the middle channel 12.01 um
+  wide, so the channel is now set to 11.9 um.
+* The report's global route was still in its extra iterations to remove
+  overflow after 20 minutes (``GRT-0102 Start extra iteration 21/50``) and
+  was stopped. It is now bounded to 10 congestion iterations, and its
+  overflow is recorded (run top-3).

@@ -161,15 +161,30 @@ class Check:
             west = [inst for inst in slices if inst.getBBox().xMin() == columns[0]]
             gap = self.um(columns[1] - west[0].getBBox().xMax())
             self.expect(0 < gap <= CHANNEL_MAX_UM, f"channel between the columns {gap:.1f} um, at most {CHANNEL_MAX_UM}")
+        if len(columns) == 2 and slices:
+            rows = sorted({inst.getBBox().yMin() for inst in slices})
+            spine = (min(inst.getBBox().yMax() for inst in slices), max(rows))
+            width = slices[0].getBBox().getDX()
+            channels = [(columns[0] + width, columns[1]), (columns[1] + width, columns[1] + width + round(CHANNEL_MAX_UM * self.dbu))]
+            logic = 0
+            for inst in self.block.getInsts():
+                master = inst.getMaster()
+                if master.isBlock() or master.getType() == "CORE_WELLTAP" or re.match(r"(BUF|INV|HB)", master.getName()):
+                    continue
+                box = inst.getBBox()
+                x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+                if any(low < x < high for low, high in channels) and not spine[0] < y < spine[1]:
+                    logic += 1
+            self.expect(logic == 0, f"channels beside the slice columns hold no logic ({logic} cells)")
         walkers = [inst for inst in self.macros() if inst.getMaster().getName() == "rmu_walker"]
         self.expect(len(walkers) == 1, "one walker")
         for walker in walkers:
             box = walker.getBBox()
             self.expect(walker.getOrient() == "R0", "walker is R0, page-table pins east")
-            self.expect(core.xMax() - box.xMax() < self.dbu and core.yMax() - box.yMax() < self.dbu,
+            self.expect(core.xMax() - box.xMax() < 10 * self.dbu and core.yMax() - box.yMax() < self.dbu,
                         "walker sits in the north-east corner")
             if len(columns) == 2:
-                gap = self.um(box.xMin() - (columns[1] + slices[0].getBBox().dx()))
+                gap = self.um(box.xMin() - (columns[1] + slices[0].getBBox().getDX()))
                 self.expect(0 < gap <= CHANNEL_MAX_UM, f"channel before the walker {gap:.1f} um, at most {CHANNEL_MAX_UM}")
 
     # PINS

@@ -4,8 +4,9 @@ create_clock -name core_clk -period 1000 [get_ports clk]
 # AXI CLOCK
 # The AXI registers sit behind the clock gate of rmu_clock_div, which passes every
 # other core edge as axi_clk_en gives it. The clock is made on the gate's output,
-# the gate being found as the one that axi_clk_en enables.
-set axi_gate [get_cells -filter "ref_name =~ ICG*" [get_fanout -from [get_ports axi_clk_en] -flat -only_cells -levels 4]]
+# the gate being found as the one that axi_clk_en enables, through as many
+# port and repair buffers as placement puts on the way.
+set axi_gate [get_cells -filter "ref_name =~ ICG*" [get_fanout -from [get_ports axi_clk_en] -flat -only_cells -levels 16]]
 create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} [get_pins -of_objects $axi_gate -filter "direction == output"]
 
 set_clock_uncertainty -setup 30 [all_clocks]

@@ -26,8 +26,13 @@ export GDS_ALLOW_EMPTY = fake.*
 # east region. The spine of top logic runs between the two rows of slices.
 export PRE_FLOORPLAN_TCL = $(RMU_FLOW)/rmu_top/outline.tcl
 export RMU_WEST_STRIP = 48
-export RMU_CHANNEL = 12
+# Channels of 11.9 um come out at most 12 um once place_macro has moved the
+# slices onto the routing tracks.
+export RMU_CHANNEL = 11.9
 export RMU_SPINE = 40
+# Rows between the walker and the east edge take the page-table port
+# buffers, since no horizontal layer of the top crosses the walker.
+export RMU_EAST_STRIP = 6
 export MACRO_PLACEMENT_TCL = $(RMU_FLOW)/rmu_top/macros.tcl
 export IO_CONSTRAINTS = $(RMU_FLOW)/rmu_top/pins.tcl
 export PDN_TCL = $(RMU_FLOW)/rmu_top/pdn.tcl

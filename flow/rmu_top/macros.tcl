@@ -2,8 +2,9 @@
 # Slices 0 and 1 take the west column, 2 and 3 the east one, the even ones
 # in the north row. The south row is mirrored about x, so that every slice
 # has its port edge on the spine. The walker sits in the north-east corner
-# with its page-table pins on the east edge. The two register files of the
-# replay buffer face each other across the replay logic in the east region.
+# with its page-table pins on the east edge, a strip of rows from it. The two
+# register files of the replay buffer face each other across the replay
+# logic in the east region.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -45,7 +46,21 @@ foreach slice $slices x [list $west_column $west_column $east_column $east_colum
 
 lassign [size_of rmu_walker] walker_width walker_height
 place_macro -macro_name [instances_of rmu_walker] \
-  -location [list [expr {$core_urx - $walker_width - $inset}] [expr {$core_ury - $walker_height - $inset}]] -orientation R0
+  -location [list [expr {$core_urx - $walker_width - $::env(RMU_EAST_STRIP)}] [expr {$core_ury - $walker_height - $inset}]] -orientation R0
+
+# Plain channels
+# The 12 um channels beside each slice column stay free of logic, except
+# where the spine crosses them: soft blockages keep the placer out and let
+# repair put buffers there.
+set south_top [expr {$core_lly + $slice_height}]
+set north_bottom [expr {$core_ury - $slice_height - $inset}]
+foreach x [list [expr {$west_column + $slice_width}] [expr {$east_column + $slice_width}]] {
+  foreach {y0 y1} [list $core_lly $south_top $north_bottom $core_ury] {
+    set blockage [odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round(($x + $::env(RMU_CHANNEL)) * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+  }
+}
 
 # Register files
 lassign [size_of fakeregfile_64x64] file_width file_height

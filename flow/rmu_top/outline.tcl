@@ -1,7 +1,8 @@
 # OUTLINE
 # Sets DIE_AREA and CORE_AREA for floorplan.tcl from the sizes of the
 # partitions: the west strip, two slice columns with their channels and the
-# walker from west to east, two slice rows and the spine from south to north.
+# walker with the strip of port buffers east of it from west to east, two
+# slice rows and the spine from south to north.
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
 proc master_size {name} {
@@ -21,7 +22,8 @@ foreach lib [$db getLibs] {
 set strip [expr {round($::env(RMU_WEST_STRIP) * $dbu)}]
 set channel [expr {round($::env(RMU_CHANNEL) * $dbu)}]
 set spine [expr {round($::env(RMU_SPINE) * $dbu)}]
-set core_width [expr {$strip + 2 * ($slice_width + $channel) + $walker_width}]
+set east_strip [expr {round($::env(RMU_EAST_STRIP) * $dbu)}]
+set core_width [expr {$strip + 2 * ($slice_width + $channel) + $walker_width + $east_strip}]
 set core_height [expr {2 * $slice_height + $spine}]
 set core_width [expr {int(ceil(double($core_width) / [$site getWidth])) * [$site getWidth] / double($dbu)}]
 set core_height [expr {int(ceil(double($core_height) / [$site getHeight])) * [$site getHeight] / double($dbu)}]

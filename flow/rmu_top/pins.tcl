@@ -30,13 +30,13 @@ proc ports {patterns} {
 }
 
 set walker_south [expr {$core_ury - $walker_height}]
-set east_region [expr {$core_urx - $walker_width}]
+set east_region [expr {$core_urx - $walker_width - $::env(RMU_EAST_STRIP)}]
 set channel_west [expr {$core_llx + $::env(RMU_WEST_STRIP) + $slice_width}]
 set channel_east [expr {$channel_west + $::env(RMU_CHANNEL)}]
 
 set_io_pin_constraint -pin_names [ports req_*] -region left:*
 set_io_pin_constraint -pin_names [ports ptw_*] -region [format "right:%.2f-%.2f" $walker_south $core_ury]
 set_io_pin_constraint -pin_names [ports {xlt_* cpl_*}] -region [format "right:%.2f-%.2f" $core_lly [expr {$walker_south - 2.0}]]
-set_io_pin_constraint -pin_names [ports {s_axi_* irq}] -region [format "top:%.2f-%.2f" $east_region $core_urx]
+set_io_pin_constraint -pin_names [ports {s_axi_* irq}] -region [format "top:%.2f-%.2f" [expr {$east_region + 4.0}] $core_urx]
 set_io_pin_constraint -pin_names [ports {clk rst_n axi_clk_en scan_en test_mode scan_in* scan_out*}] \
   -region [format "bottom:%.2f-%.2f" $channel_west $channel_east]

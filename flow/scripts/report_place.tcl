@@ -68,7 +68,7 @@ report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance sl
 # Congestion
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -allow_congestion -verbose -congestion_report_file [file rootname $::env(RMU_REPORT)]_congestion.rpt
+global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file [file rootname $::env(RMU_REPORT)]_congestion.rpt
 
 set out [open $::env(RMU_REPORT) w]
 puts $out "\{"

@@ -762,7 +762,7 @@ level                      synthesis    placement   source
 ``rmu_slice``, 16 entries  12,521       14,936      flow run slice-5
 ``rmu_slice``, 48 entries  23,921                   synthesis only
 ``rmu_walker``             15,822       19,395      flow run walker-4
-``rmu_top`` own logic      35,930       38,600      top-1, placement unfinished
+``rmu_top`` own logic      35,930       47,407      flow run top-4
 =========================  ===========  ==========  ==========================
 
 The top's own logic is three times the first estimate of 13,000 cells. Most
@@ -771,6 +771,6 @@ of it is storage that the interface fixes: two 8-entry ingress FIFOs, two
 the 64-slot replay state. Each search-table entry costs about 370 cells a
 slice, or about 1,500 over the four slices. With 32 entries the total is about
 138,000 placed cells and with 20 about 126,000, so 16 entries, the smallest
-size accepted, come nearest the planned 115,000 (about 118,000), and
+size accepted, come nearest the planned 115,000 (about 126,700 placed), and
 ``ST_ENTRIES`` is 16. With 16 entries a store to a 17th cluster in flight
 stalls its slice.

@@ -10,11 +10,10 @@ unit and posts page-migration shootdowns over AXI4-Lite. It is built in ASAP7
 at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 `rmu_slice` (placed four times), `rmu_walker` and `rmu_top`.
 
-![placed slice](doc/images/rmu_slice_place.png)
+![placed top](doc/images/rmu_top_place.png)
 
 **Status: not signed off.** Every level is synthesized and placed at full
-size (the top on the RTL before its last scan-port change). Clock trees,
-routing, GDS and the full sign-off run are not done yet.
+size. Clock trees, routing, GDS and the full sign-off run are not done yet.
 
 ## Targets and results
 
@@ -25,7 +24,7 @@ routed yet, so every layout target past placement is open.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +57.1 ps, walker +42.8 ps (placed); top -4.7 ps (placed on the RTL before its twelve scan chains; to be placed again) | slice-5, walker-4, top-2 |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +57.1 ps, walker +42.8 ps (placed); top -4.7 ps on scan inputs, functional paths met | slice-5, walker-4, top-4 |
 | hold at SS and FF, 5 ps uncertainty | >= 0 | not judged before the clock tree | |
 | port budgets | locked limits | in the SDC; `signoff --early` passes on the placed slice and walker and on the synthesized top | CI, commit of this README |
 | hit latency, west to east, no contention | at most 10 cycles | 8 cycles, every hit alike | bench test=workload |
@@ -36,8 +35,8 @@ routed yet, so every layout target past placement is open.
 | SLVT share of cells | at most 25% | slice 10.0%, walker 10.6% | slice-5, walker-4 |
 | hold buffers | under 10% slice, 8% elsewhere | none yet (no hold repair before the tree) | |
 | static IR drop | 3% a rail (1% + 2%) | not run | |
-| placed cells, all levels | about 115,000 | about 118,000: slice 14,936 (x4), walker 19,395, top about 38,600 | slice-5, walker-4, top-2 |
-| top channels | at most 12 um | 12 um in the floorplan script; not measured on a finished top | |
+| placed cells, all levels | about 115,000 | about 126,700: slice 14,955 (x4), walker 19,479, top's own 47,407 | slice-6, walker-5, top-4 |
+| top channels | at most 12 um, plain | 11.9 um; floorplan check fails on 12 logic cells in the channels | top-4 |
 | DRC, LVS, antennas | clean | not run | |
 
 ## Building and testing

@@ -769,8 +769,10 @@ The top's own logic is three times the first estimate of 13,000 cells. Most
 of it is storage that the interface fixes: two 8-entry ingress FIFOs, two
 16-entry lane queues and the 16-entry staging queue of 128-bit headers, and
 the 64-slot replay state. Each search-table entry costs about 370 cells a
-slice, or about 1,500 over the four slices. With 32 entries the total is about
-138,000 placed cells and with 20 about 126,000, so 16 entries, the smallest
-size accepted, come nearest the planned 115,000 (about 126,700 placed), and
+slice, or about 1,500 over the four slices. With 32 entries the total came to
+about 138,000 placed cells when the top was first placed, and every entry
+above 16 only adds to it, so 16 entries, the smallest size accepted, come
+nearest the planned 115,000. Run top-4, with the top's scan tree and repair
+buffers, gives about 126,700, and
 ``ST_ENTRIES`` is 16. With 16 entries a store to a 17th cluster in flight
 stalls its slice.

@@ -33,6 +33,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Mux-D scan is inserted after the floorplan and stitched after placement. Both controls are held off, as the functional bench never raises them."
 
+[[allow]]
+what = "unread_input"
+names = ["ptw_rsp_data[11]", "ptw_rsp_data[75]", "ptw_rsp_data[139]", "ptw_rsp_data[203]", "ptw_rsp_data[267]", "ptw_rsp_data[331]", "ptw_rsp_data[395]", "ptw_rsp_data[459]"]
+reason = "Bit 11 of each of the eight table entries in a response line is reserved in the entry format (Eggplant-RMU specification, Translation), and the walker ignores it."
+
 # PORT BUDGETS
 # Every port meets a register at the partition edge. The spine of the top
 # takes the time outside, and the page-table pins add the top's port buffer

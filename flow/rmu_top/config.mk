@@ -47,11 +47,15 @@ export PLACE_DENSITY = 0.60
 export RMU_SCAN_ORDERED = *reset_sync*
 
 # CLOCK TREE
-export POST_CTS_TCL = $(RMU_FLOW)/rmu_top/post_cts.tcl
+# Every legalisation from the tree on moves cells out of the channels and
+# off the partitions first (legalise.tcl); the port budgets are repaired on
+# the built tree as in the partitions (common.mk).
+export PRE_CTS_TCL = $(RMU_FLOW)/rmu_top/pre_cts.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(RMU_FLOW)/rmu_top/legalise.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(RMU_FLOW)/rmu_top/pre_final_report.tcl

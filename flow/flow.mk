@@ -80,17 +80,18 @@ flow-$(1)-route: flow-$(1)-cts
 	  -- $(call flow_orfs,$(1)) do-route
 
 # ECO on the routed level: setup, hold and clock-slew misses left on its own
-# extraction (eco.tcl), from the router's database to 5_route.odb
+# extraction (eco.tcl), from the router's database to 5_route.odb. Not yet in
+# the chain to the final stage: its detailed routing is still on trial.
 flow-$(1)-eco: flow-$(1)-route
 	$(call flow_stage,$(1),eco) --results $(call flow_results,$(1))/5_route.odb \
 	  --inputs $(FLOW_WORK)/$(1)/route.stamp flow/scripts/eco.tcl \
 	  -- $(call flow_run,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco $(FLOW_ECO)
 
 # Final database, netlist, DEF and GDS
-flow-$(1)-final: flow-$(1)-eco
+flow-$(1)-final: flow-$(1)-route
 	$(call flow_stage,$(1),final) \
 	  --results $(foreach file,6_final.odb 6_final.v 6_final.def 6_final.gds,$(call flow_results,$(1))/$(file)) \
-	  --inputs $(FLOW_WORK)/$(1)/eco.stamp $(call flow_common,$(1)) $(wildcard flow/scripts/final*.tcl) \
+	  --inputs $(FLOW_WORK)/$(1)/route.stamp $(call flow_common,$(1)) $(wildcard flow/scripts/final*.tcl) \
 	  -- sh -c "$(call flow_orfs,$(1)) do-finish && $(call flow_orfs,$(1)) do-gds"
 
 # Picture of the routed level

@@ -111,8 +111,8 @@ foreach net $nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
 puts "ECO: [llength $nets] nets routed again"
+global_route -end_incremental
 global_connect
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty dbProcessNode]} {

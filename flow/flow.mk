@@ -28,13 +28,8 @@ flow_blocks_rmu_top := rmu_slice rmu_walker
 flow_views = $(foreach block,$(flow_blocks_$(1)),$(FLOW_WORK)/$(block)/abstract.stamp)
 flow_corners := slow typical fast
 RMU_VIEW_SOURCE ?= 6_final
-# Margins of the ECO against the level's own extraction, in ps. Hold keeps
-# 5 ps for the 4 to 6 ps by which hold inside a block reads worse in flat
-# timing than alone; clock-tree pins are kept under 56 ps, below the 60 ps
-# target.
-FLOW_ECO := RMU_ECO_SETUP_MARGIN=3 RMU_ECO_HOLD_MARGIN=5 RMU_ECO_CLOCK_SLEW=56
 
-.PHONY: flow $(foreach level,$(LEVELS),flow-$(level) $(foreach stage,synth floorplan place report cts route eco final image abstract early,flow-$(level)-$(stage)))
+.PHONY: flow $(foreach level,$(LEVELS),flow-$(level) $(foreach stage,synth floorplan place report cts route final image abstract early,flow-$(level)-$(stage)))
 
 flow: $(foreach level,$(LEVELS),flow-$(level))
 
@@ -78,14 +73,6 @@ flow-$(1)-route: flow-$(1)-cts
 	$(call flow_stage,$(1),route) --results $(call flow_results,$(1))/5_route.odb \
 	  --inputs $(FLOW_WORK)/$(1)/cts.stamp $(call flow_common,$(1)) $(wildcard flow/scripts/*route*.tcl) \
 	  -- $(call flow_orfs,$(1)) do-route
-
-# ECO on the routed level: setup, hold and clock-slew misses left on its own
-# extraction (eco.tcl), from the router's database to 5_route.odb. Not yet in
-# the chain to the final stage: its detailed routing is still on trial.
-flow-$(1)-eco: flow-$(1)-route
-	$(call flow_stage,$(1),eco) --results $(call flow_results,$(1))/5_route.odb \
-	  --inputs $(FLOW_WORK)/$(1)/route.stamp flow/scripts/eco.tcl \
-	  -- $(call flow_run,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco $(FLOW_ECO)
 
 # Final database, netlist, DEF and GDS
 flow-$(1)-final: flow-$(1)-route

@@ -48,14 +48,16 @@ export RMU_SCAN_ORDERED = *reset_sync*
 
 # CLOCK TREE
 # Every legalisation from the tree on moves cells out of the channels and
-# off the partitions first (legalise.tcl); the port budgets are repaired on
-# the built tree as in the partitions (common.mk).
+# off the partitions first (legalise.tcl). Setup alone is repaired on the
+# built tree (post_cts.tcl), and nothing after global routing.
 export PRE_CTS_TCL = $(RMU_FLOW)/rmu_top/pre_cts.tcl
+export POST_CTS_TCL = $(RMU_FLOW)/rmu_top/post_cts.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(RMU_FLOW)/rmu_top/legalise.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(RMU_FLOW)/rmu_top/pre_final_report.tcl

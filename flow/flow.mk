@@ -28,6 +28,14 @@ flow_blocks_rmu_top := rmu_slice rmu_walker
 flow_views = $(foreach block,$(flow_blocks_$(1)),$(FLOW_WORK)/$(block)/abstract.stamp)
 flow_corners := slow typical fast
 RMU_VIEW_SOURCE ?= 6_final
+# Levels whose routing ends with the ECO, and its margins in ps: hold keeps
+# 5 ps for the 4 to 6 ps by which hold inside a block reads worse in flat
+# timing than alone; clock-tree pins are kept under 56 ps, below the 60 ps
+# target. It was tried on a copy of the slice's routing (run slice-eco-1);
+# the levels routed so far were routed without it.
+FLOW_ROUTE_ECO :=
+flow_eco = $(if $(filter $(1),$(FLOW_ROUTE_ECO)),POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/post_routing_eco.tcl \
+  RMU_ECO_SETUP_MARGIN=3 RMU_ECO_HOLD_MARGIN=5 RMU_ECO_CLOCK_SLEW=56)
 
 .PHONY: flow $(foreach level,$(LEVELS),flow-$(level) $(foreach stage,synth floorplan place report cts route final image abstract early,flow-$(level)-$(stage)))
 
@@ -68,11 +76,12 @@ flow-$(1)-cts: flow-$(1)-place
 	  --inputs $(FLOW_WORK)/$(1)/place.stamp $(call flow_common,$(1)) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_repair.tcl \
 	  -- $(call flow_orfs,$(1)) do-cts
 
-# Global and detailed routing with filler cells
+# Global and detailed routing with filler cells, and for the levels in
+# FLOW_ROUTE_ECO an ECO in the router's session (post_routing_eco.tcl)
 flow-$(1)-route: flow-$(1)-cts
 	$(call flow_stage,$(1),route) --results $(call flow_results,$(1))/5_route.odb \
-	  --inputs $(FLOW_WORK)/$(1)/cts.stamp $(call flow_common,$(1)) $(wildcard flow/scripts/*route*.tcl) \
-	  -- $(call flow_orfs,$(1)) do-route
+	  --inputs $(FLOW_WORK)/$(1)/cts.stamp $(call flow_common,$(1)) $(wildcard flow/scripts/*route*.tcl) $(if $(call flow_eco,$(1)),flow/scripts/post_routing_eco.tcl) \
+	  -- $(call flow_orfs,$(1)) do-route $(call flow_eco,$(1))
 
 # Final database, netlist, DEF and GDS
 flow-$(1)-final: flow-$(1)-route

@@ -47,11 +47,13 @@ export PLACE_DENSITY = 0.60
 export RMU_SCAN_ORDERED = *reset_sync*
 
 # CLOCK TREE
-# Every legalisation from the tree on moves cells out of the channels and
-# off the partitions first (legalise.tcl). Setup alone is repaired on the
-# built tree (post_cts.tcl), and nothing after global routing.
+# The trunk is laid by hand along the spine, and the tree builder builds
+# the trees under its taps and the clock gates (clock_trunk.tcl). Every
+# legalisation from the tree on moves cells out of the channels and off the
+# partitions first (legalise.tcl). The port budgets are repaired on the
+# built tree as in the partitions (common.mk); nothing is repaired after
+# global routing.
 export PRE_CTS_TCL = $(RMU_FLOW)/rmu_top/pre_cts.tcl
-export POST_CTS_TCL = $(RMU_FLOW)/rmu_top/post_cts.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -10,3 +10,6 @@ source $::env(RMU_FLOW_DIR)/rmu_top/legalise.tcl
 # of the gate: 1185 ps of AXI clock latency at FF against 360 for the core
 # registers, and hold misses of 800 ps (trial top-6).
 delete_generated_clock [get_clocks axi_clk]
+
+# The trunk by hand, and the tree builder's list of nets under it
+source $::env(RMU_FLOW_DIR)/rmu_top/clock_trunk.tcl

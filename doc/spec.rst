@@ -759,11 +759,26 @@ mean at every corner.
 
 A partition's timing view is written from its routed database with the
 clock propagated, so that its clock pin carries the partition's own tree
-latency as clock-tree-path arcs. The top's tree builder balances the
-partition clock pins against the top's registers with that latency counted,
-so that the registers on both sides of a partition port are clocked alike.
-The AXI registers are a gated branch behind ``rmu_clock_div`` and are
-balanced with the rest of the core tree.
+latency as clock-tree-path arcs.
+
+At the top, the builder's own H-tree over the whole die put its branch
+points on the partitions, and their moves to the partitions' edges left
+long detours (core registers clocked from 300 to 794 ps at FF in a trial,
+run top-6). The top's trunk is therefore laid before the tree step
+(``clock_trunk.tcl``): from the clock port up the middle channel to a
+buffer at the spine's centre (A), then to one buffer each side (BW, BE) and
+on to four taps, one for each region of registers: the west strip, the
+spine west and east of the middle channel, and the east region south of
+the walker. Every register, clock gate and register file goes to its
+nearest tap, where the builder builds a tree, as it does under each clock
+gate; the trunk itself is left as laid. Each partition's clock pin hangs on
+the nearest of A, BW and BE, so that its own tree latency stands in for
+the top's last two trunk stages and the tree under the tap.
+
+The AXI registers are a gated branch behind ``rmu_clock_div``, under one of
+the taps. The AXI clock is made on that gate's output only once the tree is
+built, since the builder, given it before, finds no path to the AXI
+registers and delays the gate instead (run top-6).
 
 The clock slew limit is 60 ps at every clock pin of the tree (buffers,
 gates and register and macro clock pins), at every corner and mode. The

@@ -63,7 +63,7 @@ flow-$(1)-place: flow-$(1)-floorplan
 # Figures, worst paths, congestion and a picture of the placed level
 flow-$(1)-report: flow-$(1)-place
 	$(call flow_stage,$(1),report) --results $(FLOW_WORK)/$(1)/place.json $(FLOW_WORK)/$(1)/place.png \
-	  --inputs $(FLOW_WORK)/$(1)/place.stamp flow/scripts/report_place.tcl flow/scripts/image.tcl flow/scripts/image_view.tcl \
+	  --inputs $(FLOW_WORK)/$(1)/place.stamp flow/scripts/report_place.tcl flow/scripts/margin_counts.tcl flow/scripts/image.tcl flow/scripts/image_view.tcl \
 	  -- sh -c "$(call flow_run,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report \
 	    RMU_REPORT=$(CURDIR)/$(FLOW_WORK)/$(1)/place.json && \
 	    QT_QPA_PLATFORM=offscreen RMU_IMAGE_DB=$(CURDIR)/$(call flow_results,$(1))/3_place.odb \

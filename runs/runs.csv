@@ -17,6 +17,12 @@ slice-7,rmu_slice,final,met (no setup miss after the tree),0.0,-2.3 (signoff FF)
 walker-6,rmu_walker,cts (failed),not recorded,not recorded,-52.7 at the stop,not run,not run,not recorded,not recorded,not recorded,2366 below 10 ps,not recorded,not recorded,3641,RSZ-0060 after 4271 hold buffers; scan_in[0] had no port buffer
 walker-7,rmu_walker,route (stopped),1.7 after the tree,0.0,5.0 after the tree,112 (failed GRT),not run,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,3641,global route overflow at the south-east corner; 3327 hold buffers
 walker-8,rmu_walker,route (stopped),not recorded,not recorded,not recorded,0 (GRT passed),stopped in DRT,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,3641,pins 12 um clear of the south-east corner; stopped for the fixes of slice-7
-slice-8,rmu_slice,final (GDS),no setup miss after the tree,0.0,met in the flow (margin 8 ps),0,0,2361.1,18623,50.8,not recorded,not recorded,7.6,2381,own clock drivers at the SRAMs and the port; 631 hold buffers (2.1% of cell area)
-walker-9,rmu_walker,final (GDS),no setup miss after the tree,0.0,met in the flow (margin 8 ps),0,0,3553.1,25600,57.5,not recorded,not recorded,7.8,3641,4048 hold buffers (8.3% of cell area); no signoff run yet
+slice-8,rmu_slice,final (GDS),no setup miss after the tree,0.0,met in the flow (margin 8 ps),0,0,2361.1,18623,50.8,"2 (FF, signoff parasitics)","13 (SS, signoff parasitics)",7.6,2381,own clock drivers at the SRAMs and the port; 631 hold buffers (2.1% of cell area)
+walker-9,rmu_walker,final (GDS),no setup miss after the tree,0.0,met in the flow (margin 8 ps),0,0,3553.1,25600,57.5,"13 (FF, signoff parasitics)","80 (SS, signoff parasitics)",7.8,3641,4048 hold buffers (8.3% of cell area); no signoff run yet
 top-5,rmu_top,place (trial),not recorded,not recorded,not recorded,not recorded,n/a at placement,not recorded,not recorded,65.1 (with partitions),not recorded,not recorded,not recorded,11461,"trial on the placed views of slice-6 and walker-5; 2.2:1 outline, floorplan check passes"
+walker-10,rmu_walker,signoff (walker-9 layout),-3.7,-3.7,-1.0,n/a,0 (signoff),3520.7,24489,57.5,13,80,8.1,3641,"first full signoff run: structure (reserved entry bits, now allowed), slack (one setup and one hold path) and record failed"
+walker-11,rmu_walker,signoff (walker-9 layout),-3.7,-3.7,-1.0,n/a,0 (signoff),3520.7,24489,57.5,13,80,8.1,3641,"full signoff run with --record: SIGNOFF OPEN, slack on the pending list"
+walker-eco-1,rmu_walker,ECO (stopped),-3.7 before,,-1.0 before,n/a,stopped in detailed routing,,,,,,,,ECO from a loaded database; the router routed every net again; taken out of the flow
+slice-eco-1,rmu_slice,route with ECO (copy),15.5,,4.1,n/a,0,,,,,,,,"ECO in the router session on a copy of the slice: 5 clock drivers upsized, 2 hold buffers; not used for the slice"
+top-6,rmu_top,cts (stopped),-263 (trial),,-802 (trial),n/a,n/a,,,,,,,11461,"on the routed partitions; DPL-0036 after the tree, then 12,474 hold endpoints; AXI clock and H-tree detours found"
+top-7,rmu_top,place (stopped),,,,,,,,,,,,,stopped: its make began routing the slice again (a new file among the route inputs)

@@ -15,25 +15,9 @@ dict set figures setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_c
 dict set figures setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 dict set figures hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-set near_hold 0
-foreach pin [sta::endpoints] {
-  set slack [get_property $pin slack_min]
-  if {$slack ne "" && $slack < 5.0} { incr near_hold }
-}
-dict set figures hold_within_5ps $near_hold
-
-set slow_nets 0
-foreach net [get_nets *] {
-  set loads [sta::net_load_pins $net]
-  if {![llength $loads] || [sta::is_clock [lindex $loads 0]]} continue
-  set worst 0.0
-  foreach pin $loads {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $worst} { set worst $slew }
-  }
-  if {$worst >= 70.0 && $worst <= 90.0} { incr slow_nets }
-}
-dict set figures data_nets_70_90ps $slow_nets
+source $::env(RMU_FLOW_DIR)/scripts/margin_counts.tcl
+dict set figures hold_within_5ps [margin_near_hold]
+dict set figures data_nets_70_90ps [margin_slow_nets]
 
 # Cells
 set cells 0

@@ -24,7 +24,7 @@ X_ELABORATE ?= icarus
 targets_slew_parasitics = $(if $(filter estimate,$(SLEW_PARASITICS)),--estimate,--spef-dir $(SLEW_PARASITICS))
 targets_scan_blocks = $(if $(filter rmu_top,$(LEVEL)),$(foreach block,rmu_slice rmu_walker,--block $(block)=$(call targets_results,$(block))/6_final.v))
 
-.PHONY: check-targets check-targets-all check-cell-mix check-cell-count check-channels check-clock-slew \
+.PHONY: margins check-targets check-targets-all check-cell-mix check-cell-count check-channels check-clock-slew \
   check-ir-split check-scan check-x check-flat-timing
 
 check-targets:
@@ -70,6 +70,18 @@ check-x:
 # so it runs only once every level is routed and signed off.
 check-flat-timing:
 	$(PYTHON) scripts/targets/flat_timing.py --signoff $(TARGETS_SIGNOFF) --work $(TARGETS_WORK)/flat_timing/rmu_top
+
+# ECO margin counts of a final layout, for the run records (not a check)
+margins:
+	mkdir -p $(TARGETS_WORK)/margins
+	@for corner in fast:FF slow:SS; do \
+	  TARGETS_ROOT=$(CURDIR) TARGETS_WORK=$(CURDIR)/$(TARGETS_WORK) TARGETS_LEVEL=$(LEVEL) TARGETS_CORNER=$${corner%:*} \
+	    TARGETS_DB=$(abspath $(ODB)) TARGETS_SPEF=$(abspath $(SPEF_DIR))/$${corner#*:}.spef \
+	    TARGETS_BLOCK_LIBS="$(if $(filter rmu_top,$(LEVEL)),$(foreach block,rmu_slice rmu_walker,$(abspath $(call targets_results,$(block)))/$(block)_$${corner%:*}.lib))" \
+	    openroad -no_init -threads 1 -exit scripts/targets/margins.tcl > $(TARGETS_WORK)/margins/$(LEVEL)_$${corner%:*}.log 2>&1 \
+	    || { echo "margins: openroad stopped, see $(TARGETS_WORK)/margins/$(LEVEL)_$${corner%:*}.log"; exit 1; }; \
+	  grep '^MARGIN' $(TARGETS_WORK)/margins/$(LEVEL)_$${corner%:*}.log || exit 1; \
+	done
 
 # BAD INPUTS
 # The slice's cases start from its final database, or from the placed one

@@ -13,36 +13,39 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 ![placed top](doc/images/rmu_top_place.png)
 
 **Status: not signed off.** The slice and the walker are routed to GDS with
-no router violation (runs slice-8 and walker-9). The top is floorplanned at
-2.2:1 and placed on the placed partitions' views (run top-5, picture
-above); it has not yet been routed. The slice (run slice-8) gives SIGNOFF PASS
-in a full run with `--record` (`runs/signoff.csv`), after its unread
-`test_mode` port was allowed with its reason. The walker and the top have no sign-off run yet; the misses
-found so far stand in `runs/` and in the pending list.
+no router violation (runs slice-8 and walker-9) and have full sign-off runs:
+the slice gives SIGNOFF PASS (run slice-8), the walker SIGNOFF OPEN (run
+walker-11: 26 checks pass; slack misses by 3.7 ps for setup and 1.0 ps for
+hold on one path each, on the pending list). The top is built on the routed
+partitions' views through its clock tree (run top-8, with its clock trunk
+laid by hand); its routing, sign-off run and flat timing have not yet
+completed (see the pending list). The picture above is the placed top of run
+top-5. The misses found so far stand in `runs/` and in the pending list.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv`, each with its record.
 Placement figures use ideal clocks and estimated wires, and SRAM timing rests
-on typical-only views with a 10% derate, so they are estimates. Nothing is
-routed yet, so every layout target past placement is open.
+on typical-only views with a 10% derate, so they are estimates. The
+partitions' figures come from their routed layouts and signoff runs; every
+layout target of the top is open until it is routed.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice met (signoff, routed); walker met in the flow after the tree; top not routed | slice-8, walker-9 |
-| hold at SS and FF, 5 ps uncertainty | >= 0 | slice met in every mode and corner (signoff, 36 of 36 slack items) | slice-8 |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +15.4 ps; walker -3.7 ps on one path (signoff, routed); top not routed | slice-8, walker-11 |
+| hold at SS and FF, 5 ps uncertainty | >= 0 | slice +3.5 ps; walker -1.0 ps at one SRAM enable, FF (signoff, every mode and corner) | slice-8, walker-11 |
 | port budgets | locked limits | in the SDC; `signoff --early` passes on the placed slice and walker and on the synthesized top | CI, commit of this README |
 | hit latency, west to east, no contention | at most 10 cycles | 8 cycles, every hit alike | bench test=workload |
 | lookups a cycle to different slices | at least 1.95 | 2.00 | bench test=workload |
 | bench, coverage, mutants | pass | pass at every level (slice mutants 30/30, 18/20 control) | function checks, commit of this README |
-| utilization | 52% slice, 54% walker | 50.8%, 57.5% (routed; the walker is over) | slice-8, walker-9 |
-| max transition | 90 ps data, 60 ps clock | slice passes signoff's electrical check (90 ps data, 60 ps clock in the SDC); own clock-slew script not yet run on final layouts | slice-8 |
-| SLVT share of cells | at most 25% | slice 7.6%, walker 7.8% (routed) | slice-8, walker-9 |
-| hold buffers | under 10% slice, 8% elsewhere | slice 2.1%, walker 8.3% of cell area (the walker misses) | slice-8, walker-9 |
-| static IR drop | 3% a rail (1% + 2%) | slice passes signoff's drop check at its 1.0%; walker and top not run | slice-8 |
+| utilization | 52% slice, 54% walker | 50.8%, 57.5% (routed; both outside their 1-point band) | slice-8, walker-9 |
+| max transition | 90 ps data, 60 ps clock | slice and walker pass signoff's electrical check; own clock-slew script on the final layouts: walker 49.9 ps, slice 60.8 ps at five leaf buffer inputs (a miss) | slice-8, walker-9 |
+| SLVT share of cells | at most 25% | slice 8.8%, walker 8.1% (own cell-mix script, final layouts) | slice-8, walker-9 |
+| hold buffers | under 10% slice, 8% elsewhere | slice 2.15%, walker 8.38% of cell area (the walker misses); the top's tree step added 10,892 | slice-8, walker-9, top-8 |
+| static IR drop | 3% a rail (1% + 2%) | slice 0.60%, walker 0.43% (signoff, each within its 1%); top not run | slice-8, walker-11 |
 | placed cells, all levels | about 115,000 | about 126,700: slice 14,955 (x4), walker 19,479, top's own 47,407 | slice-6, walker-5, top-4 |
 | top channels | at most 12 um, plain | 11.9 um, no cell in them; floorplan check passes | top-5 (trial placement) |
-| DRC, LVS, antennas | clean | slice: DRC and LVS pass in signoff (antennas: the kit has no rules); router violations 0 for slice and walker | slice-7, slice-8, walker-9 |
+| DRC, LVS, antennas | clean | slice and walker: DRC and LVS pass in signoff (antennas: the kit has no rules); router violations 0 | slice-8, walker-11 |
 
 ## Building and testing
 

@@ -25,13 +25,16 @@ export GDS_ALLOW_EMPTY = fake.*
 # columns of slices with a plain channel after each, and the walker over the
 # east region. The spine of top logic runs between the two rows of slices.
 export PRE_FLOORPLAN_TCL = $(RMU_FLOW)/rmu_top/outline.tcl
-# A west strip of 86 um gives the outline its 2.2:1 with the partitions of
-# runs slice-6 and walker-5.
-export RMU_WEST_STRIP = 86
+# A west strip of 121 um gives the outline its 2.2:1 with the routed
+# partitions of runs slice-8 and walker-9 and the 56 um spine.
+export RMU_WEST_STRIP = 121
 # Channels of 11.9 um come out at most 12 um once place_macro has moved the
 # slices onto the routing tracks.
 export RMU_CHANNEL = 11.9
-export RMU_SPINE = 40
+# The spine's first width of 40 um overflowed in global routing: 7,931 of
+# the top's 9,826 overflow at its 20th pass (run top-8), 7,735 of it
+# horizontal, so it takes 40% more tracks.
+export RMU_SPINE = 56
 # Rows between the walker and the east edge take the page-table port
 # buffers, since no horizontal layer of the top crosses the walker.
 export RMU_EAST_STRIP = 6

@@ -20,7 +20,10 @@ hold on one path each, on the pending list). The top is built on the routed
 partitions' views through its clock tree (run top-8, with its clock trunk
 laid by hand); its routing, sign-off run and flat timing have not yet
 completed (see the pending list). The picture above is the placed top of run
-top-5. The misses found so far stand in `runs/` and in the pending list.
+top-9, coloured by cell density: the top's logic gathers in the spine
+between the slice rows, most of all at the middle channel and beside the
+walker, and leaves the west strip and the rows south of the walker nearly
+empty. The misses found so far stand in `runs/` and in the pending list.
 
 ## Targets and results
 

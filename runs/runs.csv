@@ -26,3 +26,5 @@ walker-eco-1,rmu_walker,ECO (stopped),-3.7 before,,-1.0 before,n/a,stopped in de
 slice-eco-1,rmu_slice,route with ECO (copy),15.5,,4.1,n/a,0,,,,,,,,"ECO in the router session on a copy of the slice: 5 clock drivers upsized, 2 hold buffers; not used for the slice"
 top-6,rmu_top,cts (stopped),-263 (trial),,-802 (trial),n/a,n/a,,,,,,,11461,"on the routed partitions; DPL-0036 after the tree, then 12,474 hold endpoints; AXI clock and H-tree detours found"
 top-7,rmu_top,place (stopped),,,,,,,,,,,,,stopped: its make began routing the slice again (a new file among the route inputs)
+top-8,rmu_top,route (stopped in global routing),-59.7 (after the tree),,met in the flow (margin 8 ps),9826 at pass 20 (spine 7931),not routed,,,,,,,,"clock trunk by hand; 10,892 hold buffers in the tree step; spine overflow"
+top-9,rmu_top,route (stopped in global routing),-66.3 (after the tree),,met in the flow (margin 8 ps),1451 at pass 20 (east strip and over the walker),not routed,,,,,,,,"56 um spine: spine overflow gone; 9,946 hold buffers; east strip and AXI ports overflow"

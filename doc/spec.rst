@@ -803,17 +803,21 @@ the specification (52% and 54%) with an allowance for the growth through
 placement, the tree and hold repair: 160.16 um for the slice and 87.91 um
 for the walker.
 
-The top is 528.93 x 239.49 um (core) from west to east:
+The top's outline follows from the partitions and three widths (run
+top-9 and the change after it; the top is not yet routed, so these are not
+yet its final figures), from west to east:
 
-* an 86 um west strip with the input registers, the ingress FIFOs and the
+* a 121 um west strip with the input registers, the ingress FIFOs and the
   steering, its width set for the 2.2:1 outline;
 * the two slice columns, each with a plain 11.9 um channel east of it;
-* the walker in the north-east corner, 6 um from the east edge, over a
+* the walker in the north-east corner, 16 um from the east edge, over a
   strip of rows that takes the page-table port buffers, and the east region
   below it with egress, staging, the replay buffer with its two register
   files, completion decode and the AXI block.
 
-The spine between the slice rows is 40 um. The channels are held free of
+The spine between the slice rows is 56 um. Its first width of 40 um
+overflowed in global routing (run top-8), and a 6 um east strip overflowed
+once the spine was widened (run top-9). The channels are held free of
 cells by blockages, and the cells that the global placer or repair leaves
 in them or over the partitions are moved out before each legalisation
 (``channels.tcl``).

@@ -16,10 +16,13 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 no router violation (runs slice-8 and walker-9) and have full sign-off runs:
 the slice gives SIGNOFF PASS (run slice-8), the walker SIGNOFF OPEN (run
 walker-11: 26 checks pass; slack misses by 3.7 ps for setup and 1.0 ps for
-hold on one path each, on the pending list). The top is built on the routed
-partitions' views through its clock tree (run top-8, with its clock trunk
-laid by hand); its routing, sign-off run and flat timing have not yet
-completed (see the pending list). The picture above is the placed top of run
+hold on one path each, on the pending list). The top is built on the
+routed partitions' views through its clock tree, with its clock trunk laid
+by hand (runs top-8 and top-9), but global routing has not yet converged:
+the spine overflowed at 40 um (top-8), and at 56 um the overflow moved to
+the east strip beside the walker (top-9), now widened for the next run. So
+the top has no routed database, sign-off run or flat timing yet (see the
+pending list). The picture above is the placed top of run
 top-9, coloured by cell density: the top's logic gathers in the spine
 between the slice rows, most of all at the middle channel and beside the
 walker, and leaves the west strip and the rows south of the walker nearly
@@ -65,6 +68,8 @@ also needs Debian's `rumur`.
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC of each level in `build/handoff/` |
 | `make model` | the Murphi protocol models (outside CI, about 11 minutes) |
 | `make check-targets-fails` | shows that each own check refuses its bad input |
+| `make -f scripts/targets/targets.mk margins LEVEL=...` | the ECO margin counts of a final layout (endpoints under 5 ps of hold slack, data nets at 70 to 90 ps), for the run records |
+| `make flow FLOW_ROUTE_ECO='rmu_slice ...'` | ends the named levels' routing with the ECO in the router's session (`flow/scripts/post_routing_eco.tcl`, run slice-eco-1); no routed level uses it yet |
 
 `build/` holds every result and is rebuilt from the committed files.
 

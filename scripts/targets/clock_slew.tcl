@@ -4,15 +4,7 @@ set level $::env(TARGETS_LEVEL)
 set corner $::env(TARGETS_CORNER)
 
 # DESIGN
-set libs [targets_kit_libs $corner]
-foreach lib $::env(TARGETS_BLOCK_LIBS) {
-  lappend libs $lib
-}
-targets_read_libs $libs
-read_db $::env(TARGETS_DB)
-if {[[ord::get_db_block] getName] ne $level} {
-  error "the database holds [[ord::get_db_block] getName], not $level"
-}
+targets_read_level $level $corner
 if {$::env(TARGETS_SPEF) ne ""} {
   targets_read_spef $::env(TARGETS_SPEF)
 }

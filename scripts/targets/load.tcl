@@ -81,3 +81,18 @@ proc targets_constrain {level mode} {
     }
   }
 }
+
+# FINAL DATABASE
+# The kit's and the partitions' Liberty for one corner (TARGETS_BLOCK_LIBS at
+# the top), then the level's database, which must hold that level.
+proc targets_read_level {level corner} {
+  set libs [targets_kit_libs $corner]
+  foreach lib $::env(TARGETS_BLOCK_LIBS) {
+    lappend libs $lib
+  }
+  targets_read_libs $libs
+  read_db $::env(TARGETS_DB)
+  if {[[ord::get_db_block] getName] ne $level} {
+    error "the database holds [[ord::get_db_block] getName], not $level"
+  }
+}

@@ -7,12 +7,7 @@ source [file dirname [info script]]/load.tcl
 source $::env(TARGETS_ROOT)/flow/scripts/margin_counts.tcl
 set level $::env(TARGETS_LEVEL)
 set corner $::env(TARGETS_CORNER)
-set libs [targets_kit_libs $corner]
-foreach lib $::env(TARGETS_BLOCK_LIBS) {
-  lappend libs $lib
-}
-targets_read_libs $libs
-read_db $::env(TARGETS_DB)
+targets_read_level $level $corner
 targets_read_spef $::env(TARGETS_SPEF)
 targets_constrain $level func
 if {$corner eq "fast"} {

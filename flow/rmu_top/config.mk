@@ -40,7 +40,7 @@ export RMU_SPINE = 56
 # At 6 um it overflowed in global routing once the spine was widened: all
 # of the top's 1,451 overflow at the 20th pass lay beside and over the
 # walker's north-east corner (run top-9), on ptw_rsp_data and the AXI ports.
-# 16 um is set for the next run; it has not yet been through global routing.
+# At 16 um that overflow was gone (run top-10).
 export RMU_EAST_STRIP = 16
 export MACRO_PLACEMENT_TCL = $(RMU_FLOW)/rmu_top/macros.tcl
 export IO_CONSTRAINTS = $(RMU_FLOW)/rmu_top/pins.tcl

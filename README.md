@@ -19,8 +19,10 @@ walker-11: 26 checks pass; slack misses by 3.7 ps for setup and 1.0 ps for
 hold on one path each, on the pending list). The top is built on the
 routed partitions' views through its clock tree, with its clock trunk laid
 by hand (runs top-8 and top-9), but global routing has not yet converged:
-the spine overflowed at 40 um (top-8), and at 56 um the overflow moved to
-the east strip beside the walker (top-9), now widened for the next run. So
+the spine overflowed at 40 um (top-8), at 56 um the overflow moved to the
+east strip beside the walker (top-9), and with that strip at 16 um 266
+overflow remain, all at the AXI ports over the walker's north-west corner
+(top-10). So
 the top has no routed database, sign-off run or flat timing yet (see the
 pending list). The picture above is the placed top of run
 top-9, coloured by cell density: the top's logic gathers in the spine

@@ -7,10 +7,13 @@ list, with ``--record``:
 
 .. code-block:: text
 
-   PASS  structure
-   FAIL  slack        33 of 36 items passed (setup -3.7 ps at SS, hold -1.0 ps at FF; on the pending list)
+   PASS  structure    7 of 7 items passed, 25 s
+   OPEN  slack        33 of 36 items passed, 309 s
    N/A   record       14 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN rmu_walker (not signed off): 26 passed; open: slack
+   SIGNOFF OPEN rmu_walker (not signed off): 26 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The three open slack items are setup at SS (-3.7 ps) and hold at FF in both
+modes (-1.0 ps), each on the pending list.
 
 Own checks on the same layout: clock slew at most 49.9 ps (pass), scan
 shift of all four chains (pass), cell mix missing hold buffers (8.38% of

@@ -4,6 +4,11 @@
 # walker land on it too. Legalisation finds rows only within 27 um, so each
 # such cell is first moved, in the direction that is shortest, past every
 # blockage and partition in its way, and legalisation then finds its row.
+# A cell over a partition leaves it to the north or south only: the top
+# crosses a partition on M7 alone, which runs north to south. Moved east or
+# west, the port buffers of the AXI pins over the walker went to the strip
+# east of it, and their nets ran along the north edge, down the east channel
+# and back up the strip: all of the 266 global-routing overflow of run top-10.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -12,18 +17,18 @@ set halo [expr {2 * $dbu}]
 set obstacles {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] channel]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] partition]
   }
 }
 proc obstacle_at {x y} {
   foreach box $::rmu_obstacles {
-    lassign $box x0 y0 x1 y1
+    lassign $box x0 y0 x1 y1 kind
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
       return $box
     }
@@ -35,7 +40,7 @@ set ::rmu_obstacles $obstacles
 # Steps out of the obstacles from (x, y) along (dx, dy), one of them zero
 proc way_out {x y dx dy width height core} {
   while {[set box [obstacle_at $x $y]] ne ""} {
-    lassign $box x0 y0 x1 y1
+    lassign $box x0 y0 x1 y1 kind
     if {$dx < 0} { set x [expr {$x0 - $width}] }
     if {$dx > 0} { set x [expr {$x1 + $width}] }
     if {$dy < 0} { set y [expr {$y0 - $height}] }
@@ -63,16 +68,25 @@ foreach inst [$block getInsts] {
   set cell [$inst getBBox]
   set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
   set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-  if {[obstacle_at $x $y] eq ""} continue
+  set obstacle [obstacle_at $x $y]
+  if {$obstacle eq ""} continue
+  if {[lindex $obstacle 4] eq "partition"} {
+    set ways {{0 -1 0 1} {-1 0 1 0}}
+  } else {
+    set ways {{-1 0 1 0 0 -1 0 1}}
+  }
   set best {}
-  foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
-    set point [way_out $x $y $dx $dy [$cell getDX] [$cell getDY] $core]
-    if {$point eq ""} continue
-    lassign $point cx cy
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $cx $cy]
+  foreach directions $ways {
+    foreach {dx dy} $directions {
+      set point [way_out $x $y $dx $dy [$cell getDX] [$cell getDY] $core]
+      if {$point eq ""} continue
+      lassign $point cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $cx $cy]
+      }
     }
+    if {$best ne ""} break
   }
   if {$best eq ""} {
     utl::error FLW 916 "No free core area in line with [$inst getName]."

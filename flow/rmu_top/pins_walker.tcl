@@ -37,41 +37,14 @@ foreach iterm [$walker getITerms] {
 }
 utl::info FLW 915 "$placed page-table ports placed beside their walker pins."
 
-# AXI PINS
-# s_axi_ and irq sit on the north edge over the walker, on M7, the one layer
-# of the top that crosses it, so that their nets run straight down to the AXI
-# block in the east region. On M5, as place_pins put them, they all turned
-# along the north edge to the east channel and overflowed its mouth (trial
-# placement of run top-5). Tracks under the M7 supply straps are skipped.
-set layer [[[ord::get_db] getTech] findLayer M7]
-set die [$block getDieArea]
-set x_low [expr {[[$walker getBBox] xMin] + 2 * $dbu}]
-set x_high [expr {[[$walker getBBox] xMax] - 2 * $dbu}]
-set straps {}
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
-        lappend straps [list [expr {[$wire xMin] - [$layer getPitch]}] [expr {[$wire xMax] + [$layer getPitch]}]]
-      }
-    }
-  }
-}
-set tracks {}
-foreach x [[$block findTrackGrid $layer] getGridX] {
-  if {$x < $x_low || $x > $x_high} continue
-  set free 1
-  foreach strap $straps {
-    if {$x >= [lindex $strap 0] && $x <= [lindex $strap 1]} {
-      set free 0
-      break
-    }
-  }
-  if {$free} {
-    lappend tracks $x
-  }
-}
-
+# AXI PINS DURING GLOBAL PLACEMENT
+# The AXI pins go on M7 over the walker (pins_axi.tcl), where a net can only
+# run straight down to the east region. Placed there during global placement,
+# they drew their port buffers and a tenth of the AXI block into the strip
+# east of the walker, level with it (run top-10), and those nets ran round
+# the walker. So during global placement each stands on the east edge just
+# below the walker, in the region where its nets leave the walker's shadow,
+# and channels.tcl puts it on M7 before the first legalisation.
 set axi_ports {}
 foreach bterm [$block getBTerms] {
   if {[string match s_axi_* [$bterm getName]] || [$bterm getName] eq "irq"} {
@@ -79,15 +52,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 set axi_ports [lsort -dictionary $axi_ports]
-set step [expr {[llength $tracks] / [llength $axi_ports]}]
-if {$step < 2} {
-  utl::error FLW 918 "[llength $tracks] free M7 tracks over the walker for [llength $axi_ports] AXI ports."
-}
+set layer [[[ord::get_db] getTech] findLayer M6]
 set width [expr {[$layer getWidth] / double($dbu)}]
-set length [expr {4 * $width}]
-foreach name $axi_ports index [lsearch -all $axi_ports *] {
-  set x [expr {[lindex $tracks [expr {$index * $step + $step / 2}]] / double($dbu)}]
-  place_pin -pin_name $name -layer M7 -location [list $x [expr {[$die yMax] / double($dbu) - $length / 2}]] \
-    -pin_size [list $width $length]
+set pitch [expr {2 * [$layer getPitch] / double($dbu)}]
+set y [expr {[[$walker getBBox] yMin] / double($dbu) - 2.0}]
+foreach name $axi_ports {
+  place_pin -pin_name $name -layer M6 -location [list $die_urx $y] \
+    -pin_size [list [expr {4 * $width}] $width] -force_to_die_boundary
+  set y [expr {$y - $pitch}]
 }
-utl::info FLW 919 "[llength $axi_ports] AXI ports placed on M7 over the walker."
+utl::info FLW 922 "[llength $axi_ports] AXI ports stand on the east edge below the walker for global placement."

@@ -61,6 +61,9 @@ export RMU_SCAN_ORDERED = *reset_sync*
 # built tree as in the partitions (common.mk); nothing is repaired after
 # global routing.
 export PRE_CTS_TCL = $(RMU_FLOW)/rmu_top/pre_cts.tcl
+# Repair after the tree times the AXI registers by the core clock
+# (post_cts.tcl).
+export POST_CTS_TCL = $(RMU_FLOW)/rmu_top/post_cts.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

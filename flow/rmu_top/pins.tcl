@@ -3,7 +3,7 @@
 # cpl_ below it beside the east region; s_axi_ and irq on the north edge
 # above the east region; clock, reset and test controls on the south edge in
 # the channel between the slice columns, the one gap there that leads to the
-# spine.
+# spine, except the AXI phase enable, below the east region.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -39,8 +39,13 @@ set_io_pin_constraint -pin_names [ports req_*] -region left:*
 set_io_pin_constraint -pin_names [ports ptw_*] -region [format "right:%.2f-%.2f" $walker_south $core_ury]
 set_io_pin_constraint -pin_names [ports {xlt_* cpl_*}] -region [format "right:%.2f-%.2f" $core_lly [expr {$walker_south - 2.0}]]
 set_io_pin_constraint -pin_names [ports {s_axi_* irq}] -region [format "top:%.2f-%.2f" [expr {$east_region + 4.0}] $core_urx]
-set_io_pin_constraint -pin_names [ports {clk rst_n axi_clk_en scan_en test_mode}] \
+set_io_pin_constraint -pin_names [ports {clk rst_n scan_en test_mode}] \
   -region [format "bottom:%.2f-%.2f" $channel_west $channel_east]
+# The AXI phase enable feeds the AXI block and its clock gate in the east
+# region. From the middle channel its path missed setup by 177 ps at SS,
+# 284 ps of it in one wire (trial of run top-11).
+set_io_pin_constraint -pin_names [ports axi_clk_en] \
+  -region [format "bottom:%.2f-%.2f" [expr {$east_region + 4.0}] [expr {$core_urx - 4.0}]]
 
 # Scan ports
 # Each chain's pair sits on the free stretch of the south edge nearest its

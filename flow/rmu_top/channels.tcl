@@ -4,16 +4,15 @@
 # walker land on it too. Legalisation finds rows only within 27 um, so each
 # such cell is first moved, in the direction that is shortest, past every
 # blockage and partition in its way, and legalisation then finds its row.
-# A cell over a partition leaves it to the north or south only: the top
-# crosses a partition on M7 alone, which runs north to south. Moved east or
-# west, the port buffers of the AXI pins over the walker went to the strip
-# east of it, and their nets ran along the north edge, down the east channel
-# and back up the strip: all of the 266 global-routing overflow of run top-10.
+# A cell over a partition leaves it to the north or south only. Moved east
+# or west, the port buffers of the AXI pins over the walker went to the
+# strip east of it (run top-10).
 # The AXI pins stand on the east edge during global placement; before the
-# first legalisation they go to their places on M7 over the walker.
+# first legalisation they go to their places on the north edge
+# (pins_axi.tcl).
 set block [ord::get_db_block]
 set irq [lindex [[$block findBTerm irq] getBPins] 0]
-if {[[[lindex [$irq getBoxes] 0] getTechLayer] getName] ne "M7"} {
+if {[[[lindex [$irq getBoxes] 0] getTechLayer] getName] eq "M6"} {
   source $::env(RMU_FLOW_DIR)/rmu_top/pins_axi.tcl
 }
 
@@ -103,38 +102,3 @@ foreach inst [$block getInsts] {
   incr moved
 }
 utl::info FLW 917 "$moved cells moved out of the channels and partitions."
-
-# CELLS OF PORTS OVER A PARTITION
-# A pin on the north edge over a partition (the AXI pins on M7 over the
-# walker) is reached only straight down M7, so the cells on its net stand in
-# the pin's column just south of the partition. The timing-driven global
-# placer put most of the AXI port buffers in the strip east of the walker
-# instead, level with it, beside none of the obstacles above (trial of run
-# top-11).
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend partitions [$inst getBBox]
-  }
-}
-set moved 0
-foreach bterm [$block getBTerms] {
-  set pin [$bterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set under ""
-  foreach box $partitions {
-    if {$x > [$box xMin] && $x < [$box xMax] && [$pin yMin] >= [$box yMax]} {
-      set under $box
-    }
-  }
-  if {$under eq "" || [$bterm getNet] eq "NULL"} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
-    set cell [$inst getBBox]
-    if {[$cell yMax] <= [$under yMin] - $halo && abs([$cell xMin] - $x) < 5 * $dbu} continue
-    $inst setLocation [expr {$x - [$cell getDX] / 2}] [expr {[$under yMin] - $halo - [$cell getDY]}]
-    incr moved
-  }
-}
-utl::info FLW 923 "$moved cells of ports over a partition moved below it."

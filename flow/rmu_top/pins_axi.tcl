@@ -1,12 +1,17 @@
 # AXI PINS
-# s_axi_ and irq sit on the north edge over the walker, on M7, the one layer
-# of the top that crosses it, so that their nets run straight down to the AXI
-# block in the east region. On M5, as place_pins put them, they all turned
-# along the north edge to the east channel and overflowed its mouth (trial
-# placement of run top-5). Tracks under the M7 supply straps are skipped.
+# s_axi_ and irq sit on the north edge above the strip east of the walker,
+# on M5, and their nets run down that strip to the AXI block in the east
+# region below the walker. The global router treats M7 over a partition as
+# blocked, although the partitions' abstracts obstruct M1 to M6 only: in a
+# probe on the tree step's database of run top-11 with only the AXI nets
+# left, every M7 gcell over the walker read as full, and with the walker
+# taken out M7 there was free. So pins on M7 over the walker (runs top-10
+# and top-11) could only leave along the north edge, and all of both runs'
+# global-routing overflow was theirs. Tracks under the M5 supply straps are
+# skipped.
 # Sourced by channels.tcl before the first legalisation: during global
 # placement the pins stand in for themselves on the east edge below the
-# walker (pins_walker.tcl).
+# walker (pins_walker.tcl), so that the placer puts their cells there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set walker {}
@@ -18,15 +23,15 @@ foreach inst [$block getInsts] {
 if {$walker eq ""} {
   utl::error FLW 921 "No walker instance."
 }
-set layer [[[ord::get_db] getTech] findLayer M7]
+set layer [[[ord::get_db] getTech] findLayer M5]
 set die [$block getDieArea]
-set x_low [expr {[[$walker getBBox] xMin] + 2 * $dbu}]
-set x_high [expr {[[$walker getBBox] xMax] - 2 * $dbu}]
+set x_low [expr {[[$walker getBBox] xMax] + 2 * $dbu}]
+set x_high [expr {[$die xMax] - 1 * $dbu}]
 set straps {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5"} {
         lappend straps [list [expr {[$wire xMin] - [$layer getPitch]}] [expr {[$wire xMax] + [$layer getPitch]}]]
       }
     }
@@ -56,13 +61,13 @@ foreach bterm [$block getBTerms] {
 set axi_ports [lsort -dictionary $axi_ports]
 set step [expr {[llength $tracks] / [llength $axi_ports]}]
 if {$step < 2} {
-  utl::error FLW 918 "[llength $tracks] free M7 tracks over the walker for [llength $axi_ports] AXI ports."
+  utl::error FLW 918 "[llength $tracks] free M5 tracks above the east strip for [llength $axi_ports] AXI ports."
 }
 set width [expr {[$layer getWidth] / double($dbu)}]
 set length [expr {4 * $width}]
 foreach name $axi_ports index [lsearch -all $axi_ports *] {
   set x [expr {[lindex $tracks [expr {$index * $step + $step / 2}]] / double($dbu)}]
-  place_pin -pin_name $name -layer M7 -location [list $x [expr {[$die yMax] / double($dbu) - $length / 2}]] \
+  place_pin -pin_name $name -layer M5 -location [list $x [expr {[$die yMax] / double($dbu) - $length / 2}]] \
     -pin_size [list $width $length]
 }
-utl::info FLW 919 "[llength $axi_ports] AXI ports placed on M7 over the walker."
+utl::info FLW 919 "[llength $axi_ports] AXI ports placed on M5 above the strip east of the walker."

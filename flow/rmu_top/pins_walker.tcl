@@ -38,13 +38,13 @@ foreach iterm [$walker getITerms] {
 utl::info FLW 915 "$placed page-table ports placed beside their walker pins."
 
 # AXI PINS DURING GLOBAL PLACEMENT
-# The AXI pins go on M7 over the walker (pins_axi.tcl), where a net can only
-# run straight down to the east region. Placed there during global placement,
-# they drew their port buffers and a tenth of the AXI block into the strip
-# east of the walker, level with it (run top-10), and those nets ran round
-# the walker. So during global placement each stands on the east edge just
-# below the walker, in the region where its nets leave the walker's shadow,
-# and channels.tcl puts it on M7 before the first legalisation.
+# The AXI pins go on the north edge above the strip east of the walker
+# (pins_axi.tcl). Placed on the north edge during global placement, they
+# drew their port buffers and a tenth of the AXI block into that strip,
+# level with the walker (run top-10). So during global placement each
+# stands on M6 on the east edge just below the walker, beside the AXI
+# block's place in the east region, and channels.tcl puts it on the north
+# edge before the first legalisation.
 set axi_ports {}
 foreach bterm [$block getBTerms] {
   if {[string match s_axi_* [$bterm getName]] || [$bterm getName] eq "irq"} {

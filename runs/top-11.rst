@@ -49,10 +49,12 @@ signal net but the AXI nets removed, the platform's layer settings,
 whole die. The router's gcell map read M7 over the walker (502, 200 um)
 and over a slice (300, 200 um) as full (capacity 9, usage 9), against
 3 of 9 in the spine; with the walker instance removed, M7 over its area
-read 4 of 9. The walker's abstract obstructs M1 to M6 only, and its M6
-obstruction removed from the master changed nothing. So the global router
-takes M7 over a partition as blocked, and no pin over a partition can be
-reached.
+read 4 of 9. The walker's abstract obstructs M1 to M6 only. Destroying the
+master's M6 obstruction in the probe session changed neither M6 nor M7
+there; whether the router read the master's obstructions after that was
+not checked, so the reason inside the router is not known. In effect the
+global router takes M7 over a partition as blocked, and a pin over a
+partition cannot be reached.
 
 Next (run top-12): the AXI pins on M5 on the north edge above the strip
 east of the walker (the same probe: 0 overflow), the AXI phase enable on

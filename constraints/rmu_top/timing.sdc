@@ -6,8 +6,20 @@ create_clock -name core_clk -period 1000 [get_ports clk]
 # other core edge as axi_clk_en gives it. The clock is made on the gate's output,
 # the gate being found as the one that axi_clk_en enables, through as many
 # port and repair buffers as placement puts on the way.
-set axi_gate [get_cells -filter "ref_name =~ ICG*" [get_fanout -from [get_ports axi_clk_en] -flat -only_cells -levels 16]]
-create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} [get_pins -of_objects $axi_gate -filter "direction == output"]
+# The layout flow loads the slow and fast corners in one session, where a
+# generated clock takes the slow corner's latency up to its gate at the fast
+# corner too; the flow's hold repair then filled core-to-AXI paths with
+# buffers that left setup at -187 ps (run top-11). The top's flow
+# configuration therefore sets RMU_FLOW_AXI_AS_CORE, and its sessions leave
+# out the AXI clock and the AXI ports' budgets: they time the AXI registers
+# by core_clk through the gate, which is the same one-cycle relation, since
+# the AXI edges fall on core edges. Sign-off, the flat timing and the
+# hand-off views read this file without it and time the AXI clock.
+set rmu_axi_clock [expr {![info exists ::env(RMU_FLOW_AXI_AS_CORE)] || !$::env(RMU_FLOW_AXI_AS_CORE)}]
+if {$rmu_axi_clock} {
+  set axi_gate [get_cells -filter "ref_name =~ ICG*" [get_fanout -from [get_ports axi_clk_en] -flat -only_cells -levels 16]]
+  create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} [get_pins -of_objects $axi_gate -filter "direction == output"]
+}
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
@@ -31,7 +43,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
-set axi [at_mean_arrival axi_clk]
+if {$rmu_axi_clock} {
+  set axi [at_mean_arrival axi_clk]
+}
 
 # West request link
 set_input_delay {*}$core -max 400 [get_ports {req_valid* req_hdr*}]
@@ -52,11 +66,13 @@ set_input_delay {*}$core -max 500 [get_ports axi_clk_en]
 set_input_delay {*}$core -min 0 [get_ports axi_clk_en]
 
 # AXI4-Lite and interrupt on the north edge
-set_input_delay {*}$axi -max 900 [get_ports -filter "direction == input" s_axi_*]
-set_input_delay {*}$axi -min 0 [get_ports -filter "direction == input" s_axi_*]
-set axi_outputs [get_ports -filter "direction == output" {s_axi_* irq}]
-set_output_delay {*}$axi -max 900 $axi_outputs
-set_output_delay {*}$axi -min 0 $axi_outputs
+if {$rmu_axi_clock} {
+  set_input_delay {*}$axi -max 900 [get_ports -filter "direction == input" s_axi_*]
+  set_input_delay {*}$axi -min 0 [get_ports -filter "direction == input" s_axi_*]
+  set axi_outputs [get_ports -filter "direction == output" {s_axi_* irq}]
+  set_output_delay {*}$axi -max 900 $axi_outputs
+  set_output_delay {*}$axi -min 0 $axi_outputs
+}
 
 # Test controls on the south edge
 # Both are static in functional mode, and shift runs at 5 ns. The flow still

@@ -61,9 +61,9 @@ export RMU_SCAN_ORDERED = *reset_sync*
 # built tree as in the partitions (common.mk); nothing is repaired after
 # global routing.
 export PRE_CTS_TCL = $(RMU_FLOW)/rmu_top/pre_cts.tcl
-# Repair after the tree times the AXI registers by the core clock
-# (post_cts.tcl).
-export POST_CTS_TCL = $(RMU_FLOW)/rmu_top/post_cts.tcl
+# The flow's sessions time the AXI registers by the core clock through
+# their gate, without the AXI clock and the AXI ports' budgets (see the SDC).
+export RMU_FLOW_AXI_AS_CORE = 1
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -776,9 +776,18 @@ the nearest of A, BW and BE, so that its own tree latency stands in for
 the top's last two trunk stages and the tree under the tap.
 
 The AXI registers are a gated branch behind ``rmu_clock_div``, under one of
-the taps. The AXI clock is made on that gate's output only once the tree is
-built, since the builder, given it before, finds no path to the AXI
-registers and delays the gate instead (run top-6).
+the taps. The layout flow's sessions have no AXI clock: the top's SDC
+leaves it and the AXI ports' budgets out where the flow sets
+``RMU_FLOW_AXI_AS_CORE``, and the flow times the AXI registers by
+``core_clk`` through the gate. Given the AXI clock, the tree builder found
+no path to the AXI registers and delayed the gate instead (run top-6), and
+with both corners loaded the generated clock took the slow corner's
+latency up to the gate at the fast corner too, so that hold repair filled
+core-to-AXI paths with buffers that left setup at -187 ps (run top-11).
+Every path between core and AXI registers is a one-cycle path under either
+clock, since the AXI edges fall on core edges. Sign-off, the flat timing
+and the hand-off read the SDC without that setting and time the AXI clock,
+one corner at a time.
 
 The clock slew limit is 60 ps at every clock pin of the tree (buffers,
 gates and register and macro clock pins), at every corner and mode. The
@@ -828,11 +837,19 @@ The top's pins follow the data flow. ``req_`` ports are on the west edge.
 Each ``ptw_`` port sits on the east edge at the height and on the layer of
 the walker pin that it feeds, since no horizontal layer of the top crosses
 the walker. ``xlt_`` and ``cpl_`` are on the east edge below the walker.
-``s_axi_`` and ``irq`` are on M7 over the walker, the one layer of the top
-that crosses it, and run straight down to the east region. The clock,
-reset and test controls are on the south edge in the middle channel, and
-each scan chain's pair of ports on the free stretch of the south edge
-nearest its flops.
+``s_axi_`` and ``irq`` are on M5 on the north edge above the strip east of
+the walker, and run down that strip to the AXI block below the walker. The
+global router takes M7 over a partition as full, although the partitions
+obstruct M1 to M6 only, so pins on M7 over the walker could only leave
+along the north edge and overflowed there (runs top-10 and top-11; a probe
+of the router is in run top-11's record). During global placement the AXI
+pins stand on the east edge below the walker, so that the placer puts the
+AXI block and its port buffers there and not in the strip level with the
+walker. The clock, reset and test controls are on the south edge in the
+middle channel, except ``axi_clk_en``, which is on the south edge below
+the east region, near the AXI block and its clock gate (from the middle
+channel its path missed setup by 177 ps, run top-11). Each scan chain's
+pair of ports is on the free stretch of the south edge nearest its flops.
 
 The partitions have M1 and M2 rails, M5 and M6 straps and their supply
 pins on M6. The top adds M7 straps over everything at 10.8 um, and an M8

@@ -813,7 +813,7 @@ placement, the tree and hold repair: 160.16 um for the slice and 87.91 um
 for the walker.
 
 The top's outline follows from the partitions and three widths (run
-top-10; the top is not yet routed, so these are not yet its final figures),
+top-12),
 from west to east:
 
 * a 121 um west strip with the input registers, the ingress FIFOs and the
@@ -827,8 +827,9 @@ from west to east:
 The spine between the slice rows is 56 um. Its first width of 40 um
 overflowed in global routing (run top-8), and a 6 um east strip overflowed
 once the spine was widened (run top-9). With both widened, the AXI ports
-over the walker's north-west corner are the last place that overflows (266,
-run top-10). The channels are held free of
+over the walker overflowed (runs top-10 and top-11); with them above the
+east strip, global routing ends with no overflow (run top-12). The
+channels are held free of
 cells by blockages, and the cells that the global placer or repair leaves
 in them or over the partitions are moved out before each legalisation
 (``channels.tcl``).

@@ -10,25 +10,23 @@ unit and posts page-migration shootdowns over AXI4-Lite. It is built in ASAP7
 at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 `rmu_slice` (placed four times), `rmu_walker` and `rmu_top`.
 
-![placed top](doc/images/rmu_top_place.png)
+![routed top](doc/images/rmu_top_final.png)
 
-**Status: not signed off.** The slice and the walker are routed to GDS with
-no router violation (runs slice-8 and walker-9) and have full sign-off runs:
-the slice gives SIGNOFF PASS (run slice-8), the walker SIGNOFF OPEN (run
-walker-11: 26 checks pass; slack misses by 3.7 ps for setup and 1.0 ps for
-hold on one path each, on the pending list). The top is built on the
-routed partitions' views through its clock tree, with its clock trunk laid
-by hand (runs top-8 and top-9), but global routing has not yet converged:
-the spine overflowed at 40 um (top-8), at 56 um the overflow moved to the
-east strip beside the walker (top-9), and with that strip at 16 um 266
-overflow remain, all at the AXI ports over the walker's north-west corner
-(top-10). So
-the top has no routed database, sign-off run or flat timing yet (see the
-pending list). The picture above is the placed top of run
-top-9, coloured by cell density: the top's logic gathers in the spine
-between the slice rows, most of all at the middle channel and beside the
-walker, and leaves the west strip and the rows south of the walker nearly
-empty. The misses found so far stand in `runs/` and in the pending list.
+**Status: not signed off.** Every level is routed to GDS with no router
+violation: the slice (run slice-8, SIGNOFF PASS), the walker (run walker-9,
+SIGNOFF OPEN: 26 checks pass, slack misses of 3.7 ps setup and 1.0 ps hold
+on one path each) and the top on the partitions' views (run top-12, picture
+above: die 575.53 x 257.04 um, utilization 56.9%). The top's signoff is not
+complete: a run of its timing, electrical, routing and power checks (run
+top-12) fails slack (setup -9.9 ps at one endpoint, hold -27.5 ps at FF on
+540 endpoints, most on egress scan inputs) and slew (311 pins over 90 ps
+on long nets into the partitions' scan inputs and the AXI ports), and the
+workload test fails on the top's final netlist, so power and IR could not
+run; the full run was stopped before drc, mutants and the rest reported.
+The routing ECO in the router's session clears the walker's two misses on
+a copy (run walker-eco-2) but is not used yet. Flat timing, the reason for
+the workload failure and RTL freeze are open. The misses stand in `runs/`
+and in the pending list.
 
 ## Targets and results
 
@@ -36,24 +34,24 @@ Figures come from the runs named in `runs/runs.csv`, each with its record.
 Placement figures use ideal clocks and estimated wires, and SRAM timing rests
 on typical-only views with a 10% derate, so they are estimates. The
 partitions' figures come from their routed layouts and signoff runs; every
-layout target of the top is open until it is routed.
+layout figures of the top come from its routed layout of run top-12.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +15.4 ps; walker -3.7 ps on one path (signoff, routed); top not routed | slice-8, walker-11 |
-| hold at SS and FF, 5 ps uncertainty | >= 0 | slice +3.5 ps; walker -1.0 ps at one SRAM enable, FF (signoff, every mode and corner) | slice-8, walker-11 |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +15.4 ps; walker -3.7 ps on one path (signoff, routed); top -9.9 ps on one endpoint (signoff --only, routed) | slice-8, walker-11, top-12 |
+| hold at SS and FF, 5 ps uncertainty | >= 0 | slice +3.5 ps; walker -1.0 ps at one SRAM enable, FF (signoff, every mode and corner); top -27.5 ps at FF, 540 endpoints (signoff --only) | slice-8, walker-11, top-12 |
 | port budgets | locked limits | in the SDC; `signoff --early` passes on the placed slice and walker and on the synthesized top | CI, commit of this README |
 | hit latency, west to east, no contention | at most 10 cycles | 8 cycles, every hit alike | bench test=workload |
 | lookups a cycle to different slices | at least 1.95 | 2.00 | bench test=workload |
 | bench, coverage, mutants | pass | pass at every level (slice mutants 30/30, 18/20 control) | function checks, commit of this README |
-| utilization | 52% slice, 54% walker | 50.8%, 57.5% (routed; both outside their 1-point band) | slice-8, walker-9 |
+| utilization | 52% slice, 54% walker | 50.8%, 57.5% (routed; both outside their 1-point band); top 56.9%, set by the partitions | slice-8, walker-9, top-12 |
 | max transition | 90 ps data, 60 ps clock | slice and walker pass signoff's electrical check; own clock-slew script on the final layouts: walker 49.9 ps, slice 60.8 ps at five leaf buffer inputs (a miss) | slice-8, walker-9 |
-| SLVT share of cells | at most 25% | slice 8.8%, walker 8.1% (own cell-mix script, final layouts) | slice-8, walker-9 |
-| hold buffers | under 10% slice, 8% elsewhere | slice 2.15%, walker 8.38% of cell area (the walker misses); the top's tree step added 10,892 | slice-8, walker-9, top-8 |
-| static IR drop | 3% a rail (1% + 2%) | slice 0.60%, walker 0.43% (signoff, each within its 1%); top not run | slice-8, walker-11 |
-| placed cells, all levels | about 115,000 | about 126,700: slice 14,955 (x4), walker 19,479, top's own 47,407 | slice-6, walker-5, top-4 |
-| top channels | at most 12 um, plain | 11.9 um, no cell in them; floorplan check passes | top-5 (trial placement) |
-| DRC, LVS, antennas | clean | slice and walker: DRC and LVS pass in signoff (antennas: the kit has no rules); router violations 0 | slice-8, walker-11 |
+| SLVT share of cells | at most 25% | slice 8.8%, walker 8.1%, top 5.2% (own cell-mix script, final layouts) | slice-8, walker-9, top-12 |
+| hold buffers | under 10% slice, 8% elsewhere | slice 2.15%, walker 8.38%, top 4.73% of cell area (the walker misses) | slice-8, walker-9, top-12 |
+| static IR drop | 3% a rail (1% + 2%) | slice 0.60%, walker 0.43% (signoff, each within its 1%); top not run (the workload fails on its final netlist) | slice-8, walker-11, top-12 |
+| placed cells, all levels | about 115,000 | 146,076 on the final layouts: slice 16,163 (x4), walker 24,489, top's own 56,935 (own cell-count check fails) | slice-8, walker-9, top-12 |
+| top channels | at most 12 um, plain | widest 11.93 um on the final layout (own channel check passes) | top-12 |
+| DRC, LVS, antennas | clean | slice and walker: DRC and LVS pass in signoff (antennas: the kit has no rules); top: LVS passes, DRC did not report before the run was stopped; router violations 0 at every level | slice-8, walker-11, top-12 |
 
 ## Building and testing
 

@@ -53,10 +53,10 @@ and the AXI port nets (311 pins at SS). ``ir`` has the same error as
 
 The full signoff run (``build/signoff/rmu_top``, eight cores) had, when
 the session's time ran out: PASS lock, size, placement, design, grid,
-coverage, bench, equiv, parasitics, corners, macros, lvs, routing; FAIL
-structure (4 of 6), crossings (3 of 4), electrical, slack, gatesim (12 of
-24); ERROR power and ir. Its remaining checks (drc, mutants, rtl, clocks,
-sdc and the others) had not reported, and its detail lines come only at
+coverage, bench, equiv, parasitics, corners, macros, lvs, routing,
+constrained, sdc, rtl, mutants; FAIL structure (4 of 6), crossings (3 of
+4), electrical, slack, gatesim (12 of 24), clocks (8 of 13); ERROR power
+and ir. drc had not reported after 47 minutes, and its detail lines come only at
 its end, so the reasons of the structure, crossings and gatesim misses
 were not read. It was stopped before landing; it is not a complete
 signoff report.

@@ -22,7 +22,7 @@ top-12) fails slack (setup -9.9 ps at one endpoint, hold -27.5 ps at FF on
 540 endpoints, most on egress scan inputs) and slew (311 pins over 90 ps
 on long nets into the partitions' scan inputs and the AXI ports), and the
 workload test fails on the top's final netlist, so power and IR could not
-run; the full run was stopped before drc, mutants and the rest reported.
+run; the full run was stopped before drc reported.
 The routing ECO in the router's session clears the walker's two misses on
 a copy (run walker-eco-2) but is not used yet. Flat timing, the reason for
 the workload failure and RTL freeze are open. The misses stand in `runs/`

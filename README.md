@@ -45,7 +45,7 @@ layout figures of the top come from its routed layout of run top-12.
 | lookups a cycle to different slices | at least 1.95 | 2.00 | bench test=workload |
 | bench, coverage, mutants | pass | pass at every level (slice mutants 30/30, 18/20 control) | function checks, commit of this README |
 | utilization | 52% slice, 54% walker | 50.8%, 57.5% (routed; both outside their 1-point band); top 56.9%, set by the partitions | slice-8, walker-9, top-12 |
-| max transition | 90 ps data, 60 ps clock | slice and walker pass signoff's electrical check; own clock-slew script on the final layouts: walker 49.9 ps, slice 60.8 ps at five leaf buffer inputs (a miss) | slice-8, walker-9 |
+| max transition | 90 ps data, 60 ps clock | slice and walker pass signoff's electrical check; own clock-slew script on the final layouts: walker 49.9 ps, slice 60.8 ps at five leaf buffer inputs (a miss); top: 311 pins over 90 ps at SS in signoff's electrical check (a miss), its own clock-slew script not run | slice-8, walker-9, top-12 |
 | SLVT share of cells | at most 25% | slice 8.8%, walker 8.1%, top 5.2% (own cell-mix script, final layouts) | slice-8, walker-9, top-12 |
 | hold buffers | under 10% slice, 8% elsewhere | slice 2.15%, walker 8.38%, top 4.73% of cell area (the walker misses) | slice-8, walker-9, top-12 |
 | static IR drop | 3% a rail (1% + 2%) | slice 0.60%, walker 0.43% (signoff, each within its 1%); top not run (the workload fails on its final netlist) | slice-8, walker-11, top-12 |

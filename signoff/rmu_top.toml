@@ -54,11 +54,33 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronised in rmu_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchroniser's flops are part of a scan chain and test_mode holds the synchronised reset inactive"
+# Shift mode has no entry for rst_n: signoff searches no crossing in shift
+# mode (it only shifts the chains there), so an entry for it matched nothing
+# and failed (run top-12). In shift mode the synchroniser's flops are part of
+# a scan chain and test_mode holds the synchronised reset inactive.
+
+# PORTS THAT THE INTERFACE LEAVES UNUSED
+[[allow]]
+what = "unread_input"
+names = ["req_hdr0[108]", "req_hdr0[109]", "req_hdr0[110]", "req_hdr0[111]", "req_hdr0[112]", "req_hdr0[113]", "req_hdr0[114]", "req_hdr0[115]", "req_hdr0[116]", "req_hdr0[117]", "req_hdr0[118]", "req_hdr0[119]", "req_hdr0[120]", "req_hdr0[121]", "req_hdr0[122]", "req_hdr0[123]", "req_hdr0[124]", "req_hdr0[125]", "req_hdr0[126]", "req_hdr0[127]",
+         "req_hdr1[108]", "req_hdr1[109]", "req_hdr1[110]", "req_hdr1[111]", "req_hdr1[112]", "req_hdr1[113]", "req_hdr1[114]", "req_hdr1[115]", "req_hdr1[116]", "req_hdr1[117]", "req_hdr1[118]", "req_hdr1[119]", "req_hdr1[120]", "req_hdr1[121]", "req_hdr1[122]", "req_hdr1[123]", "req_hdr1[124]", "req_hdr1[125]", "req_hdr1[126]", "req_hdr1[127]"]
+reason = "The request header's 20 reserved bits [127:108] carry nothing (architecture, request header); the ingress drops them at its input register."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "Every configuration register is a 32-bit word, so the byte offset within the word is not decoded; the byte lanes come from s_axi_wstrb."
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "Every AXI4-Lite access completes with OKAY: writes outside the register map are ignored and reads there return zero, so no SLVERR or DECERR is ever given."
+
+[[allow]]
+what = "constant_output"
+names = ["xlt_hdr0[120]", "xlt_hdr0[121]", "xlt_hdr0[122]", "xlt_hdr0[123]", "xlt_hdr0[124]", "xlt_hdr0[125]", "xlt_hdr0[126]", "xlt_hdr0[127]",
+         "xlt_hdr1[120]", "xlt_hdr1[121]", "xlt_hdr1[122]", "xlt_hdr1[123]", "xlt_hdr1[124]", "xlt_hdr1[125]", "xlt_hdr1[126]", "xlt_hdr1[127]"]
+reason = "The translated header's fields fill bits [119:0] (architecture, translated header); the top eight bits of the 128-bit beat are sent as zero."
 
 # PORT BUDGETS
 # The specification gives scan ports no functional budget. They take the

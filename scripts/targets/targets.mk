@@ -25,7 +25,7 @@ targets_slew_parasitics = $(if $(filter estimate,$(SLEW_PARASITICS)),--estimate,
 targets_scan_blocks = $(if $(filter rmu_top,$(LEVEL)),$(foreach block,rmu_slice rmu_walker,--block $(block)=$(call targets_results,$(block))/6_final.v))
 
 .PHONY: margins check-targets check-targets-all check-cell-mix check-cell-count check-channels check-clock-slew \
-  check-ir-split check-scan check-x check-flat-timing
+  check-ir-split check-scan check-x check-flat-timing check-gate-sim
 
 check-targets:
 	@status=0; \
@@ -40,7 +40,7 @@ check-targets-all:
 	for level in $(TARGETS_LEVELS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets LEVEL=$$level || status=1; \
 	done; \
-	for check in check-cell-count check-ir-split check-x check-flat-timing; do \
+	for check in check-cell-count check-ir-split check-x check-flat-timing check-gate-sim; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -65,6 +65,11 @@ check-scan:
 
 check-x:
 	$(PYTHON) scripts/targets/x_check.py --elaborate $(X_ELABORATE) --work $(TARGETS_WORK)/x_check
+
+# The bench on the top's final netlist, in place of signoff's gate
+# simulation and workload there (scripts/targets/gate_sim.py says why)
+check-gate-sim:
+	$(PYTHON) scripts/targets/gate_sim.py rmu_top $(call targets_results,rmu_top)/6_final.v --work $(TARGETS_WORK)/gate_sim/rmu_top
 
 # Flat timing reads each level's netlist and parasitics from its signoff run,
 # so it runs only once every level is routed and signed off.
@@ -96,10 +101,10 @@ targets_refuses = if $(2) > $(1) 2>&1; then echo "$(1): the check passed a bad i
   grep -E '$(3)' $(1) || { echo "$(1): the check failed for another reason"; exit 1; }
 
 .PHONY: check-targets-fails check-cell-mix-fails check-cell-count-fails check-channels-fails check-clock-slew-fails \
-  check-ir-split-fails check-scan-fails check-x-fails check-flat-timing-fails
+  check-ir-split-fails check-scan-fails check-x-fails check-flat-timing-fails check-gate-sim-fails
 
 check-targets-fails: check-cell-mix-fails check-cell-count-fails check-channels-fails check-clock-slew-fails \
-  check-ir-split-fails check-scan-fails check-x-fails check-flat-timing-fails
+  check-ir-split-fails check-scan-fails check-x-fails check-flat-timing-fails check-gate-sim-fails
 
 check-cell-mix-fails:
 	mkdir -p $(TARGETS_CASES)
@@ -159,3 +164,10 @@ check-flat-timing-fails:
 	  $(targets_openroad) tests/cases/targets/write_level.tcl > $(TARGETS_CASES)/flat.log
 	@$(call targets_refuses,$(TARGETS_CASES)/flat_timing.log,$(PYTHON) scripts/targets/flat_timing.py --top rmu_slice \
 	  --signoff $(TARGETS_CASES)/flat --work $(TARGETS_CASES)/flat_timing,^FAIL .*(setup|hold) -[0-9.]+ ps in)
+
+# The top's final netlist with the walker's walk request tied low
+check-gate-sim-fails:
+	mkdir -p $(TARGETS_CASES)
+	$(PYTHON) tests/cases/targets/gate_break.py $(call targets_results,rmu_top)/6_final.v $(TARGETS_CASES)/top_no_walks.v
+	@$(call targets_refuses,$(TARGETS_CASES)/gate_sim.log,$(PYTHON) scripts/targets/gate_sim.py rmu_top \
+	  $(TARGETS_CASES)/top_no_walks.v --tests +test=workload --inits ones --work $(TARGETS_CASES)/gate_sim,^FAIL .*0 of 1 bench runs)

@@ -35,7 +35,14 @@ RMU_VIEW_SOURCE ?= 6_final
 # the levels routed so far were routed without it.
 FLOW_ROUTE_ECO :=
 flow_eco = $(if $(filter $(1),$(FLOW_ROUTE_ECO)),POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/post_routing_eco.tcl \
-  RMU_ECO_SETUP_MARGIN=3 RMU_ECO_HOLD_MARGIN=5 RMU_ECO_CLOCK_SLEW=56)
+  RMU_ECO_SETUP_MARGIN=3 RMU_ECO_HOLD_MARGIN=5 RMU_ECO_CLOCK_SLEW=56 RMU_ECO_SLEW_MARGIN=10)
+
+# The GDS repair of a level that merges partitions (flow/LEVEL/gds_unique.py)
+FLOW_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+flow_gds_sources = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(foreach block,$(flow_blocks_$(1)),$(call flow_results,$(block))/6_final.gds)
+flow_gds_unique = $(if $(wildcard flow/$(1)/gds_unique.py), && $(FLOW_KLAYOUT_PYTHON) flow/$(1)/gds_unique.py \
+  $(call flow_results,$(1))/6_1_merged.gds $(call flow_results,$(1))/6_final.gds $(call flow_gds_sources,$(1)))
 
 .PHONY: flow $(foreach level,$(LEVELS),flow-$(level) $(foreach stage,synth floorplan place report cts route final image abstract early,flow-$(level)-$(stage)))
 
@@ -83,12 +90,13 @@ flow-$(1)-route: flow-$(1)-cts
 	  --inputs $(FLOW_WORK)/$(1)/cts.stamp $(call flow_common,$(1)) $(wildcard flow/scripts/*route*.tcl) $(if $(call flow_eco,$(1)),flow/scripts/post_routing_eco.tcl) \
 	  -- $(call flow_orfs,$(1)) do-route $(call flow_eco,$(1))
 
-# Final database, netlist, DEF and GDS
+# Final database, netlist, DEF and GDS. At a level that merges partitions
+# (gds_unique.py in its folder), the merged GDS is repaired afterwards.
 flow-$(1)-final: flow-$(1)-route
 	$(call flow_stage,$(1),final) \
 	  --results $(foreach file,6_final.odb 6_final.v 6_final.def 6_final.gds,$(call flow_results,$(1))/$(file)) \
-	  --inputs $(FLOW_WORK)/$(1)/route.stamp $(call flow_common,$(1)) $(wildcard flow/scripts/final*.tcl) \
-	  -- sh -c "$(call flow_orfs,$(1)) do-finish && $(call flow_orfs,$(1)) do-gds"
+	  --inputs $(FLOW_WORK)/$(1)/route.stamp $(call flow_common,$(1)) $(wildcard flow/scripts/final*.tcl) $(wildcard flow/$(1)/gds_unique.py) \
+	  -- sh -c "$(call flow_orfs,$(1)) do-finish && $(call flow_orfs,$(1)) do-gds$(call flow_gds_unique,$(1))"
 
 # Picture of the routed level
 flow-$(1)-image: flow-$(1)-final

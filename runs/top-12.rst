@@ -75,3 +75,42 @@ slice-8, walker-11 and this run's full run), its line:
 
 4,406 loaded nets had no parasitics in every mode and corner, so these
 figures are not complete; which nets they are was not read.
+
+Complete signoff run
+--------------------
+
+A full ``signoff run signoff/rmu_top.toml`` on this layout (every mode and
+corner, ``build/signoff/rmu_top``), after the allowances for the top's
+unused and constant ports and the removal of the reset's shift-mode
+crossing entry, which matched nothing because signoff does not search
+shift mode. It ran to its end in about 70 minutes, beside the trial
+routing of run top-eco-1:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, crossings (3 of 3), structure (7 of 7), equiv, bench, design,
+         coverage, grid, parasitics, corners, macros, mutants, rtl, exceptions, constrained, sdc,
+         routing, drc (3 of 3), lvs (7 of 7), goals
+   FAIL  electrical   7 of 13 items passed   slew/*: 311 pins over at SS, 148 at TT, 104 at FF
+   FAIL  slack        28 of 36 items passed  as in the run with --only above
+   FAIL  clocks       8 of 13 items passed
+           fail port_skew/func/SS/core_clk: 0.12621 ns (at most 0.05), u_ingress1.in_hdr[70]$_DFF_P_/CLK at 0.3335, mean 0.4597; 153 of 586 port registers over
+           fail slew/func/TT: 66.819 ps (at most 60), u_ingress0.in_hdr[92]$_DFF_P_/CLK; 7 of 11461 pins over
+   FAIL  gatesim      12 of 24 items passed  every final/test=* fails (run gatesim-1)
+   ERROR power, ir    the workload fails on the final netlist (run gatesim-1)
+   OPEN  levels       rmu_walker is OPEN at its level
+   ERROR record       runs/signoff.csv has no row for rmu_top
+   SIGNOFF FAIL rmu_top (not signed off): 22 passed; failed: gatesim, power, ir, slack, clocks, electrical, record; open: levels
+
+- drc: the deck ran on 302 of the die's 1,508 windows and judged nothing
+  wrong; 169,080 markers lie in 20 rules that stock blocks break too and
+  are not judged (the slice had 10,763 in 14 rules on 36 windows). Many of
+  the top's sit on library cells that the GDS merge had filled with two or
+  three copies of each shape; the final stage now repairs the merge
+  (``flow/rmu_top/gds_unique.py``).
+- mutants: survivor 92 (``u_replay.release_now`` inverted in the reset
+  branch of ``release_done``'s register) cannot be told apart by any test:
+  ``release_done`` is read only by the shootdown sequence in its release
+  state, and the same reset leaves that sequence idle, so the one cycle
+  after reset in which the mutant differs is never observed.
+- The reasons of the gatesim, power and IR misses are in run gatesim-1.

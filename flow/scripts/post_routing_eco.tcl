@@ -3,6 +3,8 @@
 # incrementally; from a database loaded afresh it routes every net again
 # (run walker-eco-1). The level is timed on its own extraction, read once for
 # each corner, and what is left is mended:
+#   - data slew and capacitance, with RMU_ECO_SLEW_MARGIN percent of margin
+#     (repair_design);
 #   - clock-tree pins over RMU_ECO_CLOCK_SLEW ps, by the next larger buffer
 #     at their driver;
 #   - setup and hold misses, to margins of RMU_ECO_SETUP_MARGIN and
@@ -41,24 +43,68 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# DATA SLEW AND CAPACITANCE
+# Long nets that the placement's repair left over the SDC's 90 ps limit (the
+# top's nets into the partitions' scan inputs and to its AXI ports, run
+# top-12), on the extraction; nets that it creates are estimated.
+repair_design -slew_margin $::env(RMU_ECO_SLEW_MARGIN) -cap_margin $::env(RMU_ECO_SLEW_MARGIN) -verbose
+
 # CLOCK SLEW
+# A clock buffer is upsized while any pin of the net that it drives reads
+# over the limit: the buffer inputs, the flops' and gates' clock pins and the
+# register files' clock pins (over 100 ps at the top's east leaf, run
+# top-12). Three rounds at most, each on the slews of the one before.
 set limit [sta::time_sta_ui [expr {$::env(RMU_ECO_CLOCK_SLEW) * 1e-12}]]
 set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set upsized {}
-foreach inst [get_cells -filter "ref_name =~ BUFx*"] {
-  set input [get_pins -of_objects $inst -filter "direction == input"]
-  if {![llength [get_property $input clocks]]} continue
-  set slew [get_property $input slew_max]
-  if {![string is double -strict $slew] || $slew <= $limit} continue
-  set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-  if {[llength $driver] != 1} continue
-  set cell [get_cells -of_objects $driver]
-  set index [lsearch $sizes [get_property $cell ref_name]]
-  if {$index < 0 || $index == [llength $sizes] - 1 || [get_full_name $cell] in $upsized} continue
-  puts [format "ECO clock: %s at %.1f ps, %s to %s" [get_full_name $input] $slew \
-    [get_full_name $cell] [lindex $sizes [expr {$index + 1}]]]
-  replace_cell $cell [lindex $sizes [expr {$index + 1}]]
-  lappend upsized [get_full_name $cell]
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  foreach inst [get_cells -filter "ref_name =~ BUFx*"] {
+    set input [get_pins -of_objects $inst -filter "direction == input"]
+    if {![llength [get_property $input clocks]]} continue
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    if {![llength $net]} continue
+    set worst 0
+    set where ""
+    foreach pin [get_pins -of_objects $net] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+        set where [get_full_name $pin]
+      }
+    }
+    if {$worst <= $limit} continue
+    set index [lsearch $sizes [get_property $inst ref_name]]
+    if {$index < 0 || $index == [llength $sizes] - 1} continue
+    puts [format "ECO clock, round %d: %s at %.1f ps, %s to %s" $round $where $worst \
+      [get_full_name $inst] [lindex $sizes [expr {$index + 1}]]]
+    replace_cell $inst [lindex $sizes [expr {$index + 1}]]
+    lappend upsized [get_full_name $inst]
+    incr changed
+  }
+  if {!$changed} break
+}
+set upsized [lsort -unique $upsized]
+
+# A macro clock pin still over the limit that shares its net gets a buffer
+# of its own beside it.
+set clock_buffers 0
+foreach inst [concat [get_cells -quiet -filter "is_macro == 1"] [get_cells -quiet -filter "is_memory == 1"]] {
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {![llength [get_property $pin clocks]]} continue
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $limit} continue
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] < 2} continue
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    incr clock_buffers
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pin -buffer_name eco_clock_buffer_$clock_buffers \
+      -net_name eco_clock_net_$clock_buffers -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts [format "ECO clock: %s at %.1f ps gets eco_clock_buffer_%d" [get_full_name $pin] $slew $clock_buffers]
+  }
 }
 
 # SETUP AND HOLD
@@ -79,7 +125,7 @@ foreach inst [$block getInsts] {
     incr touched
   }
 }
-puts "ECO: $touched new or resized cells, [llength $upsized] clock buffers upsized"
+puts "ECO: $touched new or resized cells, [llength $upsized] clock buffers upsized, $clock_buffers added at macro clock pins"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

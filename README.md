@@ -54,7 +54,7 @@ layout figures of the top come from its routed layout of run top-12.
 | lookups a cycle to different slices | at least 1.95 | 2.00 | bench test=workload |
 | bench, coverage, mutants | pass | pass at every level (slice mutants 30/30, 18/20 control); the top's mutants pass with one survivor that no test can tell apart (in `signoff/pending`) | function checks, top-12 |
 | utilization | 52% slice, 54% walker | 50.8%, 57.5% (routed; both outside their 1-point band); top 56.9%, set by the partitions | slice-8, walker-9, top-12 |
-| max transition | 90 ps data, 60 ps clock | slice and walker pass signoff's electrical check; own clock-slew script on the final layouts: walker 49.9 ps, slice 60.8 ps at five leaf buffer inputs (a miss); top: 311 data pins over 90 ps at SS and 7 clock pins over 60 ps at TT (signoff's electrical and clocks checks, misses), its own clock-slew script not run | slice-8, walker-9, top-12 |
+| max transition | 90 ps data, 60 ps clock | slice and walker pass signoff's electrical check; own clock-slew script on the final layouts: walker 49.9 ps, slice 60.8 ps at five leaf buffer inputs (a miss); top: 311 data pins over 90 ps at SS and 7 clock pins over 60 ps at TT (signoff's electrical and clocks checks), and 28 clock-tree pins over 60 ps at SS in the own clock-slew script, worst 127.3 ps at the leaf buffer of the register files' clock (misses) | slice-8, walker-9, top-12 |
 | SLVT share of cells | at most 25% | slice 8.8%, walker 8.1%, top 5.2% (own cell-mix script, final layouts) | slice-8, walker-9, top-12 |
 | hold buffers | under 10% slice, 8% elsewhere | slice 2.15%, walker 8.38%, top 4.73% of cell area (the walker misses) | slice-8, walker-9, top-12 |
 | static IR drop | 3% a rail (1% + 2%) | slice 0.60%, walker 0.43% (signoff, each within its 1%); top: no figure, since signoff's workload run fails in its simulator build (run gatesim-1) | slice-8, walker-11, top-12 |

@@ -104,10 +104,16 @@ routing of run top-eco-1:
 
 - drc: the deck ran on 302 of the die's 1,508 windows and judged nothing
   wrong; 169,080 markers lie in 20 rules that stock blocks break too and
-  are not judged (the slice had 10,763 in 14 rules on 36 windows). Many of
-  the top's sit on library cells that the GDS merge had filled with two or
-  three copies of each shape; the final stage now repairs the merge
-  (``flow/rmu_top/gds_unique.py``).
+  are not judged (the slice had 10,763 in 14 rules on 36 windows).
+- The GDS merge had filled every library cell and via that a partition
+  uses with two or three copies of each shape (49,720 repeated shapes),
+  since it adds each partition's copy of those cells to the kit's. The
+  final stage now restores each such cell from its source
+  (``flow/rmu_top/gds_unique.py``). A drc and lvs run on the repaired GDS
+  (``--only drc,lvs``, ``build/signoff/top_gds``): both pass, with the
+  same 169,080 unjudged markers in 20 rules; the deck's raw reports list
+  fewer items (1,178 against 1,978 in the first window), so the copies
+  repeated markers at the same places and signoff counts each place once.
 - mutants: survivor 92 (``u_replay.release_now`` inverted in the reset
   branch of ``release_done``'s register) cannot be told apart by any test:
   ``release_done`` is read only by the shootdown sequence in its release

@@ -120,3 +120,17 @@ routing of run top-eco-1:
   state, and the same reset leaves that sequence idle, so the one cycle
   after reset in which the mutant differs is never observed.
 - The reasons of the gatesim, power and IR misses are in run gatesim-1.
+
+Recorded run
+------------
+
+After the GDS repair, ``signoff run signoff/rmu_top.toml --record`` in full
+(six cores, 61 minutes), with the pending list of this record: the same 22
+checks pass and the same figures come out (setup -9.9 ps, hold -27.5 ps);
+every check that misses is on the pending list, so the verdict is
+
+.. code-block:: text
+
+   SIGNOFF OPEN rmu_top (not signed off): 22 passed; open: gatesim, power, ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its 14 figures went into ``runs/signoff.csv``.

@@ -125,7 +125,7 @@ Recorded run
 ------------
 
 After the GDS repair, ``signoff run signoff/rmu_top.toml --record`` in full
-(six cores, 61 minutes), with the pending list of this record: the same 22
+(six cores, about 70 minutes), with the pending list of this record: the same 22
 checks pass and the same figures come out (setup -9.9 ps, hold -27.5 ps);
 every check that misses is on the pending list, so the verdict is
 

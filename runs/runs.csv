@@ -32,3 +32,5 @@ top-10,rmu_top,"route (global routing failed, GRT-0116)",-42.9 (after the tree),
 top-11,rmu_top,"route (global routing failed, GRT-0116)",-187.3 (after the tree),,met in the flow (margin 8 ps; AXI clock at the slow latency at FF),122 (AXI nets at the walker's north corners),not routed,,,,,,,,"AXI pins on M7 over the walker, their cells below it; M7 over a partition full to the global router (probe)"
 walker-eco-2,rmu_walker,route with ECO (copy),2.5 (own extraction),,4.9 (own extraction; -1.0 before),0,0,,,,,,,,"ECO in the router session on a copy of the walker, four cores: 1 Vt swap, 13 hold buffers; not used yet"
 top-12,rmu_top,route and final (0 router violations),"-9.9 (signoff, SS)",,"-27.5 (signoff, FF; 540 endpoints)",0,0 (router; signoff drc passes),9313.1,56935,56.9,859 (FF),514 (SS),5.2,,"routed and GDS; AXI pins above the east strip; flow without the AXI clock; complete signoff run: 22 checks pass; gate simulation, power and IR fail in the simulator build (run gatesim-1)"
+gatesim-1,rmu_top,gate simulation of the final netlist (investigation),,,,,,,,,,,,,"signoff's Verilator build leaves the top's logic from bench inputs unevaluated; -fno-life passes 24 of 24 in the own check"
+top-eco-1,rmu_top,route with ECO (copy),"-25.6 before the ECO (own extraction, slow)",,"-27.5 before the ECO (own extraction, fast)",,0 before the ECO,,,,,,,,"ECO in the router session on a copy: 297 slew buffers, 348 hold buffers, 9 clock buffers upsized; not used yet"

@@ -79,7 +79,7 @@ also needs Debian's `rumur`.
 | `make check-targets-fails` | shows that each own check refuses its bad input |
 | `make -f scripts/targets/targets.mk check-gate-sim` | the bench on the top's final netlist, with Verilator's life optimisation off, in place of signoff's gate simulation there (run gatesim-1); part of `make signoff` |
 | `make -f scripts/targets/targets.mk margins LEVEL=...` | the ECO margin counts of a final layout (endpoints under 5 ps of hold slack, data nets at 70 to 90 ps), for the run records |
-| `make flow FLOW_ROUTE_ECO='rmu_slice ...'` | ends the named levels' routing with the ECO in the router's session (`flow/scripts/post_routing_eco.tcl`, run slice-eco-1); no routed level uses it yet |
+| `make flow FLOW_ROUTE_ECO='rmu_slice ...'` | ends the named levels' routing with the ECO in the router's session (`flow/scripts/post_routing_eco.tcl`; tried on copies in runs slice-eco-1, walker-eco-2 and top-eco-1); no routed level uses it yet |
 
 `build/` holds every result and is rebuilt from the committed files.
 

@@ -33,4 +33,4 @@ top-11,rmu_top,"route (global routing failed, GRT-0116)",-187.3 (after the tree)
 walker-eco-2,rmu_walker,route with ECO (copy),2.5 (own extraction),,4.9 (own extraction; -1.0 before),0,0,,,,,,,,"ECO in the router session on a copy of the walker, four cores: 1 Vt swap, 13 hold buffers; not used yet"
 top-12,rmu_top,route and final (0 router violations),"-9.9 (signoff, SS)",,"-27.5 (signoff, FF; 540 endpoints)",0,0 (router; signoff drc passes),9313.1,56935,56.9,859 (FF),514 (SS),5.2,,"routed and GDS; AXI pins above the east strip; flow without the AXI clock; complete signoff run: 22 checks pass; gate simulation, power and IR fail in the simulator build (run gatesim-1)"
 gatesim-1,rmu_top,gate simulation of the final netlist (investigation),,,,,,,,,,,,,"signoff's Verilator build leaves the top's logic from bench inputs unevaluated; -fno-life passes 24 of 24 in the own check"
-top-eco-1,rmu_top,route with ECO (copy),"-25.6 before the ECO (own extraction, slow)",,"-27.5 before the ECO (own extraction, fast)",,0 before the ECO,,,,,,,,"ECO in the router session on a copy: 297 slew buffers, 348 hold buffers, 9 clock buffers upsized; not used yet"
+top-eco-1,rmu_top,route with ECO (copy),"-360.4 after the ECO, -25.6 before (own extraction, slow)",-57331.3,"+0.9 after the ECO, -27.5 before (own extraction, fast)",0,0 (router),,,,,,,,"ECO in the router session on a copy: 297 slew buffers (HB1xp67 among them: the session lacked the dont-use list), 348 hold buffers, 9 clock buffers upsized; not used"

@@ -41,6 +41,26 @@ buffers at macro clock pins.
   first, against 95 on the walker's ECO (run walker-eco-2), whose repair
   changed 14 cells against the top's 733.
 
-Not done: the figures after the ECO (see below), the final stage, and a
-signoff run on this database. The top's results and its views stay those
-of run top-12; ``FLOW_ROUTE_ECO`` stays empty.
+- The incremental passes went 7,876, 469, 230, 8, 1, 1 and 0 violations;
+  the ECO with its routing and two extractions took 72 minutes.
+- After the ECO, on its own extraction read for each corner:
+
+  ==========  ===================  ===================
+  corner      setup                hold
+  ==========  ===================  ===================
+  slow        -360.4 ps            +18.4 ps
+  fast        +25.8 ps             +0.9 ps
+  ==========  ===================  ===================
+
+  Hold at the fast corner went from -27.5 to +0.9 ps, but setup at the slow
+  corner from -25.6 to -360.4 ps (total -57,331 ps). The worst path, read in
+  a session of its own on the ECO's database and parasitics, runs from
+  scan_in[14] to u_slice3/scan_in[2] through three HB1xp67 delay cells
+  that repair_design had put on the long net as wire buffers, with slews of
+  204 to 316 ps. The route stage's session had not applied the flow's
+  dont-use list, which bars those cells everywhere else in the flow; the
+  hook now applies it before its repairs. That change has not been run.
+
+The ECO is not used: the top's results and its views stay those of run
+top-12, and ``FLOW_ROUTE_ECO`` stays empty. Not done: the final stage and
+a signoff run on this database, and a second trial with the dont-use list.

@@ -43,6 +43,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# The flow's dont-use list, which the route stage's session had not applied:
+# there repair_design took HB1xp67 delay cells as wire buffers, and a scan
+# input of a slice went to -360 ps of setup (run top-eco-1).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # DATA SLEW AND CAPACITANCE
 # Long nets that the placement's repair left over the SDC's 90 ps limit (the
 # top's nets into the partitions' scan inputs and to its AXI ports, run

@@ -26,8 +26,9 @@ signoff's simulator build, not in the netlist (run gatesim-1): the
 project's own gate simulation of the final netlist passes all 24 bench
 runs in their place, and the top's power and IR have no figure. Flat
 timing runs and fails (setup -17.9 ps, hold -35.7 ps). A routing ECO of
-the top in the router's session was tried on a copy (run top-eco-1) and is
-not used yet. Every miss is in `signoff/pending` and `runs/`.
+the top in the router's session was tried on a copy (run top-eco-1): hold
+met, but setup broke on delay cells that its slew repair used as wire
+buffers; it is not used. Every miss is in `signoff/pending` and `runs/`.
 
 ## RTL freeze
 

@@ -3,9 +3,9 @@
 The flow's merge reads the kit's cell GDS and then each partition's GDS,
 which carries the same cells and vias again; klayout adds a cell of a known
 name to the one it has, so a cell used by both partitions held every shape
-three times, and the DRC deck failed on the copies (run top-12, drc). Each
-leaf cell that a source defines gets that source's shapes again, and every
-cell is then compared with every source that defines it.
+three times (run top-12). Each leaf cell that a source defines gets that
+source's shapes again, and every cell is then compared with every source
+that defines it.
 
     $PYTHON_EXE gds_unique.py MERGED.gds OUT.gds SOURCE.gds ...
 """

@@ -94,6 +94,7 @@ set upsized [lsort -unique $upsized]
 # A macro clock pin still over the limit that shares its net gets a buffer
 # of its own beside it.
 set clock_buffers 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst [concat [get_cells -quiet -filter "is_macro == 1"] [get_cells -quiet -filter "is_memory == 1"]] {
   foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
     if {![llength [get_property $pin clocks]]} continue
@@ -105,7 +106,6 @@ foreach inst [concat [get_cells -quiet -filter "is_macro == 1"] [get_cells -quie
     lassign [$iterm getAvgXY] found x y
     if {!$found} continue
     incr clock_buffers
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pin -buffer_name eco_clock_buffer_$clock_buffers \
       -net_name eco_clock_net_$clock_buffers -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     puts [format "ECO clock: %s at %.1f ps gets eco_clock_buffer_%d" [get_full_name $pin] $slew $clock_buffers]

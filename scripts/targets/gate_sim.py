@@ -65,11 +65,8 @@ def models(work, cells):
     with open(log, "w") as stream:
         if subprocess.run(["yosys", "-q", "-p", script], stdout=stream, stderr=subprocess.STDOUT).returncode != 0:
             raise RuntimeError(f"yosys could not read the Liberty; see {log}")
-    text = open(generated).read()
-    defined = set(re.findall(r"^module (\S+)\(", text, re.M))
-    # Cells with no function come out without a driven output; the clock gates are written here instead.
+    defined = set(re.findall(r"^module (\S+)\(", open(generated).read(), re.M))
     gates = sorted({cell for cell in cells if cell.startswith("ICG")})
-    text = re.sub(r"^module (ICG\S+)\(.*?^endmodule\n", "", text, flags=re.M | re.S)
     own = os.path.join(folder, "own.v")
     with open(own, "w") as stream:
         for cell in gates:
@@ -81,7 +78,6 @@ def models(work, cells):
         for cell in sorted(cells - defined - set(gates)):
             if re.match(r"(TAPCELL|FILLER|DECAP)", cell):
                 stream.write(f"module {cell};\nendmodule\n")
-    open(generated, "w").write(text)
     return [generated, own]
 
 

@@ -78,3 +78,7 @@ min = 1.95
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 148000

@@ -30,3 +30,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 5.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 9600

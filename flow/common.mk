@@ -9,12 +9,14 @@ export VERILOG_FILES = $(addprefix $(RMU_ROOT)/,$(shell python3 $(RMU_FLOW)/desi
 export SDC_FILE = $(RMU_ROOT)/constraints/$(DESIGN_NAME)/timing.sdc
 export RMU_SDC = $(SDC_FILE)
 
-# Slow corner for synthesis, both for placement and repair
+# Slow corner for synthesis; all three, as signoff judges them, for placement
+# and repair
 export CORNER = WC
-export CORNERS = slow fast
+export CORNERS = slow fast typical
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
-# Typical, for the timing views only
+# Typical: signoff judges hold at TT too (63 endpoints missed there in run
+# top-12, whose flow loaded SS and FF only)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_TYPICAL_LIBS)
 
 # SYNTHESIS

@@ -31,9 +31,9 @@ RMU_VIEW_SOURCE ?= 6_final
 # Levels whose routing ends with the ECO, and its margins in ps: hold keeps
 # 5 ps for the 4 to 6 ps by which hold inside a block reads worse in flat
 # timing than alone; clock-tree pins are kept under 56 ps, below the 60 ps
-# target. It was tried on a copy of the slice's routing (run slice-eco-1);
-# the levels routed so far were routed without it.
-FLOW_ROUTE_ECO :=
+# target. Tried on copies of the slice's and the walker's routing (runs
+# slice-eco-1 and walker-eco-2).
+FLOW_ROUTE_ECO := rmu_slice rmu_walker
 flow_eco = $(if $(filter $(1),$(FLOW_ROUTE_ECO)),POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/post_routing_eco.tcl \
   RMU_ECO_SETUP_MARGIN=3 RMU_ECO_HOLD_MARGIN=5 RMU_ECO_CLOCK_SLEW=56 RMU_ECO_SLEW_MARGIN=10)
 

@@ -9,14 +9,11 @@ export ADDITIONAL_FAST_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_TYPICAL_LIBS = $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# The core holds the SRAMs and the synthesised cells times RMU_CELL_GROWTH at
-# the specification's utilization. In the first run placement grew the
-# synthesised area by 1.24, and the tree and the hold buffers of 552 SRAM
-# inputs come on top.
-# Both partitions are 98 um high: a strip of rows is left under the 84 um
-# SRAMs, and with the areas of slice and walker the top comes out at 2.2:1.
-export RMU_UTILIZATION = 52
-export RMU_CELL_GROWTH = 1.45
+# The core width gives 52% utilization to the routed cells and macros of
+# run slice-8 (7,975 um2), as the specification derives it (Floorplan). Both
+# partitions are 98 um high: a strip of rows is left under the 84 um SRAMs,
+# and with the areas of slice and walker the top comes out at 2.2:1.
+export RMU_CORE_WIDTH = 156.49
 export RMU_CORE_HEIGHT = 98.01
 export MACRO_PLACEMENT_TCL = $(RMU_FLOW)/rmu_slice/macros.tcl
 export IO_CONSTRAINTS = $(RMU_FLOW)/rmu_slice/pins.tcl

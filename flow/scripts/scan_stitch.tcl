@@ -1,12 +1,15 @@
 # SCAN CHAINS
 # A chain runs from a scan_in bit that drives nothing to the scan_out bit of
-# the same index that the RTL ties low. The scan flops are split by x into as
-# many groups of equal length, and each group is stitched in a serpentine
-# over bands of RMU_SCAN_BAND um. Flops that match RMU_SCAN_ORDERED (a
-# synchroniser) stay together in the order of their data path, and never end
-# a chain. The scan enable reaches the flops through a tree of buffers, each
-# driving RMU_SCAN_FANOUT neighbours along the chains: left as one net of
-# 11,000 loads, it stalls the resizer.
+# the same index that the RTL ties low. The scan flops are taken clock gate
+# by clock gate, each gate's flops in a serpentine over bands of
+# RMU_SCAN_BAND um, and the sequence is cut into chains of equal length. A
+# shift path between two gates' branches crosses the tree's skew and needed
+# hold buffers (1,290 of the walker's 1,294 buffered scan inputs in run
+# walker-9); inside one branch it needs almost none. Flops that match
+# RMU_SCAN_ORDERED (a synchroniser) stay together in the order of their data
+# path, and never end a chain. The scan enable reaches the flops through a
+# tree of buffers, each driving RMU_SCAN_FANOUT neighbours along the chains:
+# left as one net of 11,000 loads, it stalls the resizer.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -101,18 +104,63 @@ dict for {pattern members} $ordered {
   lappend units [list {*}[center [lindex $chain 0]] {*}$chain]
 }
 
-# Split by x into chains of equal length
+# The clock gate that drives a flop, through buffers and inverters, or the
+# root for an ungated flop
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    }
+    if {[llength $inputs] != 1} { return "" }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# Gates in the order of their flops' mean x, each gate's flops in a serpentine
+set band [expr {round($::env(RMU_SCAN_BAND) * $dbu * 2)}]
+set by_gate {}
+foreach unit $units {
+  dict lappend by_gate [clock_gate [lindex $unit 2]] $unit
+}
+set gates {}
+dict for {gate members} $by_gate {
+  set sum 0
+  foreach unit $members { incr sum [lindex $unit 0] }
+  lappend gates [list [expr {$sum / [llength $members]}] $gate]
+}
+set sequence {}
+foreach entry [lsort -integer -index 0 $gates] {
+  set serpentine {}
+  foreach unit [dict get $by_gate [lindex $entry 1]] {
+    lassign $unit x y
+    set column [expr {$x / $band}]
+    lappend serpentine [list $column [expr {$column % 2 ? -$y : $y}] $unit]
+  }
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $serpentine]] {
+    lappend sequence [list [lindex $entry 1] [lindex $item 2]]
+  }
+}
+
+# Cut into chains of equal length
 set flop_count 0
 foreach unit $units { incr flop_count [expr {[llength $unit] - 2}] }
 set per_chain [expr {int(ceil(double($flop_count) / [llength $bits]))}]
-set band [expr {round($::env(RMU_SCAN_BAND) * $dbu * 2)}]
 
 set groups {}
 set group {}
 set length 0
-foreach unit [lsort -integer -index 0 $units] {
-  lappend group $unit
-  incr length [expr {[llength $unit] - 2}]
+foreach item $sequence {
+  lappend group $item
+  incr length [expr {[llength [lindex $item 1]] - 2}]
   if {$length >= $per_chain && [llength $groups] < [llength $bits] - 1} {
     lappend groups $group
     set group {}
@@ -143,15 +191,10 @@ proc port_buffer {block bterm name} {
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set stitched {}
 foreach bit $bits group $groups {
-  set serpentine {}
-  foreach unit $group {
-    lassign $unit x y
-    set column [expr {$x / $band}]
-    lappend serpentine [list $column [expr {$column % 2 ? -$y : $y}] $unit]
-  }
-  set order {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $serpentine]] {
-    lappend order [lindex $entry 2]
+  set order [lmap item $group { lindex $item 1 }]
+  set crossings 0
+  for {set i 1} {$i < [llength $group]} {incr i} {
+    if {[lindex $group $i 0] ne [lindex $group [expr {$i - 1}] 0]} { incr crossings }
   }
   if {[llength [lindex $order end]] > 3 && [llength $order] > 1} {
     set order [list {*}[lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
@@ -192,7 +235,7 @@ foreach bit $bits group $groups {
     odb::dbNet_destroy $tie_net
   }
 
-  puts $report "scan_in\[$bit\] -> scan_out\[$bit\]: [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+  puts $report "scan_in\[$bit\] -> scan_out\[$bit\]: [llength $flops] flops, $crossings clock-gate changes, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
   if {[llength $flops] > $::env(RMU_SCAN_MAX_LENGTH)} {
     utl::warn FLW 908 "Chain $bit has [llength $flops] flops, over $::env(RMU_SCAN_MAX_LENGTH)."
   }
@@ -233,4 +276,4 @@ proc enable_tree {block loads level} {
 }
 enable_tree $block [lmap flop $stitched { $flop findITerm SE }] 0
 global_connect
-utl::info FLW 909 "Stitched $flop_count scan flops into [llength $bits] chains."
+utl::info FLW 909 "Stitched $flop_count scan flops under [dict size $by_gate] clock gates into [llength $bits] chains."

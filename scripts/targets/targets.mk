@@ -25,7 +25,7 @@ targets_slew_parasitics = $(if $(filter estimate,$(SLEW_PARASITICS)),--estimate,
 targets_scan_blocks = $(if $(filter rmu_top,$(LEVEL)),$(foreach block,rmu_slice rmu_walker,--block $(block)=$(call targets_results,$(block))/6_final.v))
 
 .PHONY: margins check-targets check-targets-all check-cell-mix check-cell-count check-channels check-clock-slew \
-  check-ir-split check-scan check-x check-flat-timing check-gate-sim
+  check-ir-split check-scan check-x check-flat-timing check-gate-sim check-verilator-life
 
 check-targets:
 	@status=0; \
@@ -40,7 +40,7 @@ check-targets-all:
 	for level in $(TARGETS_LEVELS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets LEVEL=$$level || status=1; \
 	done; \
-	for check in check-cell-count check-ir-split check-x check-flat-timing check-gate-sim; do \
+	for check in check-cell-count check-ir-split check-x check-flat-timing check-gate-sim check-verilator-life; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -70,6 +70,12 @@ check-x:
 # simulation and workload there (scripts/targets/gate_sim.py says why)
 check-gate-sim:
 	$(PYTHON) scripts/targets/gate_sim.py rmu_top $(call targets_results,rmu_top)/6_final.v --work $(TARGETS_WORK)/gate_sim/rmu_top
+
+# Verilator's life fault, cut down from the top's gate simulation (run
+# gatesim-1): it must still show, or the bench's workaround is no longer
+# needed
+check-verilator-life:
+	$(PYTHON) scripts/targets/verilator_life.py --work $(TARGETS_WORK)/verilator_life
 
 # Flat timing reads each level's netlist and parasitics from its signoff run,
 # so it runs only once every level is routed and signed off.
@@ -101,10 +107,10 @@ targets_refuses = if $(2) > $(1) 2>&1; then echo "$(1): the check passed a bad i
   grep -E '$(3)' $(1) || { echo "$(1): the check failed for another reason"; exit 1; }
 
 .PHONY: check-targets-fails check-cell-mix-fails check-cell-count-fails check-channels-fails check-clock-slew-fails \
-  check-ir-split-fails check-scan-fails check-x-fails check-flat-timing-fails check-gate-sim-fails
+  check-ir-split-fails check-scan-fails check-x-fails check-flat-timing-fails check-gate-sim-fails check-verilator-life-fails
 
 check-targets-fails: check-cell-mix-fails check-cell-count-fails check-channels-fails check-clock-slew-fails \
-  check-ir-split-fails check-scan-fails check-x-fails check-flat-timing-fails check-gate-sim-fails
+  check-ir-split-fails check-scan-fails check-x-fails check-flat-timing-fails check-gate-sim-fails check-verilator-life-fails
 
 check-cell-mix-fails:
 	mkdir -p $(TARGETS_CASES)
@@ -171,3 +177,10 @@ check-gate-sim-fails:
 	$(PYTHON) tests/cases/targets/gate_break.py $(call targets_results,rmu_top)/6_final.v $(TARGETS_CASES)/top_no_walks.v
 	@$(call targets_refuses,$(TARGETS_CASES)/gate_sim.log,$(PYTHON) scripts/targets/gate_sim.py rmu_top \
 	  $(TARGETS_CASES)/top_no_walks.v --tests +test=workload --inits ones --work $(TARGETS_CASES)/gate_sim,^FAIL .*0 of 1 bench runs)
+
+# The same case with the scoreboard call ahead of the assignment, which hides
+# the fault
+check-verilator-life-fails:
+	mkdir -p $(TARGETS_CASES)
+	@$(call targets_refuses,$(TARGETS_CASES)/verilator_life.log,$(PYTHON) scripts/targets/verilator_life.py \
+	  --bench tests/cases/verilator_life/lane_tb_call_first.sv --work $(TARGETS_CASES)/verilator_life,^FAIL .*does not reproduce)

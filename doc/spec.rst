@@ -754,8 +754,21 @@ every SRAM and at every register, and it keeps the SRAMs' clock slew near
 
 The SDC is read again on the built tree, so that the port budgets count
 from the mean clock arrival at the level's registers, and setup and hold
-are repaired against it. Port registers must stand within 30 ps of that
-mean at every corner.
+are repaired against it. The port registers of a level must lie within a
+50 ps window at every corner, the window that signoff's clock check
+applies, which leaves each of them within 25 ps of the mean.
+
+The tree is built to a slew of 50 ps, 10 ps inside the limit, since the
+routed nets read higher than placement's estimate (up to 60.8 ps at the
+slice's leaf buffer inputs in run slice-8, against 60 ps when it was
+built to the limit). In the partitions the ECO in the router's session
+then upsizes any clock buffer whose net reads over 56 ps on the level's
+own extraction.
+
+Scan chains are stitched clock gate by clock gate. A shift path from one
+gate's branch to another's crosses the tree's skew: in run walker-9, 1,290
+of the 1,294 scan inputs that needed hold buffers were fed across two
+gates' branches, and inside one branch almost none needed them.
 
 A partition's timing view is written from its routed database with the
 clock propagated, so that its clock pin carries the partition's own tree
@@ -775,6 +788,28 @@ gate; the trunk itself is left as laid. Each partition's clock pin hangs on
 the nearest of A, BW and BE, so that its own tree latency stands in for
 the top's last two trunk stages and the tree under the tap.
 
+The trees under the taps differ in size (152 to 1,251 sinks in run
+top-12), so their insertion delays differ: the west ingress registers
+were clocked at 333.5 ps against a mean of 459.7 ps at SS, and the port
+registers spread over 126 ps. After the tree, each tap's registers form a
+group, and so does each partition, whose latency is the arrival at its
+clock pin plus the mean of its view's clock-tree path. The groups that
+arrive early get delay buffers (BUFx4, about 24 ps a stage at SS) ahead
+of their tap buffer or their clock pin's buffer, the nearest whole number
+of stages to their gap to the latest group (``clock_balance.tcl``). The
+targets are:
+
+* every group's mean latency within 12 ps (half a stage) of the latest
+  group's at SS, so that the groups spread over at most 24 ps;
+* the latest group, which sets the top's latency, left as built (about
+  510 ps at SS on run top-12's tree, where a trial of the balance added 25
+  stages);
+* the port registers within signoff's 50 ps window at every corner.
+
+The register files' clock pins each get a BUFx12 of their own after the
+tree. On a leaf of the east tap they read 100 ps at SS, and the leaf
+buffer 127 ps (run top-12).
+
 The AXI registers are a gated branch behind ``rmu_clock_div``, under one of
 the taps. The layout flow's sessions have no AXI clock: the top's SDC
 leaves it and the AXI ports' budgets out where the flow sets
@@ -785,7 +820,9 @@ with both corners loaded the generated clock took the slow corner's
 latency up to the gate at the fast corner too, so that hold repair filled
 core-to-AXI paths with buffers that left setup at -187 ps (run top-11).
 Every path between core and AXI registers is a one-cycle path under either
-clock, since the AXI edges fall on core edges. Sign-off, the flat timing
+clock, since the AXI edges fall on core edges. The flow's sessions keep the
+AXI ports' hold budgets, on ``core_clk``: without them 9 AXI data inputs
+missed hold at signoff in shift mode (run top-12). Sign-off, the flat timing
 and the hand-off read the SDC without that setting and time the AXI clock,
 one corner at a time.
 
@@ -807,10 +844,24 @@ east edge and the rest on the south edge, both 12 um clear of the
 south-east corner, where they met and overflowed global routing.
 
 Both partitions are 98.01 um high (core), which leaves a strip of rows
-under the 84 um SRAMs for the port logic. Their widths come from the synthesized area at the utilization of
-the specification (52% and 54%) with an allowance for the growth through
-placement, the tree and hold repair: 160.16 um for the slice and 87.91 um
-for the walker.
+under the 84 um SRAMs for the port logic. Their widths are set from routed
+layouts, so that the routed cells and macros fill the specification's
+utilization:
+
+==============  ==============  ===========  ===========  =========  ==========
+level           routed area     utilization  core width   core       die
+==============  ==============  ===========  ===========  =========  ==========
+``rmu_slice``   7,975 um2       52%          156.49 um    15,337     15,753 um2
+``rmu_walker``  4,954 um2       54%          93.64 um     9,178      9,491 um2
+==============  ==============  ===========  ===========  =========  ==========
+
+The routed area is that of runs slice-8 and walker-9 (standard cells, taps
+and macros), the core width is that area over the utilization and the core
+height, rounded to the placement site, and the die adds a 0.81 um margin
+all round. Both dies lie inside the specification's outline goals (15,900
+and 9,600 um2). The first widths came from the synthesized area with an
+allowance for growth through placement, the tree and hold repair, and gave
+50.8% and 57.5% (160.16 and 87.91 um).
 
 The top's outline follows from the partitions and three widths (run
 top-12),

@@ -72,6 +72,13 @@ if {$rmu_axi_clock} {
   set axi_outputs [get_ports -filter "direction == output" {s_axi_* irq}]
   set_output_delay {*}$axi -max 900 $axi_outputs
   set_output_delay {*}$axi -min 0 $axi_outputs
+} else {
+  # The flow's sessions keep the AXI ports' hold budgets, on core_clk, whose
+  # edges the AXI edges fall on: left out, 9 AXI data inputs missed hold at
+  # signoff in shift mode (run top-12). The setup budgets, against the AXI
+  # clock's two core periods, are timed by signoff only.
+  set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" s_axi_*]
+  set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" {s_axi_* irq}]
 }
 
 # Test controls on the south edge

@@ -61,6 +61,15 @@ export RMU_SCAN_ORDERED = *reset_sync*
 # built tree as in the partitions (common.mk); nothing is repaired after
 # global routing.
 export PRE_CTS_TCL = $(RMU_FLOW)/rmu_top/pre_cts.tcl
+# After the tree: own drivers at the register files' clock pins, delay at
+# the early taps and partitions, then the port budgets' repair with data
+# slew (post_cts.tcl, clock_balance.tcl). The groups' mean latencies are
+# balanced to within half a delay stage (12 ps) at SS.
+export POST_CTS_TCL = $(RMU_FLOW)/rmu_top/post_cts.tcl
+export RMU_CLOCK_BALANCE = 12
+# Setup is repaired 10 ps past zero: the east input xlt_credit[0] missed by
+# 9.9 ps at signoff where the flow's estimate had met it (run top-12).
+export SETUP_SLACK_MARGIN = 10
 # The flow's sessions time the AXI registers by the core clock through
 # their gate, without the AXI clock and the AXI ports' budgets (see the SDC).
 export RMU_FLOW_AXI_AS_CORE = 1

@@ -25,8 +25,8 @@ export GDS_ALLOW_EMPTY = fake.*
 # columns of slices with a plain channel after each, and the walker over the
 # east region. The spine of top logic runs between the two rows of slices.
 export PRE_FLOORPLAN_TCL = $(RMU_FLOW)/rmu_top/outline.tcl
-# A west strip of 121 um gives the outline its 2.2:1 with the routed
-# partitions of runs slice-8 and walker-9 and the 56 um spine.
+# A west strip of 121 um gives the outline 2.2:1 with the partitions'
+# outlines (52% and 54%) and the 56 um spine.
 export RMU_WEST_STRIP = 121
 # Channels of 11.9 um come out at most 12 um once place_macro has moved the
 # slices onto the routing tracks.

@@ -24,7 +24,7 @@ X_ELABORATE ?= icarus
 targets_slew_parasitics = $(if $(filter estimate,$(SLEW_PARASITICS)),--estimate,--spef-dir $(SLEW_PARASITICS))
 targets_scan_blocks = $(if $(filter rmu_top,$(LEVEL)),$(foreach block,rmu_slice rmu_walker,--block $(block)=$(call targets_results,$(block))/6_final.v))
 
-.PHONY: margins check-targets check-targets-all check-cell-mix check-cell-count check-channels check-clock-slew \
+.PHONY: margins port-skew check-targets check-targets-all check-cell-mix check-cell-count check-channels check-clock-slew \
   check-ir-split check-scan check-x check-flat-timing check-gate-sim check-verilator-life
 
 check-targets:
@@ -77,10 +77,18 @@ check-gate-sim:
 check-verilator-life:
 	$(PYTHON) scripts/targets/verilator_life.py --work $(TARGETS_WORK)/verilator_life
 
-# Flat timing reads each level's netlist and parasitics from its signoff run,
-# so it runs only once every level is routed and signed off.
+# Flat timing joins each level's signoff SPEF into one SPEF of the whole
+# hierarchy (spef_join.py), so it runs only once every level is routed and
+# signed off.
 check-flat-timing:
 	$(PYTHON) scripts/targets/flat_timing.py --signoff $(TARGETS_SIGNOFF) --work $(TARGETS_WORK)/flat_timing/rmu_top
+
+# Clock arrival at the port registers of a level by mode and corner, with
+# the earliest and latest, for the run records. Signoff's clock check judges
+# the skew there; this only lists it.
+port-skew:
+	$(PYTHON) scripts/targets/port_skew.py $(LEVEL) $(ODB) --spef-dir $(SPEF_DIR) --flow $(TARGETS_FLOW) \
+	  --work $(TARGETS_WORK)/port_skew/$(LEVEL)
 
 # ECO margin counts of a final layout, for the run records (not a check)
 margins:
@@ -107,10 +115,12 @@ targets_refuses = if $(2) > $(1) 2>&1; then echo "$(1): the check passed a bad i
   grep -E '$(3)' $(1) || { echo "$(1): the check failed for another reason"; exit 1; }
 
 .PHONY: check-targets-fails check-cell-mix-fails check-cell-count-fails check-channels-fails check-clock-slew-fails \
-  check-ir-split-fails check-scan-fails check-x-fails check-flat-timing-fails check-gate-sim-fails check-verilator-life-fails
+  check-ir-split-fails check-scan-fails check-x-fails check-flat-timing-fails check-flat-timing-join-fails check-gate-sim-fails \
+  check-verilator-life-fails
 
 check-targets-fails: check-cell-mix-fails check-cell-count-fails check-channels-fails check-clock-slew-fails \
-  check-ir-split-fails check-scan-fails check-x-fails check-flat-timing-fails check-gate-sim-fails check-verilator-life-fails
+  check-ir-split-fails check-scan-fails check-x-fails check-flat-timing-fails check-flat-timing-join-fails check-gate-sim-fails \
+  check-verilator-life-fails
 
 check-cell-mix-fails:
 	mkdir -p $(TARGETS_CASES)
@@ -184,3 +194,10 @@ check-verilator-life-fails:
 	mkdir -p $(TARGETS_CASES)
 	@$(call targets_refuses,$(TARGETS_CASES)/verilator_life.log,$(PYTHON) scripts/targets/verilator_life.py \
 	  --bench tests/cases/verilator_life/lane_tb_call_first.sv --work $(TARGETS_CASES)/verilator_life,^FAIL .*does not reproduce)
+
+# The whole hierarchy with one of the walker's port nets left out of its SPEF
+check-flat-timing-join-fails:
+	mkdir -p $(TARGETS_CASES)
+	$(PYTHON) tests/cases/targets/spef_drop.py $(TARGETS_SIGNOFF) $(TARGETS_CASES)/flat_drop > $(TARGETS_CASES)/flat_drop.log
+	@$(call targets_refuses,$(TARGETS_CASES)/flat_join.log,$(PYTHON) scripts/targets/flat_timing.py \
+	  --signoff $(TARGETS_CASES)/flat_drop --modes func --corners slow --work $(TARGETS_CASES)/flat_join,^FAIL .*func/slow: [1-9][0-9]* loaded nets without parasitics)

@@ -15,8 +15,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+# The mesh is at 12.5 um, twice the first density: a point of the 50 um
+# bump array feeds the register files' corner over about 16 um of a 1.6 um
+# M9 strap, at 0.4 ohm a square, and the drop there read 5.2% on VSS (the
+# width cannot grow, since the deck allows 2 um at most). Halving the
+# pitch keeps every strap of the first mesh, so every bump stays on a strap.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -30,8 +35,15 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {rmu_slice 
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # REGISTER FILES
-# M5 straps across their M4 rails, joined to the M6 straps above.
+# M5 straps across their M4 rails, and M6 and M7 straps over them at four
+# and twice the core grid's density up to the mesh: each file draws 4 mW on
+# 234 um2, and the drop at them read 3.2% on VDD and 5.2% on VSS with the
+# core grid alone (signoff's IR check on the layout of run top-12).
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_64x64} -halo {2 2 2 2}
-add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.675
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.513
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid register_files -layers {M7 M8}

@@ -52,19 +52,23 @@ module rmu_tb_west (
           if (west_first_send < 0) begin
             west_first_send = cycle;
           end
+          // The scoreboard call comes ahead of the link's writes: Verilator
+          // 5.046's life optimisation drops a write that a class function call
+          // follows in the same branch, and the top's final netlist then never
+          // sees req_valid (run gatesim-1).
           if (beat.valid[0]) begin
+            bench::sb_send(0, beat.hdr0, beat.probe, beat.measured, beat.has_vector, beat.vector_exp0,
+                    beat.vector_care0);
             req_valid[0] = 1'b1;
             req_hdr0 = beat.hdr0;
             west_credits[0]--;
-            bench::sb_send(0, beat.hdr0, beat.probe, beat.measured, beat.has_vector, beat.vector_exp0,
-                    beat.vector_care0);
           end
           if (beat.valid[1]) begin
+            bench::sb_send(1, beat.hdr1, beat.probe, beat.measured, beat.has_vector, beat.vector_exp1,
+                    beat.vector_care1);
             req_valid[1] = 1'b1;
             req_hdr1 = beat.hdr1;
             west_credits[1]--;
-            bench::sb_send(1, beat.hdr1, beat.probe, beat.measured, beat.has_vector, beat.vector_exp1,
-                    beat.vector_care1);
           end
         end
       end

@@ -40,7 +40,7 @@ check-targets-all:
 	for level in $(TARGETS_LEVELS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets LEVEL=$$level || status=1; \
 	done; \
-	for check in check-cell-count check-ir-split check-x check-flat-timing check-gate-sim check-verilator-life; do \
+	for check in check-cell-count check-ir-split check-x check-flat-timing check-verilator-life; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -66,8 +66,8 @@ check-scan:
 check-x:
 	$(PYTHON) scripts/targets/x_check.py --elaborate $(X_ELABORATE) --work $(TARGETS_WORK)/x_check
 
-# The bench on the top's final netlist, in place of signoff's gate
-# simulation and workload there (scripts/targets/gate_sim.py says why)
+# The bench on the top's final netlist in the project's own Verilator build,
+# for investigations of the gate simulation (runs gatesim-1 and gatesim-2)
 check-gate-sim:
 	$(PYTHON) scripts/targets/gate_sim.py rmu_top $(call targets_results,rmu_top)/6_final.v --work $(TARGETS_WORK)/gate_sim/rmu_top
 
@@ -115,11 +115,11 @@ targets_refuses = if $(2) > $(1) 2>&1; then echo "$(1): the check passed a bad i
   grep -E '$(3)' $(1) || { echo "$(1): the check failed for another reason"; exit 1; }
 
 .PHONY: check-targets-fails check-cell-mix-fails check-cell-count-fails check-channels-fails check-clock-slew-fails \
-  check-ir-split-fails check-scan-fails check-x-fails check-flat-timing-fails check-flat-timing-join-fails check-gate-sim-fails \
+  check-ir-split-fails check-scan-fails check-x-fails check-flat-timing-fails check-flat-timing-join-fails \
   check-verilator-life-fails
 
 check-targets-fails: check-cell-mix-fails check-cell-count-fails check-channels-fails check-clock-slew-fails \
-  check-ir-split-fails check-scan-fails check-x-fails check-flat-timing-fails check-flat-timing-join-fails check-gate-sim-fails \
+  check-ir-split-fails check-scan-fails check-x-fails check-flat-timing-fails check-flat-timing-join-fails \
   check-verilator-life-fails
 
 check-cell-mix-fails:

@@ -2,7 +2,7 @@ LEVELS := rmu_slice rmu_walker rmu_top
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES := 4
 
-.PHONY: signoff handoff bumps test lock model-tests function $(foreach level,$(LEVELS),function-$(level)) flow-ci early-synth-rmu_top model
+.PHONY: signoff bumps test lock model-tests function $(foreach level,$(LEVELS),function-$(level)) flow-ci early-synth-rmu_top model
 
 # CI
 # The function checks run beside the flow, on four cores, while the flow
@@ -50,7 +50,7 @@ signoff: flow-rmu_top-final
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-targets-all || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-a0 || status=1; \
 	exit $$status
 
 # The top's supply feed points for signoff, from the grid of its final
@@ -58,28 +58,6 @@ signoff: flow-rmu_top-final
 bumps: flow-rmu_top-final
 	$(PYTHON) scripts/bump_sources.py $(call flow_results,rmu_top)/6_final.odb signoff/rmu_top.bumps.toml
 
-# HAND-OFF VIEWS
-# GDS, abstract LEF and the timing views per corner come from the flow; the
-# netlist and the parasitics per corner from the level's signoff run. The
-# SDC keeps its folder, since each mode's file sources the level's
-# timing.sdc from the root of the views.
-HANDOFF := build/handoff
-handoff:
-	@for level in $(LEVELS); do \
-	  results=$(FLOW_WORK)/$$level/results/asap7/$$level/base; \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
-	  cp $(SIGNOFF_OUT)/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v && \
-	  for corner in slow:SS typical:TT fast:FF; do \
-	    cp $(SIGNOFF_OUT)/$$level/parasitics/$${corner#*:}.spef $(HANDOFF)/$$level/$${level}_$${corner%:*}.spef || exit 1; \
-	  done && \
-	  mkdir -p $(HANDOFF)/$$level/constraints && cp -r constraints/$$level $(HANDOFF)/$$level/constraints/ || exit 1; \
-	  if [ $$level != rmu_top ]; then \
-	    cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typical.lib $$results/$${level}_fast.lib \
-	      $(HANDOFF)/$$level/ || exit 1; \
-	  fi; \
-	done
-	ls -l $(HANDOFF)/*
-
 -include flow/flow.mk
 -include scripts/targets/targets.mk
+-include scripts/handoff/handoff.mk

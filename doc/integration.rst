@@ -1,84 +1,350 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``rmu_top``, one for each of
-the four fabric ports. The ports, headers, registers and order rules are in
-the interface description. What follows is what the chip around the block
-must provide and what it gets.
+``rmu_top`` is delivered as a hard macro, one for each of the chip's four
+fabric ports. It holds four ``rmu_slice`` partitions, one ``rmu_walker`` and
+its own logic, and is built in ASAP7 at 1.0 GHz. These notes give what the
+chip around it must provide and what the hand-off contains. The ports,
+headers, registers and order rules are in the interface description.
+
+Every figure below names its source. Layout figures come from the A0 layouts
+of runs slice-8, walker-9 and top-12 and will change when the partitions are
+rebuilt. SRAM and register-file timing rests on typical-only views with a 10%
+derate, so every timing figure is an estimate in that respect.
+
+Outline and pins
+----------------
+
+The macro is 575.532 x 257.04 um (hand-off LEF of run top-12), long side west
+to east. Signals use M1 to M7 inside it. The pins follow the data flow:
+
+============================  ======  =====  ========  ==================
+pins                          edge    count  layers    position (um)
+============================  ======  =====  ========  ==================
+``req_``                      west    260    M4, M6    y 103.8 to 256.2
+``xlt_``                      east    260    M4, M6    y 106.6 to 151.6
+``cpl_``                      east    18     M4, M6    y 122.8 to 154.6
+``ptw_``                      east    565    M4, M6    y 168.5 to 224.5
+``s_axi_``, ``irq``           north   107    M5        x 560.8 to 571.8
+``clk``                       south   1      M5        x 285.5
+``rst_n``                     south   1      M5        x 295.4
+``scan_en``, ``test_mode``    south   2      M5        x 285.6 to 286.1
+``axi_clk_en``                south   1      M5        x 473.2
+``scan_in``, ``scan_out``     south   64     M5        x 0.9 to 542.5
+``VDD``, ``VSS``              die     2      M9        straps over the die
+============================  ======  =====  ========  ==================
+
+Counts, layers and positions (pin centres from the south-west corner) are
+read from the hand-off LEF. The ``ptw_`` pins stand beside the walker, at
+the height and on the layer of the walker pins behind them, and ``xlt_`` and
+``cpl_`` below them beside the east region. ``axi_clk_en`` sits on the south
+edge below the east region, near the AXI block and its clock gate, and not
+beside ``clk`` in the middle channel.
+
+The partitions are placed inside the macro and are not seen by the chip. For
+reference, ``rmu_slice`` is 161.784 x 99.63 um with every signal pin on its
+south edge in M5 (the south row of slices is mirrored about x), and
+``rmu_walker`` is 89.532 x 99.63 um with its ``ptw_`` pins on the east edge
+in M4 and M6 and the rest on the south edge in M5.
 
 Clocks
 ------
 
-* ``clk`` is the core clock, 1.0 GHz. The block builds its own tree from the
-  port.
-* ``axi_clk_en`` is the one-in-two enable that the chip's clock controller
-  also uses for its own AXI divider. It must be timed on ``clk`` (500 ps input
-  budget) and must keep toggling through reset. The block gates ``clk`` with
-  it, so the AXI registers rise on the edges on which the chip's AXI clock
-  rises. The AXI master must use that same clock.
-* There is no asynchronous clock inside the block, and no crossing to
-  constrain at the chip level except ``rst_n``.
+``clk`` carries ``core_clk`` at 1.0 GHz in functional mode and 200 MHz in
+shift mode. The macro builds its own tree from the pin: a trunk up the middle
+channel to the spine's centre and four taps, with each partition's clock pin
+on the trunk. The AXI registers run on a gated branch behind the clock gate
+that ``axi_clk_en`` enables.
+
+``axi_clk_en`` is the one-in-two enable that the chip's clock controller
+also uses for its own AXI divider. It must be timed on ``clk`` (500 ps input
+budget) and keep toggling through reset. The macro's AXI registers then rise
+on the core edges on which the chip's AXI clock rises (edges 1, 2 and 5 of
+``core_clk``), and the AXI master must use that same clock. There is no
+asynchronous clock inside the macro and no crossing to constrain at the chip
+level except ``rst_n``.
+
+Latency from ``clk`` to the registers in functional mode, from signoff
+(run top-12) and from the ``clock_tree_path`` arcs of the top's view:
+
+=======  ====================  ===================  ==========================
+corner   mean arrival, core    mean arrival, AXI    top's Liberty, clk pin
+         (top-12)              (top-12)             (handoff-1)
+=======  ====================  ===================  ==========================
+SS       459.7 ps              490.4 ps             113.3 to 255.7 ps (rise)
+TT       353.5 ps              379.1 ps             89.5 to 205.0 ps (rise)
+FF       293.1 ps              315.7 ps             75.5 to 175.9 ps (rise)
+=======  ====================  ===================  ==========================
+
+The skew over the top's own registers is 182.5 ps, and the port registers
+stand up to 126.9 ps from the mean (signoff, run top-12), which misses the
+sign-off limit and is on the pending list. The chip's tree should balance the
+macro's ``clk`` pin against the mean arrivals in this table. The
+``clock_tree_path`` arcs that ``write_timing_model`` puts on the pin of the
+top's Liberty are not fit for that. At SS they span 113.3 to 255.7 ps, about
+the range of the partitions' clock pins (``u_slice2/clk`` at 113.5 ps in run
+handoff-1), and not the top's registers, and the min fall arc (349.8 ps) lies
+above the max fall arc (277.1 ps). We have not found how the tool chooses
+those sinks.
+
+Ports and budgets
+-----------------
+
+Budgets count from the mean clock arrival at the macro's port registers, as
+the chip's own constraints should count them. Every minimum delay is zero.
+
+=============================  ==========  ===========  ============  ============
+ports                          clock       functional   functional    shift mode
+                                           input        output        each way
+=============================  ==========  ===========  ============  ============
+``req_``                       core_clk    400 ps       500 ps        2000 ps
+``xlt_``, ``cpl_``, ``ptw_``   core_clk    450 ps       500 ps        2000 ps
+``axi_clk_en``                 core_clk    500 ps                     2000 ps
+``s_axi_``, ``irq``            axi_clk     900 ps       900 ps        2000 ps
+``scan_in``, ``scan_out``      core_clk    500 ps       500 ps        2000 ps
+``scan_en``, ``test_mode``     core_clk    0 ps                       2000 ps
+=============================  ==========  ===========  ============  ============
+
+Shift mode runs ``core_clk`` at 5 ns and gives every port 40% of it. In
+shift mode the AXI registers are clocked by ``core_clk``, since the clock
+gates pass every edge. ``scan_en`` and ``test_mode`` are static in
+functional mode. Their budget of 0 ps makes their trees reach every flop and
+clock gate within one core period of the edge.
+
+``rst_n`` is asynchronous. It goes only to the reset synchronizer, bounded by
+a maximum delay of 1 ns from the pin without clock latency, and has no hold
+check.
+
+Every input is driven by a cell no stronger than BUFx4 and every output sees
+10 fF. The transition limit is 90 ps on data and 60 ps on clock pins in A0
+(70 ps on data in B0).
 
 Reset
 -----
 
-* ``rst_n`` is asynchronous in and synchronized inside. Hold it low for at
-  least 16 cycles of ``clk`` with ``clk`` and ``axi_clk_en`` running.
+* ``rst_n`` must be held low for at least 16 cycles of ``clk`` while ``clk``
+  and ``axi_clk_en`` run (interface description, Reset). Two flops
+  synchronize it inside, and the synchronized reset is registered once more
+  on its way to each partition and to the top's own logic.
 * The west sender, the east receiver and the memory behind ``ptw_`` must be
-  reset with the block. The west sender starts from zero credits, and the
+  reset with the macro. The west sender starts from zero credits, and the
   memory discards every outstanding page-table read before ``rst_n`` is
   released.
 * The west credits come back about 260 cycles after reset, once the caches
   are clear. The AXI port answers from the first AXI cycle after reset.
+* While ``test_mode`` is 1 the synchronizer holds the internal reset
+  inactive, so shift and capture never depend on ``rst_n``.
 
-Timing budgets at the ports
----------------------------
-
-Budgets are counted from the mean clock arrival at the block's port
-registers, as the chip's own constraints should count them.
-
-=============================  =============  ==============
-ports                          input delay    output delay
-=============================  =============  ==============
-``req_``                       400 ps         500 ps
-``xlt_``, ``cpl_``, ``ptw_``   450 ps         500 ps
-``axi_clk_en``                 500 ps
-``s_axi_``, ``irq``            900 ps         900 ps
-every port, shift mode         40% of 5 ns    40% of 5 ns
-=============================  =============  ==============
-
-``s_axi_`` and ``irq`` are timed against ``axi_clk``. Every other port is
-timed against ``clk``. Ports are driven by a cell no stronger than BUFx4 and
-see a load of up to 10 fF.
-
-Test
+Scan
 ----
 
-* ``test_mode`` = 1 opens every clock gate and holds the internal reset
-  inactive. ``scan_en`` = 1 shifts.
-* There are 32 chains: 0 to 15 through the four slices (four each), 16 to
-  19 through the walker and 20 to 31 through the top's own logic. Each holds
-  at most 1,000 flops. The scan flops have only an inverting output, so a
-  chain inverts every stage.
-* Shift runs at 200 MHz.
+* Full mux-D scan. ``test_mode`` = 1 opens every clock gate and holds the
+  internal reset inactive, and ``scan_en`` = 1 shifts. Shift runs at 200 MHz.
+* Each chain holds at most 1,000 flops. The scan flops have only an
+  inverting output, so a chain inverts every stage.
+* Every chain has its own pair of ports on the south edge, placed nearest its
+  flops:
 
-Floorplan and power
--------------------
+=================  ===========  ===============
+chains             ports        logic
+=================  ===========  ===============
+0 to 3             ``[3:0]``    ``u_slice0``
+4 to 7             ``[7:4]``    ``u_slice1``
+8 to 11            ``[11:8]``   ``u_slice2``
+12 to 15           ``[15:12]``  ``u_slice3``
+16 to 19           ``[19:16]``  ``u_walker``
+20 to 31           ``[31:20]``  top's own logic
+=================  ===========  ===============
 
-* The block is a rectangle of about 2.2:1, long side west to east. Request
-  pins are on the west edge; translated requests, completions and the
-  page-table port on the east edge; AXI and ``irq`` on the north edge; clock,
-  reset, test and scan pins on the south edge.
-* Signals use M1 to M7. The power grid goes up to M9 and is fed from a 50 um
-  bump array over the block. The static drop inside the block is held to 2%
-  at the top and 1% in each partition.
+The project's own scan shift simulation passed through all 32 chains on the
+final netlist of run top-12.
 
-Views
+Power
 -----
 
-The hand-off views of each level are built by the Makefile: netlist, GDS,
-LEF, Liberty for each corner, SPEF and SDC. The Liberty of a partition is
-written from an SDC without a driving cell, one corner a session, because
-with several corners loaded the fast view took the slow clock-to-output.
-Memory timing rests on the SRAMs' typical-only views with a 10% derate, so
-every timing figure of the block is an estimate in that respect.
+The macro has one supply pair, ``VDD`` and ``VSS``, timed at 0.63 V and 100 C
+(SS), 0.70 V and 25 C (TT) and 0.77 V and 0 C (FF), as the views' nominal
+conditions give them. Its pins are M9 straps (24 shapes a rail in the
+hand-off LEF). The grid runs M1 and M2 rails, M5 and M6 straps in the
+partitions, M7 straps over everything and an M8 and M9 mesh at 25 um. It is
+fed from a 50 um bump array over the die: 55 bumps a rail, the VSS array
+offset from the VDD array by 23 um in x and 25 um in y, with the feed points
+listed in the sign-off configuration of the top.
+
+The static drop limit of 3% a rail is shared out between the levels, since
+their drops add:
+
+============  ===========  ==============================================
+level         share        measured (signoff)
+============  ===========  ==============================================
+rmu_slice     1.0%         0.60% (run slice-8)
+rmu_walker    1.0%         0.43% (run walker-11, on the walker-9 layout)
+rmu_top       2.0%         no figure: signoff's workload run fails in its
+                           simulator build (run gatesim-1)
+============  ===========  ==============================================
+
+The chip's grid must deliver the supply at the bumps with its own drop
+outside these 3%.
+
+A0 and B0
+---------
+
+B0 is an ECO of A0's routed databases. It adopts the foundry's revised
+fast-corner hold guidance and an aging rule, which A0 tapes out without.
+
+=======================  ===========================  ===========================
+                         A0                           B0
+=======================  ===========================  ===========================
+hold uncertainty         5 ps                         10 ps
+data transition limit    90 ps                        70 ps
+setup                    30 ps uncertainty, 5% OCV    the same, WNS at 0 or better
+floorplan, pins, macros  as built                     frozen
+power grid, clock tree   as built                     frozen
+instances changed        no limit                     at most 3% of each level's
+                                                      (added, resized or moved)
+constraints              ``constraints/LEVEL``        ``eco/constraints/LEVEL``
+=======================  ===========================  ===========================
+
+B0 keeps A0's outline, pins and supply pins, since they are frozen, so the
+chip's floorplan and grid need no change between the revisions (not yet
+compared on a B0 build). Its GDS, netlist, parasitics and Liberty change. The
+B0 SDC sources A0's and then raises the hold uncertainty and lowers the data
+transition limit. The clock paths keep their 60 ps limit.
+
+Hand-off views
+--------------
+
+``make handoff`` writes both revisions, ``make handoff-a0`` and ``make
+handoff-b0`` one each, into ``build/handoff/REVISION/LEVEL`` for ``rmu_slice``,
+``rmu_walker`` and ``rmu_top``:
+
+=============================  ================================  ================================
+file                           A0 source                         B0 source
+=============================  ================================  ================================
+``LEVEL.gds``                  flow's final GDS                  ECO's final GDS
+``LEVEL.lef``                  partitions: the flow's abstract;  partitions: the ECO's abstract;
+                               top: written from its database    top: written from its database
+``LEVEL.v``                    signoff run's netlist             B0 signoff run's netlist
+``LEVEL_CORNER.spef``          signoff run's parasitics          B0 signoff run's parasitics
+``LEVEL_CORNER.lib``           partitions: the flow's views;     partitions: the ECO's views;
+                               top: written here                 top: written here
+``constraints/LEVEL/*.sdc``    func, shift and timing            ``eco/constraints/LEVEL`` and
+                                                                 the A0 files that they source
+=============================  ================================  ================================
+
+CORNER is ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT) or ``fast`` (FF).
+ASAP7 has one set of extraction rules, so the three SPEF files of a level are
+the same extraction. ``MANIFEST`` in each revision's folder lists every file
+with its size and sha256, and ``make handoff-REVISION`` ends by checking that
+every expected file is there and is not empty, that the GDS is a GDS stream,
+that the LEF, netlist, Liberty and SPEF name their level, and that every file
+matches the list. ``make handoff-check-fails`` shows that the check refuses a
+hand-off with one SPEF emptied and one LEF removed.
+
+Notes on the views:
+
+* Each Liberty view is written in an OpenROAD session of its own corner, from
+  the routed database with its parasitics and clocks propagated, and from an
+  SDC without a driving cell, which ``write_timing_model`` would otherwise
+  count into every arc. The view counts from the clock pin, and the level's
+  tree latency is in the pin's ``clock_tree_path`` arcs.
+* A timing model relates its arcs to its clock pin only, and with the AXI
+  clock generated on the clock gate inside, every ``s_axi_`` port and ``irq``
+  came out with no arc at all. The top's views are therefore written with the
+  AXI registers timed on ``core_clk`` through the gate, as the layout flow
+  times them. Their arcs are right in delay, but relate to every ``clk``
+  edge. Unless the chip relaxes the paths between its AXI clock and these
+  pins to the AXI period, it times them against one core period, which is
+  pessimistic by 1 ns, since the AXI registers take and change data on AXI
+  edges only.
+* Clock uncertainty and transition limits do not enter a view. The top's
+  slow view written from the B0 SDC on the A0 layout was byte for byte the
+  one written from the A0 SDC (run handoff-1), so the chip applies B0's
+  10 ps of hold uncertainty itself.
+* The inputs without an arc in the top's views are the unread request bits
+  ``req_hdr0[127:108]`` and ``req_hdr1[127:108]``, ``s_axi_awaddr[1:0]``,
+  ``s_axi_araddr[1:0]`` and bit 11 of each entry of ``ptw_rsp_data``. The
+  outputs without one are the constant ``xlt_hdr0[127:120]``,
+  ``xlt_hdr1[127:120]``, ``s_axi_bresp`` and ``s_axi_rresp``.
+* Each mode's SDC keeps its path from the project's root and sources the
+  level's ``timing.sdc`` by that path, so it is read with the level's folder
+  as the working directory. The budgets use ``at_mean_arrival`` from the
+  sign-off command's ``sdc.tcl``, which is not part of the hand-off.
+
+Partition views against flat timing
+-----------------------------------
+
+The top is signed off on the partitions' Liberty views. To see what that
+leaves out, ``make model-vs-flat-a0`` times the top twice at each corner in
+functional mode, once with the partitions as their hand-off views and once
+flat (their netlists and SPEF under each instance), and compares the worst
+setup and hold slack of the paths that cross each partition's edge: the
+input side ends at the partition's input pins in the view and at its edge
+registers when flat, and the output side starts at its output pins. A
+partition's figure is the worst of its copies.
+
+The figures are from run handoff-1, on the A0 layouts of runs slice-8,
+walker-9 and top-12, and will change with the rebuilt partitions. The
+difference is flat minus view, so a negative one means that the view reads
+better than the layout.
+
+===========  =======  ====  =====  =========  =========  ==========
+partition    corner   side  check  view (ps)  flat (ps)  difference
+===========  =======  ====  =====  =========  =========  ==========
+rmu_slice    SS       in    setup  2.9        -33.8      -36.7
+rmu_slice    SS       in    hold   64.5       55.5       -9.0
+rmu_slice    SS       out   setup  74.1       72.6       -1.5
+rmu_slice    SS       out   hold   14.7       2.1        -12.6
+rmu_walker   SS       in    setup  53.9       11.4       -42.5
+rmu_walker   SS       in    hold   42.6       24.8       -17.8
+rmu_walker   SS       out   setup  113.8      112.0      -1.8
+rmu_walker   SS       out   hold   44.6       32.0       -12.6
+rmu_slice    TT       in    setup  106.5      62.9       -43.6
+rmu_slice    TT       in    hold   36.2       29.6       -6.6
+rmu_slice    TT       out   setup  169.6      167.2      -2.4
+rmu_slice    TT       out   hold   -3.0       -11.0      -8.0
+rmu_walker   TT       in    setup  199.9      172.2      -27.7
+rmu_walker   TT       in    hold   19.7       6.8        -12.9
+rmu_walker   TT       out   setup  203.3      200.6      -2.7
+rmu_walker   TT       out   hold   23.4       14.7       -8.7
+rmu_slice    FF       in    setup  158.5      123.6      -34.9
+rmu_slice    FF       in    hold   20.4       14.9       -5.5
+rmu_slice    FF       out   setup  225.2      221.9      -3.3
+rmu_slice    FF       out   hold   -16.0      -21.2      -5.2
+rmu_walker   FF       in    setup  279.0      260.0      -19.0
+rmu_walker   FF       in    hold   4.4        -6.9       -11.3
+rmu_walker   FF       out   setup  254.0      250.5      -3.5
+rmu_walker   FF       out   hold   12.9       6.3        -6.6
+===========  =======  ====  =====  =========  =========  ==========
+
+The view reads better than the layout in all 24 cases. Copy by copy the gap
+is larger: up to 55.3 ps of input setup (``u_slice3`` at FF), 17.8 ps of
+input hold, 13.2 ps of output hold and 3.5 ps of output setup. We found three
+causes, each shown by a path of the run:
+
+* ``write_timing_model`` sets the SDC's timing derates aside while it builds
+  a view, so the inside of every arc is timed at nominal delay, where the
+  flat timing gives it the 5% OCV derate (10% on the SRAMs). With every
+  derate removed from both timings at SS (``model_vs_flat.py --no-derate``,
+  same run), the input hold gap closes, and the view then reads 1.1 to 8.3 ps
+  worse than flat.
+* The setup and hold arcs are scalars, found with a sharp edge at the pin,
+  so they do not follow the slew that the top's wire brings to it. The worst
+  input setup paths are scan inputs that cross the top (``scan_in[10]`` to
+  ``u_slice2``), with 141.2 ps of slew at the partition's pin at SS in the
+  timing with the views, over the 90 ps limit. Without derates, 28.5 ps
+  (slice) and 10.8 ps (walker) of the input setup gap remain.
+* An output arc holds one delay for both checks, and it is the late one.
+  ``res_hdr[18]`` of ``u_slice3`` leaves 372.1 ps after the partition's clock
+  pin in the view and about 358 ps in the flat timing without derates at SS,
+  so output hold reads 12.6 to 13.9 ps better in the view with or without
+  derates.
+
+The partitions' views are therefore no sign-off of the paths across their
+edges, and the project's flat timing of the top (its own script, on every
+level's netlist and SPEF) is the check there. The same holds for the top's
+own view at the chip: it is written the same way, so its arcs leave out the
+same effects (not measured at the chip level). Until the
+views carry these effects, the chip should time the paths into and out of
+the macro flat from the hand-off's netlists and SPEF, or keep at least the
+gaps measured here as margin on them.

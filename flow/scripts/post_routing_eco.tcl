@@ -11,11 +11,17 @@
 #     RMU_ECO_HOLD_MARGIN ps (repair_timing).
 # Only new and resized cells move. The flow's own checks of the routed level
 # follow this hook.
-proc eco_extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+# The extraction runs in a session of its own on a copy of the database:
+# extract_parasitics drops the router's minimum-area patches from the
+# database that it reads, and the slice so routed failed signoff's routing
+# check on 180 M5 wires (run slice-9).
+proc eco_extract {name} {
+  set ::env(RMU_ECO_DB) $::env(RESULTS_DIR)/5_2_$name.odb
+  set ::env(RMU_ECO_SPEF) $::env(RESULTS_DIR)/5_2_$name.spef
+  write_db $::env(RMU_ECO_DB)
+  exec openroad -no_init -exit -threads 1 $::env(RMU_FLOW_DIR)/scripts/eco_extract.tcl >& $::env(LOG_DIR)/5_2_$name.log
   foreach scene [sta::scenes] {
-    read_spef -corner $scene $::env(RESULTS_DIR)/5_2_eco.spef
+    read_spef -corner $scene $::env(RMU_ECO_SPEF)
   }
 }
 
@@ -26,8 +32,7 @@ proc eco_report {when} {
   }
 }
 
-define_process_corner -ext_model_index 0 X
-eco_extract
+eco_extract eco_before
 eco_report before
 
 # A level's own legalisation rules, where it has them (the top's channels)
@@ -142,5 +147,5 @@ global_connect
 # ROUTING, with the flow's own arguments
 detailed_route {*}$::all_args
 
-eco_extract
+eco_extract eco_after
 eco_report after

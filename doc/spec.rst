@@ -938,3 +938,26 @@ nearest the planned 115,000. Run top-4, with the top's scan tree and repair
 buffers, gives about 126,700, and
 ``ST_ENTRIES`` is 16. With 16 entries a store to a 17th cluster in flight
 stalls its slice.
+
+The planned size is now about 145,000 placed cells over all levels, within
+10% either way, the design as measured on its routed layouts rather than
+the first estimate of 115,000:
+
+==============================  ===========  ===========================
+level                           placed       run
+==============================  ===========  ===========================
+``rmu_slice`` (four copies)     16,151       slice-9
+``rmu_walker``                  23,139       walker-12
+``rmu_top`` own cells           56,935       top-12
+all levels                      144,678
+==============================  ===========  ===========================
+
+The difference has three causes. The top's own storage, which the
+interface fixes (FIFOs, lane and staging queues of 128-bit headers, replay
+state), is three times the first estimate. Scan replaces every flop by a
+mux-D scan flop and adds port buffers and an enable tree. Hold repair adds
+buffers at the SRAM inputs and the partitions' ports (669 in the slice,
+2,391 in the walker). The function and the search-table size (16 entries)
+stay as they are. The specification's ``cells`` figure of each level is a
+ceiling on synthesized cells for the size check (1.5 times the setting),
+and is not the planned size.

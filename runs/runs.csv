@@ -34,3 +34,8 @@ walker-eco-2,rmu_walker,route with ECO (copy),2.5 (own extraction),,4.9 (own ext
 top-12,rmu_top,route and final (0 router violations),"-9.9 (signoff, SS)",,"-27.5 (signoff, FF; 540 endpoints)",0,0 (router; signoff drc passes),9313.1,56935,56.9,859 (FF),514 (SS),5.2,,"routed and GDS; AXI pins above the east strip; flow without the AXI clock; complete signoff run: 22 checks pass; gate simulation, power and IR fail in the simulator build (run gatesim-1)"
 gatesim-1,rmu_top,gate simulation of the final netlist (investigation),,,,,,,,,,,,,"signoff's Verilator build leaves the top's logic from bench inputs unevaluated; -fno-life passes 24 of 24 in the own check"
 top-eco-1,rmu_top,route with ECO (copy),"-360.4 after the ECO, -25.6 before (own extraction, slow)",-57331.3,"+0.9 after the ECO, -27.5 before (own extraction, fast)",0,0 (router),,,,,,,,"ECO in the router session on a copy: 297 slew buffers (HB1xp67 among them: the session lacked the dont-use list), 348 hold buffers, 9 clock buffers upsized; not used"
+slice-9,rmu_slice,final (GDS) and signoff,"+26.3 (signoff, SS)",,"+3.0 (signoff, FF)",0,"0 (router); signoff routing, drc and lvs fail: patches dropped by the ECO's extraction",2290.4,16151,52.0,not recorded,not recorded,8.7,2381,"core 156.49 um for 52%; 669 hold buffers (2.13%); ECO upsized 4 clock buffers; die 15,753 um2; IR 0.64%, 54.6 mW"
+walker-12,rmu_walker,final (GDS),"+36.0 (ECO extraction, SS)",,"+5.2 (ECO extraction, FF)",0,0 (router),3457.1,23139,53.3,not recorded,not recorded,8.6,3641,"core 93.64 um for 54%; scan chains by clock gate: 2,391 hold buffers (5.05%, 4,048 in walker-9); not signed off (patches dropped as in slice-9)"
+gatesim-2,rmu_top,"signoff gatesim, power, ir on the layout of top-12",,,,,,,,,,,,,"west sender calls the scoreboard first: gatesim 24 of 24, power 56.97 mW; IR 3.19% VDD, 5.15% VSS at the register files"
+flat-2,rmu_top,"flat timing and port-register skew (own scripts, A0 layouts)","-33.8 (flat, func SS)",,"-27.5 (flat, FF; 831 endpoints in func)",,,,,,,,,,"one SPEF joined across the partition edges: 0 loaded nets without parasitics (4,406 before); port-register skew 126.2 ps at SS on the top, slice 8.0 ps, walker 23.7 ps"
+handoff-1,all,"hand-off views of the A0 layouts (slice-8, walker-9, top-12)",,,,,,,,,,,,,"36 files with a MANIFEST; partition views read up to 43.6 ps better than flat timing across their edges"

@@ -45,6 +45,7 @@ export RMU_SCAN_MAX_LENGTH = 1000
 export RMU_SCAN_BAND = 10
 export RMU_SCAN_FANOUT = 32
 export RMU_SCAN_BUFFER = BUFx4_ASAP7_75t_L
+export RMU_SCAN_GATE_ORDER = 1
 # Repair aims below 70 ps on data nets, to leave the B0 slew limit met.
 export SLEW_MARGIN = 25
 export SKIP_REPORT_METRICS = 1

@@ -52,6 +52,10 @@ export PDN_TCL = $(RMU_FLOW)/rmu_top/pdn.tcl
 export PLACE_DENSITY = 0.60
 # The reset synchroniser keeps its stages in order within a chain.
 export RMU_SCAN_ORDERED = *reset_sync*
+# Chains in one serpentine, not gate by gate: each egress queue entry's
+# gate has flops across the whole queue, and gate-ordered chains overflowed
+# global routing in the spine (run top-13).
+export RMU_SCAN_GATE_ORDER = 0
 
 # CLOCK TREE
 # The trunk is laid by hand along the spine, and the tree builder builds

@@ -1,8 +1,9 @@
 # SCAN CHAINS
 # A chain runs from a scan_in bit that drives nothing to the scan_out bit of
 # the same index that the RTL ties low. The scan flops are taken clock gate
-# by clock gate, each gate's flops in a serpentine over bands of
-# RMU_SCAN_BAND um, and the sequence is cut into chains of equal length. A
+# by clock gate where RMU_SCAN_GATE_ORDER is 1, each gate's flops in a
+# serpentine over bands of RMU_SCAN_BAND um, and the sequence is cut into
+# chains of equal length. A
 # shift path between two gates' branches crosses the tree's skew and needed
 # hold buffers (1,290 of the walker's 1,294 buffered scan inputs in run
 # walker-9); inside one branch it needs almost none. Flops that match
@@ -127,9 +128,14 @@ proc clock_gate {inst} {
 
 # Gates in the order of their flops' mean x, each gate's flops in a serpentine
 set band [expr {round($::env(RMU_SCAN_BAND) * $dbu * 2)}]
+# RMU_SCAN_GATE_ORDER 0 takes every flop as one group, a serpentine over
+# the level: at the top the egress queues' entries each have a gate whose
+# flops span the whole queue, and chains taken gate by gate crossed the
+# spine so often that global routing overflowed there (run top-13).
 set by_gate {}
 foreach unit $units {
-  dict lappend by_gate [clock_gate [lindex $unit 2]] $unit
+  set gate [expr {$::env(RMU_SCAN_GATE_ORDER) ? [clock_gate [lindex $unit 2]] : ""}]
+  dict lappend by_gate $gate $unit
 }
 set gates {}
 dict for {gate members} $by_gate {

@@ -42,15 +42,23 @@ model:
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the partitions first, then the signoff
-# command on each and the project's own target scripts. A failure of one
-# level's run does not stop the others, so that every miss is seen.
+# command on each and the project's own target scripts; then the B0 ECO on
+# A0's routed databases and the signoff command on each B0 level, and the
+# hand-off views of both. A failure of one level's run does not stop the
+# others, so that every miss is seen.
+SIGNOFF_B0_OUT := build/signoff_b0
 signoff: flow-rmu_top-final
 	@status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-targets-all || status=1; \
-	$(MAKE) --no-print-directory handoff-a0 || status=1; \
+	if $(MAKE) --no-print-directory b0; then \
+	  for level in $(LEVELS); do \
+	    signoff run signoff/$${level}_b0.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_B0_OUT)/$$level || status=1; \
+	  done; \
+	else status=1; fi; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # The top's supply feed points for signoff, from the grid of its final
@@ -61,3 +69,4 @@ bumps: flow-rmu_top-final
 -include flow/flow.mk
 -include scripts/targets/targets.mk
 -include scripts/handoff/handoff.mk
+-include eco/b0.mk

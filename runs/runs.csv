@@ -40,3 +40,4 @@ gatesim-2,rmu_top,"signoff gatesim, power, ir on the layout of top-12",,,,,,,,,,
 flat-2,rmu_top,"flat timing and port-register skew (own scripts, A0 layouts)","-33.8 (flat, func SS)",,"-27.5 (flat, FF; 831 endpoints in func)",,,,,,,,,,"one SPEF joined across the partition edges: 0 loaded nets without parasitics (4,406 before); port-register skew 126.2 ps at SS on the top, slice 8.0 ps, walker 23.7 ps"
 handoff-1,all,"hand-off views of the A0 layouts (slice-8, walker-9, top-12)",,,,,,,,,,,,,"36 files with a MANIFEST; partition views read up to 43.6 ps better than flat timing across their edges"
 top-13,rmu_top,"route (stopped in global routing)","+10.2 (after the tree)",,"met in the flow (margin 8 ps)","400 at pass 25 (spine over the egress queues)",not routed,,,,,,,,"clock groups balanced from 131.5 to 21.9 ps with 21 delay stages; 934 hold buffers in the tree step (6,044 in top-12); chains by clock gate overflowed the spine"
+b0-trial-1,rmu_slice,"B0 ECO to GDS (trial, A0 layout of slice-8)","+11.8 (signoff, SS)",0.0,"+4.0 (signoff, FF, 10 ps uncertainty)",n/a,0 (router; signoff drc passes),2297.4,,,,0 over 70 ps,,,"58 slew and 35 hold buffers, 7 resized (5 Vt swaps after routing): 0.62% of instances; the walker's round was stopped in detailed routing"

@@ -1,0 +1,130 @@
+# B0 STEPPING
+# B0 starts from A0's routed databases, which A0's RTL, constraints and flow
+# rebuild unchanged. Each level is copied into B0_WORK/LEVEL and goes
+# through one ECO round (eco/b0_eco.tcl), the flow's own final report and GDS
+# steps, and the count of changed instances. A stage reruns when the content
+# of its inputs changes (flow/stage.py), as in the flow.
+A0_FLOW ?= build/flow
+B0_WORK ?= build/b0
+B0_THREADS ?= 4
+B0_LEVELS := rmu_slice rmu_walker rmu_top
+
+# Margins of the ECO round: data slew in percent below the 70 ps limit, setup
+# and hold in ps past the B0 constraints. Hold keeps 5 ps for the 4 to 6 ps
+# by which hold inside a partition reads worse in flat timing than alone.
+# At a 10% slew margin the walker's repair changed 906 cells, 3.7% of its
+# instances (run b0-trial-1). At 5% three of the slice's output nets came
+# out of routing at 71.0 to 72.4 ps, which the touch-up stage mends.
+B0_SLEW_MARGIN ?= 5
+B0_SETUP_MARGIN ?= 2
+B0_HOLD_MARGIN ?= 5
+
+# Data nets over this slew in ps on the routed layout get a faster driver.
+B0_TOUCHUP_SLEW ?= 69
+
+b0_a0 = $(A0_FLOW)/$(1)/results/asap7/$(1)/base
+b0_results = $(B0_WORK)/$(1)/results/asap7/$(1)/b0
+b0_stage = $(PYTHON) flow/stage.py --stamp $(B0_WORK)/$(1)/$(2).stamp --log $(B0_WORK)/$(1)/$(2).log
+
+# The top reads the B0 partitions' abstracts, timing views and GDS in place
+# of A0's. The freeze leaves the abstracts as they were.
+b0_blocks_rmu_top := rmu_slice rmu_walker
+b0_views = $(foreach block,$(b0_blocks_$(1)),$(B0_WORK)/$(block)/views.stamp)
+b0_block_files = $(foreach block,$(b0_blocks_$(1)),$(abspath $(call b0_results,$(block)))/$(block)$(2))
+b0_platform = $(FLOW_HOME)/platforms/asap7
+b0_top_files = $(if $(b0_blocks_$(1)), \
+  ADDITIONAL_LEFS='$(b0_platform)/lef/fakeregfile_64x64.lef $(call b0_block_files,$(1),.lef)' \
+  ADDITIONAL_SLOW_LIBS='$(b0_platform)/lib/NLDM/fakeregfile_64x64.lib $(call b0_block_files,$(1),_slow.lib)' \
+  ADDITIONAL_TYPICAL_LIBS='$(b0_platform)/lib/NLDM/fakeregfile_64x64.lib $(call b0_block_files,$(1),_typical.lib)' \
+  ADDITIONAL_FAST_LIBS='$(b0_platform)/lib/NLDM/fakeregfile_64x64.lib $(call b0_block_files,$(1),_fast.lib)' \
+  ADDITIONAL_GDS='$(foreach block,$(b0_blocks_$(1)),$(abspath $(call b0_results,$(block)))/6_final.gds)')
+
+b0_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/$(B0_WORK)/$(1) FLOW_VARIANT=b0 NUM_CORES=$(B0_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  RMU_SDC=$(CURDIR)/eco/constraints/$(1)/timing.sdc $(call b0_top_files,$(1))
+
+# The GDS repair of a level that merges partitions, on the B0 partitions
+b0_gds_sources = $(foreach vt,L R SL,$(b0_platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(foreach block,$(b0_blocks_$(1)),$(call b0_results,$(block))/6_final.gds)
+b0_gds_unique = $(if $(wildcard flow/$(1)/gds_unique.py), && $(FLOW_KLAYOUT_PYTHON) flow/$(1)/gds_unique.py \
+  $(call b0_results,$(1))/6_1_merged.gds $(call b0_results,$(1))/6_final.gds $(call b0_gds_sources,$(1)))
+
+.PHONY: b0 $(foreach level,$(B0_LEVELS),b0-$(level) $(foreach stage,start eco touchup final views changes,b0-$(level)-$(stage))) \
+  check-eco-changes-fails
+
+b0: $(foreach level,$(B0_LEVELS),b0-$(level))
+
+define B0_LEVEL
+b0-$(1): b0-$(1)-changes $(if $(filter rmu_top,$(1)),,b0-$(1)-views)
+
+# A0's routed database and synthesised netlist, copied so that the ECO and
+# the signoff run's frozen and equivalence checks read the same files
+b0-$(1)-start: $(foreach block,$(b0_blocks_$(1)),b0-$(block)-views)
+	$(call b0_stage,$(1),start) --results $(B0_WORK)/$(1)/a0_start.odb $(B0_WORK)/$(1)/a0_synth.v \
+	  --inputs $(call b0_a0,$(1))/6_final.odb $(call b0_a0,$(1))/1_2_yosys.v \
+	  -- sh -c "mkdir -p $(B0_WORK)/$(1) && cp $(call b0_a0,$(1))/6_final.odb $(B0_WORK)/$(1)/a0_start.odb \
+	    && cp $(call b0_a0,$(1))/1_2_yosys.v $(B0_WORK)/$(1)/a0_synth.v"
+
+# Extraction of the A0 layout in a session of its own, then the ECO round
+b0-$(1)-eco: b0-$(1)-start
+	$(call b0_stage,$(1),eco) --results $(call b0_results,$(1))/b0_route.odb \
+	  --inputs $(B0_WORK)/$(1)/start.stamp $(wildcard eco/*.tcl) $(wildcard eco/constraints/$(1)/*.sdc) \
+	    $(wildcard constraints/$(1)/*.sdc) $(call flow_common,$(1)) $(call b0_views,$(1)) \
+	  -- sh -c "$(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/b0_extract.tcl RUN_LOG_NAME_STEM=b0_extract \
+	      B0_DB=$(CURDIR)/$(B0_WORK)/$(1)/a0_start.odb B0_SPEF=$(CURDIR)/$(call b0_results,$(1))/a0_start.spef \
+	    && $(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/b0_eco.tcl RUN_LOG_NAME_STEM=b0_eco B0_ROOT=$(CURDIR) \
+	      B0_DB=$(CURDIR)/$(B0_WORK)/$(1)/a0_start.odb B0_SPEF=$(CURDIR)/$(call b0_results,$(1))/a0_start.spef \
+	      B0_SDC=$(CURDIR)/eco/constraints/$(1)/timing.sdc \
+	      B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) B0_HOLD_MARGIN=$(B0_HOLD_MARGIN)"
+
+# Data slew on the routed layout's own extraction, by threshold voltage
+# swaps that change no placement or wire
+b0-$(1)-touchup: b0-$(1)-eco
+	$(call b0_stage,$(1),touchup) --results $(call b0_results,$(1))/6_1_fill.odb $(call b0_results,$(1))/6_1_fill.sdc \
+	  --inputs $(B0_WORK)/$(1)/eco.stamp eco/b0_touchup.tcl eco/b0_load.tcl eco/b0_extract.tcl eco/constraints/$(1)/timing.sdc \
+	  -- sh -c "$(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/b0_extract.tcl RUN_LOG_NAME_STEM=b0_route_extract \
+	      B0_DB=$(CURDIR)/$(call b0_results,$(1))/b0_route.odb B0_SPEF=$(CURDIR)/$(call b0_results,$(1))/b0_route.spef \
+	    && $(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/b0_touchup.tcl RUN_LOG_NAME_STEM=b0_touchup B0_ROOT=$(CURDIR) \
+	      B0_DB=$(CURDIR)/$(call b0_results,$(1))/b0_route.odb B0_SPEF=$(CURDIR)/$(call b0_results,$(1))/b0_route.spef \
+	      B0_SDC=$(CURDIR)/eco/constraints/$(1)/timing.sdc B0_TOUCHUP_SLEW=$(B0_TOUCHUP_SLEW)"
+
+# Final database, netlist, DEF, parasitics and GDS by the flow's own steps
+b0-$(1)-final: b0-$(1)-touchup
+	$(call b0_stage,$(1),final) \
+	  --results $(foreach file,6_final.odb 6_final.v 6_final.def 6_final.spef 6_final.gds,$(call b0_results,$(1))/$(file)) \
+	  --inputs $(B0_WORK)/$(1)/touchup.stamp $(call flow_common,$(1)) $(wildcard flow/$(1)/gds_unique.py) $(wildcard flow/$(1)/pre_final_report.tcl) \
+	  -- sh -c "$(call b0_run,$(1)) do-6_report && $(call b0_run,$(1)) do-gds$(call b0_gds_unique,$(1))"
+
+# Timing views, one corner a session, and the abstract, for the top
+b0-$(1)-views: b0-$(1)-final
+	$(call b0_stage,$(1),views) \
+	  --results $(foreach corner,$(flow_corners),$(call b0_results,$(1))/$(1)_$(corner).lib) $(call b0_results,$(1))/$(1).lef \
+	  --inputs $(B0_WORK)/$(1)/final.stamp flow/scripts/write_views.tcl eco/constraints/$(1)/timing.sdc constraints/$(1)/timing.sdc \
+	  -- sh -c "$(foreach corner,$(flow_corners),$(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$(corner) RMU_VIEW_CORNER=$(corner) RMU_VIEW_SOURCE=6_final &&) true"
+
+# Timing and data slew of the final layout on its own extraction, and the
+# instances added, removed, resized or moved against A0, at most 3%
+b0-$(1)-changes: b0-$(1)-final
+	$(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/b0_report.tcl RUN_LOG_NAME_STEM=b0_report B0_ROOT=$(CURDIR) B0_WHEN=after \
+	  B0_DB=$(CURDIR)/$(call b0_results,$(1))/6_final.odb B0_SPEF=$(CURDIR)/$(call b0_results,$(1))/6_final.spef \
+	  B0_SDC=$(CURDIR)/eco/constraints/$(1)/timing.sdc > $(B0_WORK)/$(1)/report.log 2>&1
+	grep '^B0 ' $(B0_WORK)/$(1)/eco.log $(B0_WORK)/$(1)/touchup.log $(B0_WORK)/$(1)/report.log
+	$(PYTHON) scripts/targets/eco_changes.py $(1) $(B0_WORK)/$(1)/a0_start.odb $(call b0_results,$(1))/6_final.odb \
+	  > $(B0_WORK)/$(1)/changes.log 2>&1; status=$$$$?; cat $(B0_WORK)/$(1)/changes.log; exit $$$$status
+endef
+$(foreach level,$(B0_LEVELS),$(eval $(call B0_LEVEL,$(level))))
+
+# BAD INPUT
+# A copy of the slice's A0 database with 4% of its cells moved one site;
+# passes only if the count refuses it.
+B0_CASES := $(B0_WORK)/cases
+B0_CASE_ODB ?= $(call b0_a0,rmu_slice)/6_final.odb
+check-eco-changes-fails:
+	mkdir -p $(B0_CASES)
+	RMU_IN=$(B0_CASE_ODB) RMU_OUT=$(CURDIR)/$(B0_CASES)/slice_moved.odb RMU_SHARE=4 \
+	  openroad -no_init -exit -threads 1 tests/cases/targets/eco_moves.tcl > $(B0_CASES)/slice_moved.log 2>&1
+	@if $(PYTHON) scripts/targets/eco_changes.py rmu_slice $(B0_CASE_ODB) $(B0_CASES)/slice_moved.odb \
+	  > $(B0_CASES)/eco_changes.log 2>&1; then echo "$(B0_CASES)/eco_changes.log: the check passed a bad input"; exit 1; fi
+	@grep -E '^FAIL .*ECO changes of rmu_slice: [0-9]+ of [0-9]+ instances changed, 4\.[0-9]+%' $(B0_CASES)/eco_changes.log \
+	  || { echo "$(B0_CASES)/eco_changes.log: the check failed for another reason"; exit 1; }

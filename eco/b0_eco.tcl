@@ -1,0 +1,146 @@
+source $::env(B0_ROOT)/eco/b0_load.tcl
+b0_report before
+
+# FROZEN CLOCK TREE
+# Clock nets are dont_touch, so that no repair buffers them, and no
+# sequential cell or clock gate may be chosen, so that no register or gate is
+# resized. The tree's drivers stay free of dont_touch, since repair_design
+# stops (RSZ-3006) where a buffer goes before a dont_touch pin, such as a
+# clock gate's enable; they keep their master and place, which is checked
+# after placement.
+set clock_drivers {}
+foreach net [get_nets *] {
+  set loads [sta::net_load_pins $net]
+  if {![llength $loads] || ![sta::is_clock [lindex $loads 0]]} continue
+  set_dont_touch $net
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    lappend clock_drivers [get_cells -of_objects $pin]
+  }
+}
+set clock_drivers [lsort -unique $clock_drivers]
+set_dont_use [get_lib_cells -quiet {*/SDF* */DFF* */DHL* */DLL* */ICG*}]
+set clock_masters [dict create]
+foreach cell $clock_drivers {
+  dict set clock_masters [get_full_name $cell] [get_property $cell ref_name]
+}
+puts "B0: [llength $clock_drivers] clock drivers"
+
+# START STATE
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# DATA SLEW
+repair_design -slew_margin $::env(B0_SLEW_MARGIN) -cap_margin $::env(B0_SLEW_MARGIN) -verbose
+
+# SETUP AND HOLD
+repair_timing -setup -setup_margin $::env(B0_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN) -verbose
+
+# PLACEMENT
+# Cells that kept their master are LOCKED, so only new and resized cells
+# move; taps and macros are LOCKED or FIRM already. A level's own
+# legalisation rules come first (the top's channels).
+set legalise $::env(RMU_FLOW_DIR)/$::env(DESIGN_NAME)/legalise.tcl
+if {[file exists $legalise]} {
+  source $legalise
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# CHANGED CELLS AND NETS
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed $inst
+  }
+}
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    dict set nets [$net getName] $net
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set nets [$net getName] $net
+  }
+}
+
+foreach cell $clock_drivers {
+  set name [get_full_name $cell]
+  if {[get_property [get_cells $name] ref_name] ne [dict get $clock_masters $name]} {
+    error "B0: clock driver $name was resized"
+  }
+  if {[lsearch -exact $changed [$block findInst $name]] >= 0} {
+    error "B0: clock driver $name was moved"
+  }
+}
+foreach net [dict values $nets] {
+  set loads [sta::net_load_pins [get_nets [$net getName]]]
+  if {[llength $loads] && [sta::is_clock [lindex $loads 0]]} {
+    error "B0: clock net [$net getName] was changed"
+  }
+}
+puts "B0: [llength $changed] new, resized or moved cells, [dict size $nets] nets to route again"
+
+# ROUTING
+# The touched nets lose their wires and get new guides; every other net keeps
+# A0's guides. From a database read afresh the detailed router routes every
+# net with guides again, which costs about a full detailed route.
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt -output_maze $::env(RESULTS_DIR)/b0_maze.log \
+  -or_seed 1 -verbose 1]
+
+# DRT-1231 (a pin without access point) can stop the router on nets that
+# were not touched. Those nets lose their wires too, and the router runs
+# once more.
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match "*DRT-1231*" $message]} {
+    error $message
+  }
+  foreach {match name} [regexp -all -inline {net (\S+)} $message] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      puts "B0: $name loses its wires after DRT-1231"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# RESULT
+# Slew on the routed layout is mended in the next stage (b0_touchup.tcl).
+write_db $::env(RESULTS_DIR)/b0_route.odb

@@ -1,0 +1,56 @@
+# LIBRARIES
+# Every corner is loaded, so that hold is repaired and reported at the
+# typical one too.
+set corners {slow typical fast}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+
+# DATABASE AND B0 CONSTRAINTS
+read_db $::env(B0_DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(B0_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+# One extraction, read at each corner, as signoff reads the kit's single set
+# of rules. It comes from a session of its own (b0_extract.tcl): extraction
+# rewrites the database's wires, after which the detailed router of the same
+# session found 195,896 violations on the untouched slice (run b0-trial-1).
+foreach corner $corners {
+  read_spef -corner $corner $::env(B0_SPEF)
+}
+
+proc b0_report {when} {
+  foreach corner $::corners {
+    puts [format "B0 %s, %s: setup %.1f ps, hold %.1f ps" $when $corner \
+      [worst_slack -scene $corner -max] [worst_slack -scene $corner -min]]
+  }
+  set misses 0
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < 0} { incr misses }
+  }
+  set over 0
+  set worst 0.0
+  set limit [sta::time_sta_ui 70e-12]
+  foreach net [get_nets *] {
+    set loads [sta::net_load_pins $net]
+    if {![llength $loads] || [sta::is_clock [lindex $loads 0]]} continue
+    set net_worst 0.0
+    foreach pin $loads {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $net_worst} { set net_worst $slew }
+    }
+    if {$net_worst > $limit} { incr over }
+    set worst [expr {max($worst, $net_worst)}]
+  }
+  puts [format "B0 %s: %d hold endpoints under 0, %d data nets over 70 ps, worst data slew %.1f ps" \
+    $when $misses $over $worst]
+}

@@ -12,23 +12,28 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 
 ![routed top](doc/images/rmu_top_final.png)
 
-**Status: not signed off; RTL frozen.** Every level is routed to GDS with
-no router violation and has a complete signoff run: the slice (run slice-8,
-SIGNOFF PASS), the walker (run walker-9, SIGNOFF OPEN: 26 checks pass,
-slack misses of 3.7 ps setup and 1.0 ps hold on one path each) and the top
-on the partitions' views (run top-12, picture above: die 575.53 x
-257.04 um, utilization 56.9%; SIGNOFF OPEN, 22 checks pass, DRC and LVS
-among them, and everything else is on the pending list). The top misses slack (hold -27.5 ps at FF on 540 endpoints,
-most on egress scan inputs; setup -9.9 ps at one), data slew (311 pins over
-90 ps) and the clock checks (port-register skew 126 ps against 50 ps; 7
-clock pins over 60 ps at TT). Its gate simulation, power and IR fail in
-signoff's simulator build, not in the netlist (run gatesim-1): the
-project's own gate simulation of the final netlist passes all 24 bench
-runs in their place, and the top's power and IR have no figure. Flat
-timing runs and fails (setup -17.9 ps, hold -35.7 ps). A routing ECO of
-the top in the router's session was tried on a copy (run top-eco-1): hold
-met, but setup broke on delay cells that its slew repair used as wire
-buffers; it is not used. Every miss is in `signoff/pending` and `runs/`.
+**Status: not signed off; RTL frozen.** The partitions were rebuilt for
+the outline goals: the slice at 52.0% (run slice-9, die 15,753 um2) and
+the walker at 53.3% (run walker-12, die 9,491 um2, hold buffers down from
+8.38% to 5.05% with scan chains stitched clock gate by clock gate). The
+slice's signoff run passed slack (+26.3 ps setup, +3.0 ps hold), clocks,
+power, IR and the outline goal, but failed routing, DRC and LVS: the
+routing ECO's extraction in the router's session had dropped the router's
+patches. The ECO now extracts a copy in a session of its own; a trial
+reroute of the slice with it passes routing, DRC, LVS and slack, and both
+partitions are being routed again (runs slice-10 and walker-13). The top
+on the new partitions (run top-13) balanced its clock groups to 21.9 ps
+and cut the tree step's hold buffers from 6,044 to 934, but its
+gate-ordered scan chains overflowed global routing in the spine, so the
+top's chains are one serpentine again and the top is still to be routed
+on the new partitions. The top's signed-off figures below are therefore
+those of run top-12 on the earlier partitions (SIGNOFF OPEN). Its gate
+simulation, power and IR now run in signoff, since the bench drives its
+west link after the scoreboard call, which avoids a Verilator 5.046 fault
+(runs gatesim-1 and gatesim-2). The B0 ECO is a make stage (`eco/`), tried
+on the A0 slice (run b0-trial-1: 0.62% of instances changed, slack,
+electrical, frozen, routing and DRC pass); B0 of the walker and the top
+has not run. Every miss is in `signoff/pending` and `runs/`.
 
 ## RTL freeze
 
@@ -40,28 +45,34 @@ test, and its commit names it.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.csv`, each with its record.
-Placement figures use ideal clocks and estimated wires, and SRAM timing rests
-on typical-only views with a 10% derate, so they are estimates. The
-partitions' figures come from their routed layouts and signoff runs; every
-layout figures of the top come from its routed layout of run top-12.
+Figures come from the runs named in `runs/runs.csv`, each with its record,
+and were taken at commit 10fe52f and the commits before it. SRAM and
+register-file timing rests on typical-only views with a 10% derate, so
+those figures are estimates. The partitions' figures come from their
+routed layouts of runs slice-9 and walker-12; the top's from its routed
+layout of run top-12, on the earlier partitions.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +15.4 ps; walker -3.7 ps on one path; top -9.9 ps on one endpoint (signoff, routed, every mode and corner) | slice-8, walker-11, top-12 |
-| hold at SS and FF, 5 ps uncertainty | >= 0 | slice +3.5 ps; walker -1.0 ps at one SRAM enable, FF; top -27.5 ps at FF, 540 endpoints (signoff, every mode and corner) | slice-8, walker-11, top-12 |
-| port budgets | locked limits | in the SDC; `signoff --early` passes on the placed slice and walker and on the synthesized top | CI, commit of this README |
+| outline (die area) | slice 15,900, walker 9,600, top 148,000 um2 | slice 15,753, walker 9,491 um2; top 147,516 um2 on the new partitions (floorplan of run top-13), 147,934 in run top-12 | slice-9, walker-12, top-13 |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +26.3 ps (signoff); walker +36.0 ps (ECO's own extraction, not signed off); top -9.9 ps on one endpoint (signoff) | slice-9, walker-12, top-12 |
+| hold at every corner, 5 ps uncertainty | >= 0 | slice +3.0 ps at FF (signoff); walker +5.2 ps (own extraction); top -27.5 ps at FF, 540 endpoints (signoff) | slice-9, walker-12, top-12 |
+| port budgets | locked limits | in the SDC; `signoff --early` passes on the placed slice and walker and on the synthesized top | CI |
 | hit latency, west to east, no contention | at most 10 cycles | 8 cycles, every hit alike | bench test=workload |
 | lookups a cycle to different slices | at least 1.95 | 2.00 | bench test=workload |
-| bench, coverage, mutants | pass | pass at every level (slice mutants 30/30, 18/20 control); the top's mutants pass with one survivor that no test can tell apart (in `signoff/pending`) | function checks, top-12 |
-| utilization | 52% slice, 54% walker | 50.8%, 57.5% (routed; both outside their 1-point band); top 56.9%, set by the partitions | slice-8, walker-9, top-12 |
-| max transition | 90 ps data, 60 ps clock | slice and walker pass signoff's electrical check; own clock-slew script on the final layouts: walker 49.9 ps, slice 60.8 ps at five leaf buffer inputs (a miss); top: 311 data pins over 90 ps at SS and 7 clock pins over 60 ps at TT (signoff's electrical and clocks checks), and 28 clock-tree pins over 60 ps at SS in the own clock-slew script, worst 127.3 ps at the leaf buffer of the register files' clock (misses) | slice-8, walker-9, top-12 |
-| SLVT share of cells | at most 25% | slice 8.8%, walker 8.1%, top 5.2% (own cell-mix script, final layouts) | slice-8, walker-9, top-12 |
-| hold buffers | under 10% slice, 8% elsewhere | slice 2.15%, walker 8.38%, top 4.73% of cell area (the walker misses) | slice-8, walker-9, top-12 |
-| static IR drop | 3% a rail (1% + 2%) | slice 0.60%, walker 0.43% (signoff, each within its 1%); top: no figure, since signoff's workload run fails in its simulator build (run gatesim-1) | slice-8, walker-11, top-12 |
-| placed cells, all levels | about 115,000 | 146,076 on the final layouts: slice 16,163 (x4), walker 24,489, top's own 56,935 (own cell-count check fails) | slice-8, walker-9, top-12 |
-| top channels | at most 12 um, plain | widest 11.93 um on the final layout (own channel check passes) | top-12 |
-| DRC, LVS, antennas | clean | DRC and LVS pass in signoff at every level (antennas: the kit has no rules); router violations 0 at every level | slice-8, walker-11, top-12 |
+| bench, coverage, mutants | pass | pass at every level; the top's mutants pass with one survivor that no test can tell apart (in `signoff/pending`) | function checks |
+| utilization | 52% slice, 54% walker | 52.0%, 53.3% (routed, own cell-mix check) | slice-9, walker-12 |
+| max transition | 90 ps data, 60 ps clock | slice passes signoff's electrical and clocks checks, own clock slew 55.7 ps; top 311 data pins over 90 ps at SS and 28 clock-tree pins over 60 ps (misses) | slice-9, top-12 |
+| port-register skew | 50 ps window | slice 11.5 ps (signoff); top 126 ps (signoff, a miss); top-13's clock groups balanced to 21.9 ps after the tree | slice-9, top-12, top-13 |
+| SLVT share of cells | at most 25% | slice 8.7%, walker 8.6%, top 5.2% | slice-9, walker-12, top-12 |
+| hold buffers | under 10% slice, 8% elsewhere | slice 2.13%, walker 5.05%, top 4.73% of cell area | slice-9, walker-12, top-12 |
+| static IR drop | top 2%, 3% a rail over the levels | slice 0.64% (signoff); top 3.19% VDD and 5.15% VSS at the register files (signoff on the layout of top-12, a miss; the grid there is reinforced for the next top run) | slice-9, gatesim-2 |
+| power at TT, workload | no limit | slice 54.6 mW; top 56.97 mW as signoff counts it (partitions from their views) | slice-9, gatesim-2 |
+| placed cells, all levels | about 145,000 (corrected plan) | 144,678: slice 16,151 (x4), walker 23,139, top's own 56,935 | slice-9, walker-12, top-12 |
+| top channels | at most 12 um, plain | widest 11.93 um (own channel check) | top-12 |
+| flat timing | met | setup -33.8 ps, hold -27.5 ps on one SPEF joined across the partition edges (a miss) | flat-2 |
+| DRC, LVS, antennas | clean | pass at the top (top-12); the slice's routing, DRC and LVS fail on the dropped patches (slice-9), and pass on the trial reroute | top-12, slice-9 |
+| B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: hold +4.0 ps at FF, worst data slew 69.65 ps, 0.62% changed (trial on the A0 slice of run slice-8) | b0-trial-1 |
 
 ## Building and testing
 
@@ -74,13 +85,17 @@ also needs Debian's `rumur`.
 |---|---|
 | `make test` | the CI set: lock, model tests, bench, coverage and mutants at every level, slice through placement, early sign-off of every level, floorplan check |
 | `make flow` | every level to GDS, with its placement report and pictures |
-| `make signoff` | every level from its RTL to GDS, then `signoff run` on each, the own target scripts and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC of each level in `build/handoff/` |
+| `make signoff` | every level from its RTL to GDS, `signoff run` on each, the own target scripts, then the B0 ECO and `signoff run` on each B0 level, and the hand-off views |
+| `make b0` | the B0 hold and transition ECO of every level on A0's routed databases (`eco/`), into `build/b0/`; `make b0-rmu_slice` for one level |
+| `make handoff` | GDS, LEF, netlist, SDC by mode, Liberty and SPEF per corner of each level, for A0 and B0, in `build/handoff/A0` and `build/handoff/B0`, each with a MANIFEST that the target checks (`handoff-a0`, `handoff-b0` for one revision) |
+| `make model-vs-flat-a0` | the top timed with the partitions as their hand-off views and flat, at every corner (run handoff-1) |
 | `make model` | the Murphi protocol models (outside CI, about 11 minutes) |
-| `make check-targets-fails` | shows that each own check refuses its bad input |
-| `make -f scripts/targets/targets.mk check-gate-sim` | the bench on the top's final netlist, with Verilator's life optimisation off, in place of signoff's gate simulation there (run gatesim-1); part of `make signoff` |
+| `make check-targets-fails` | shows that each own check refuses its bad input; `make check-eco-changes-fails` and `make handoff-check-fails` do the same for the ECO's change count and the hand-off check |
+| `make -f scripts/targets/targets.mk check-verilator-life` | shows whether the installed Verilator still has the life fault that the bench's west sender avoids (reduced case, run gatesim-1); part of `make signoff` |
+| `make -f scripts/targets/targets.mk check-gate-sim` | the bench on the top's final netlist in the project's own Verilator build, for investigations of the gate simulation |
+| `make -f scripts/targets/targets.mk port-skew LEVEL=...` | clock arrival at a level's port registers by mode and corner, for the run records (signoff's clock check judges it) |
 | `make -f scripts/targets/targets.mk margins LEVEL=...` | the ECO margin counts of a final layout (endpoints under 5 ps of hold slack, data nets at 70 to 90 ps), for the run records |
-| `make flow FLOW_ROUTE_ECO='rmu_slice ...'` | ends the named levels' routing with the ECO in the router's session (`flow/scripts/post_routing_eco.tcl`; tried on copies in runs slice-eco-1, walker-eco-2 and top-eco-1); no routed level uses it yet |
+| `make flow FLOW_ROUTE_ECO='...'` | the levels whose routing ends with the ECO in the router's session (`flow/scripts/post_routing_eco.tcl`): the slice and the walker by default |
 
 `build/` holds every result and is rebuilt from the committed files.
 
@@ -93,8 +108,9 @@ also needs Debian's `rumur`.
 | `model/` | Python reference model and the Murphi protocol models |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS configuration and hook scripts by level |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
-| `scripts/` | own checks of the targets that `signoff` does not measure |
+| `signoff/` | sign-off configurations of A0 and B0, locked limits and the pending list |
+| `eco/` | the B0 ECO: its stages, repair round, touch-up and report scripts, and its constraints by level and mode |
+| `scripts/` | own checks of the targets that `signoff` does not measure, and the hand-off |
 | `doc/` | specification, interface, models, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | model tests and the project's own test inputs (`tests/cases/`) |

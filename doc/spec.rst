@@ -765,10 +765,16 @@ built to the limit). In the partitions the ECO in the router's session
 then upsizes any clock buffer whose net reads over 56 ps on the level's
 own extraction.
 
-Scan chains are stitched clock gate by clock gate. A shift path from one
-gate's branch to another's crosses the tree's skew: in run walker-9, 1,290
-of the 1,294 scan inputs that needed hold buffers were fed across two
-gates' branches, and inside one branch almost none needed them.
+In the partitions, scan chains are stitched clock gate by clock gate. A
+shift path from one gate's branch to another's crosses the tree's skew: in
+run walker-9, 1,290 of the 1,294 scan inputs that needed hold buffers were
+fed across two gates' branches, and inside one branch almost none needed
+them, and the walker's hold buffers fell from 8.38% to 5.05% of its cell
+area (run walker-12). The top's chains are one serpentine over the level:
+each egress queue entry has a gate whose flops span the whole queue, and
+chains taken gate by gate crossed the queues 32 times where one serpentine
+crosses them once, which overflowed global routing in the spine (run
+top-13).
 
 A partition's timing view is written from its routed database with the
 clock propagated, so that its clock pin carries the partition's own tree

@@ -1,18 +1,18 @@
 name,figure,value
 rmu_slice,bench_hit_latency_cycles,8
 rmu_slice,bench_lookups_per_cycle,2
-rmu_slice,cell_area_um2,2289.35
-rmu_slice,core_area_um2,15697.7
-rmu_slice,die_area_um2,16118.5
+rmu_slice,cell_area_um2,2290.45
+rmu_slice,core_area_um2,15337.8
+rmu_slice,die_area_um2,15752.7
 rmu_slice,excepted_endpoints,0
 rmu_slice,exceptions,4
-rmu_slice,hold_slack_ns,0.003464
+rmu_slice,hold_slack_ns,0.002961
 rmu_slice,period_ns,1
-rmu_slice,power_mw,54.5777
-rmu_slice,setup_slack_ns,0.015383
+rmu_slice,power_mw,54.6089
+rmu_slice,setup_slack_ns,0.026319
 rmu_slice,synth_cells,13317
 rmu_slice,timed_endpoints,10758
-rmu_slice,wire_length_um,118105
+rmu_slice,wire_length_um,118073
 rmu_top,bench_hit_latency_cycles,8
 rmu_top,bench_lookups_per_cycle,2
 rmu_top,cell_area_um2,9313.08

@@ -34,5 +34,8 @@ setup at SS         +26.3 ps          +26.3 ps
 hold at FF          +3.0 ps           +3.0 ps
 ==================  ================  ================
 
-The own cell-mix check passes (SLVT 8.7%, hold buffers 2.13%, utilization
-52.0%).
+The own checks on this layout, with the parasitics of its signoff run:
+cell mix passes (SLVT 8.7%, hold buffers 2.13%, utilization 52.0%), clock
+slew passes (worst 55.7 ps at a leaf buffer input at SS), and all four
+chains shift 2,416 cycles unchanged. ECO margin counts for B0: 6 endpoints
+under 5 ps of hold slack at FF, 7 data nets between 70 and 90 ps at SS.

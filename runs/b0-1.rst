@@ -24,15 +24,18 @@ Signoff, ``signoff/rmu_slice_b0.toml`` with ``--record``:
    PASS  slack        36 of 36 items passed
    SIGNOFF PASS rmu_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-====================  ===============  ===============
-figure                A0 (slice-10)    B0
-====================  ===============  ===============
-hold uncertainty      5 ps             10 ps
-hold at FF            +3.0 ps          +1.3 ps
-setup at SS           +26.3 ps         +26.3 ps
-worst data slew (SS)  73.6 ps (B0 limit)  68.8 ps
-instances changed                      0.44% (signoff's frozen check: 65 added, 6 resized, 2 moved, 156 nets rerouted)
-====================  ===============  ===============
+=====================  ==============  ==============
+figure                 A0 (slice-10)   B0
+=====================  ==============  ==============
+hold uncertainty       5 ps            10 ps
+hold at FF             +3.0 ps         +1.3 ps
+setup at SS            +26.3 ps        +26.3 ps
+worst data slew (SS)   73.6 ps         68.8 ps
+instances changed      none            0.44%
+=====================  ==============  ==============
+
+Signoff's frozen check counts 65 cells added, 6 resized, 2 moved and 156
+nets rerouted.
 
 The own count takes a cell that was both resized and moved as resized
 only, so it reports no move where signoff's frozen check counts two. The

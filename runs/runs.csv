@@ -43,3 +43,4 @@ top-13,rmu_top,"route (stopped in global routing)","+10.2 (after the tree)",,"me
 b0-trial-1,rmu_slice,"B0 ECO to GDS (trial, A0 layout of slice-8)","+11.8 (signoff, SS)",0.0,"+4.0 (signoff, FF, 10 ps uncertainty)",n/a,0 (router; signoff drc passes),2297.4,,,,0 over 70 ps,,,"58 slew and 35 hold buffers, 7 resized (5 Vt swaps after routing): 0.62% of instances; the walker's round was stopped in detailed routing"
 slice-10,rmu_slice,final (GDS) and signoff,"+26.3 (signoff, SS)",,"+3.0 (signoff, FF)",0,0 (router; signoff routing and drc pass),2290.4,16151,52.0,"6 (FF, signoff parasitics)","7 (SS, signoff parasitics)",8.7,2381,"as slice-9 with the ECO's extraction in a session of its own: SIGNOFF PASS (29 checks); die 15,753 um2"
 b0-1,rmu_slice,"B0 ECO to GDS and signoff (A0 layout of slice-10)","+26.3 (signoff, SS)",,"+1.3 (signoff, FF, 10 ps uncertainty)",n/a,0 (router; signoff routing and drc pass),,,,,0 over 70 ps (worst 68.8),,,"SIGNOFF PASS rmu_slice_b0; 71 of 16,155 instances changed (0.44%): 65 hold and slew buffers, 6 resized"
+walker-13,rmu_walker,final (GDS) and signoff,"+37.2 (signoff, SS)",,"+5.2 (signoff, FF)",0,0 (router; signoff routing and drc pass),3457.1,23139,53.3,"0 (FF, signoff parasitics)","101 (SS, signoff parasitics)",8.6,3641,"SIGNOFF FAIL on electrical only: 3 pins over 90 ps on two port nets (ptw_req_line[11] 109.3 ps); die 9,490 um2"

@@ -16,9 +16,12 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 signed off at its new outline, in both revisions: A0 (run slice-10,
 SIGNOFF PASS, 52.0%, die 15,753 um2, setup +26.3 ps, hold +3.0 ps) and B0
 (run b0-1, SIGNOFF PASS, hold +1.3 ps at 10 ps uncertainty, worst data
-slew 68.8 ps, 0.44% of instances changed). The walker was routed again at
-its new outline (run walker-13, 54% core, hold buffers 5.05% of cell
-area); its signoff run had not ended when this was written. The top on the
+slew 68.8 ps, 0.44% of instances changed). The walker, routed again at its
+new outline (run walker-13, 53.3%, die 9,490 um2, hold buffers 5.05% of
+cell area), meets slack at every corner (setup +37.2 ps, hold +5.2 ps) and
+passes routing, DRC and LVS, but two port nets miss the 90 ps data slew
+(109.3 ps at ``ptw_req_line[11]``), so it is SIGNOFF OPEN with that row
+pending. The top on the
 new partitions (run top-13) balanced its clock groups to 21.9 ps and cut
 the tree step's hold buffers from 6,044 to 934, but its gate-ordered scan
 chains overflowed global routing in the spine, so the top's chains are one
@@ -44,24 +47,24 @@ Figures come from the runs named in `runs/runs.csv`, each with its record,
 and were taken at commit 0d87c70 and the commits before it. SRAM and
 register-file timing rests on typical-only views with a 10% derate, so
 those figures are estimates. The partitions' figures come from their
-routed layouts of runs slice-10 and walker-12; the top's from its routed
+routed layouts of runs slice-10 and walker-13; the top's from its routed
 layout of run top-12, on the earlier partitions.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | outline (die area) | slice 15,900, walker 9,600, top 148,000 um2 | slice 15,753 (signoff goal passes), walker 9,491 um2; top 147,516 um2 on the new partitions (floorplan of run top-13), 147,934 in run top-12 | slice-10, walker-12, top-13 |
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +26.3 ps (signoff); walker +36.0 ps (ECO's own extraction); top -9.9 ps on one endpoint (signoff) | slice-10, walker-12, top-12 |
-| hold at every corner, 5 ps uncertainty | >= 0 | slice +3.0 ps at FF (signoff); walker +5.2 ps (own extraction); top -27.5 ps at FF, 540 endpoints (signoff) | slice-10, walker-12, top-12 |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +26.3 ps, walker +37.2 ps (signoff); top -9.9 ps on one endpoint (signoff) | slice-10, walker-13, top-12 |
+| hold at every corner, 5 ps uncertainty | >= 0 | slice +3.0 ps, walker +5.2 ps at FF (signoff); top -27.5 ps at FF, 540 endpoints (signoff) | slice-10, walker-13, top-12 |
 | port budgets | locked limits | in the SDC; `signoff --early` passes on the placed slice and walker and on the synthesized top | CI |
 | hit latency, west to east, no contention | at most 10 cycles | 8 cycles, every hit alike | bench test=workload |
 | lookups a cycle to different slices | at least 1.95 | 2.00 | bench test=workload |
 | bench, coverage, mutants | pass | pass at every level; the top's mutants pass with one survivor that no test can tell apart (in `signoff/pending`) | function checks |
 | utilization | 52% slice, 54% walker | 52.0%, 53.3% (routed, own cell-mix check) | slice-10, walker-12 |
-| max transition | 90 ps data, 60 ps clock | slice passes signoff's electrical and clocks checks, own clock slew 55.7 ps; top 311 data pins over 90 ps at SS and 28 clock-tree pins over 60 ps (misses) | slice-10, top-12 |
+| max transition | 90 ps data, 60 ps clock | slice passes signoff's electrical and clocks checks (own clock slew 55.7 ps); walker: 3 data pins over 90 ps on two port nets, worst 109.3 ps (a miss), own clock slew 52.8 ps; top 311 data pins over 90 ps at SS and 28 clock-tree pins over 60 ps (misses) | slice-10, walker-13, top-12 |
 | port-register skew | 50 ps window | slice 11.5 ps (signoff); top 126 ps (signoff, a miss); top-13's clock groups balanced to 21.9 ps after the tree | slice-10, top-12, top-13 |
 | SLVT share of cells | at most 25% | slice 8.7%, walker 8.6%, top 5.2% | slice-10, walker-12, top-12 |
 | hold buffers | under 10% slice, 8% elsewhere | slice 2.13%, walker 5.05%, top 4.73% of cell area | slice-10, walker-12, top-12 |
-| static IR drop | top 2%, 3% a rail over the levels | slice 0.64% (signoff); top 3.19% VDD and 5.15% VSS at the register files (signoff on the layout of top-12, a miss; the grid there is reinforced for the next top run) | slice-10, gatesim-2 |
+| static IR drop | top 2%, 3% a rail over the levels | slice 0.64%, walker 0.43% (signoff); top 3.19% VDD and 5.15% VSS at the register files (signoff on the layout of top-12, a miss; the grid there is reinforced for the next top run) | slice-10, gatesim-2 |
 | power at TT, workload | no limit | slice 54.6 mW; top 56.97 mW as signoff counts it (partitions from their views) | slice-10, gatesim-2 |
 | placed cells, all levels | about 145,000 (corrected plan) | 144,678: slice 16,151 (x4), walker 23,139, top's own 56,935 | slice-10, walker-12, top-12 |
 | top channels | at most 12 um, plain | widest 11.93 um (own channel check) | top-12 |

@@ -20,7 +20,7 @@ slew 68.8 ps, 0.44% of instances changed). The walker, routed again at its
 new outline (run walker-13, 53.3%, die 9,490 um2, hold buffers 5.05% of
 cell area), meets slack at every corner (setup +37.2 ps, hold +5.2 ps) and
 passes routing, DRC and LVS, but two port nets miss the 90 ps data slew
-(109.3 ps at ``ptw_req_line[11]``), so it is SIGNOFF OPEN with that row
+(109.3 ps at `ptw_req_line[11]`), so it is SIGNOFF OPEN with that row
 pending. The top on the
 new partitions (run top-13) balanced its clock groups to 21.9 ps and cut
 the tree step's hold buffers from 6,044 to 934, but its gate-ordered scan

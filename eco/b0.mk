@@ -68,10 +68,10 @@ b0-$(1)-start: $(foreach block,$(b0_blocks_$(1)),b0-$(block)-views)
 # Extraction of the A0 layout in a session of its own, then the ECO round
 b0-$(1)-eco: b0-$(1)-start
 	$(call b0_stage,$(1),eco) --results $(call b0_results,$(1))/b0_route.odb \
-	  --inputs $(B0_WORK)/$(1)/start.stamp $(wildcard eco/*.tcl) $(wildcard eco/constraints/$(1)/*.sdc) \
+	  --inputs $(B0_WORK)/$(1)/start.stamp $(wildcard eco/*.tcl) flow/scripts/eco_extract.tcl $(wildcard eco/constraints/$(1)/*.sdc) \
 	    $(wildcard constraints/$(1)/*.sdc) $(call flow_common,$(1)) $(call b0_views,$(1)) \
-	  -- sh -c "$(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/b0_extract.tcl RUN_LOG_NAME_STEM=b0_extract \
-	      B0_DB=$(CURDIR)/$(B0_WORK)/$(1)/a0_start.odb B0_SPEF=$(CURDIR)/$(call b0_results,$(1))/a0_start.spef \
+	  -- sh -c "$(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=b0_extract \
+	      RMU_ECO_DB=$(CURDIR)/$(B0_WORK)/$(1)/a0_start.odb RMU_ECO_SPEF=$(CURDIR)/$(call b0_results,$(1))/a0_start.spef \
 	    && $(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/b0_eco.tcl RUN_LOG_NAME_STEM=b0_eco B0_ROOT=$(CURDIR) \
 	      B0_DB=$(CURDIR)/$(B0_WORK)/$(1)/a0_start.odb B0_SPEF=$(CURDIR)/$(call b0_results,$(1))/a0_start.spef \
 	      B0_SDC=$(CURDIR)/eco/constraints/$(1)/timing.sdc \
@@ -81,9 +81,9 @@ b0-$(1)-eco: b0-$(1)-start
 # swaps that change no placement or wire
 b0-$(1)-touchup: b0-$(1)-eco
 	$(call b0_stage,$(1),touchup) --results $(call b0_results,$(1))/6_1_fill.odb $(call b0_results,$(1))/6_1_fill.sdc \
-	  --inputs $(B0_WORK)/$(1)/eco.stamp eco/b0_touchup.tcl eco/b0_load.tcl eco/b0_extract.tcl eco/constraints/$(1)/timing.sdc \
-	  -- sh -c "$(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/b0_extract.tcl RUN_LOG_NAME_STEM=b0_route_extract \
-	      B0_DB=$(CURDIR)/$(call b0_results,$(1))/b0_route.odb B0_SPEF=$(CURDIR)/$(call b0_results,$(1))/b0_route.spef \
+	  --inputs $(B0_WORK)/$(1)/eco.stamp eco/b0_touchup.tcl eco/b0_load.tcl flow/scripts/eco_extract.tcl eco/constraints/$(1)/timing.sdc \
+	  -- sh -c "$(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=b0_route_extract \
+	      RMU_ECO_DB=$(CURDIR)/$(call b0_results,$(1))/b0_route.odb RMU_ECO_SPEF=$(CURDIR)/$(call b0_results,$(1))/b0_route.spef \
 	    && $(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/b0_touchup.tcl RUN_LOG_NAME_STEM=b0_touchup B0_ROOT=$(CURDIR) \
 	      B0_DB=$(CURDIR)/$(call b0_results,$(1))/b0_route.odb B0_SPEF=$(CURDIR)/$(call b0_results,$(1))/b0_route.spef \
 	      B0_SDC=$(CURDIR)/eco/constraints/$(1)/timing.sdc B0_TOUCHUP_SLEW=$(B0_TOUCHUP_SLEW)"

@@ -20,9 +20,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
 # One extraction, read at each corner, as signoff reads the kit's single set
-# of rules. It comes from a session of its own (b0_extract.tcl): extraction
-# rewrites the database's wires, after which the detailed router of the same
-# session found 195,896 violations on the untouched slice (run b0-trial-1).
+# of rules. It comes from a session of its own, by the routing ECO's
+# flow/scripts/eco_extract.tcl: extraction rewrites the database's wires,
+# after which the detailed router of the same session found 195,896
+# violations on the untouched slice (run b0-trial-1).
 foreach corner $corners {
   read_spef -corner $corner $::env(B0_SPEF)
 }

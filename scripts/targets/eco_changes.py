@@ -9,6 +9,9 @@ try:
 except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-exit", "-threads", "1", os.path.abspath(__file__)] + sys.argv[1:])
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from cell_mix import load  # noqa: E402
+
 # TARGET
 # At most this share of a level's instances may be added, removed, resized
 # or moved by an ECO. The base is the start database's instances without
@@ -26,16 +29,6 @@ def is_fill(master):
 
 def is_tap(master):
     return master.getType() == "CORE_WELLTAP" or master.getName().startswith("TAPCELL")
-
-
-def load(path):
-    if not os.path.isfile(path):
-        raise RuntimeError(f"{path} is missing")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, path)
-    if db.getChip() is None or db.getChip().getBlock() is None:
-        raise RuntimeError(f"{path} holds no block")
-    return db.getChip().getBlock()
 
 
 def survey(block):

@@ -39,7 +39,8 @@ Two tool traps
   with 461,698 violations and the session crashed (signal 11). A probe on
   the untouched slice found 195,896 violations at 30% of the first pass
   after ``extract_parasitics``, against 20 without it. The extraction now
-  runs in a session of its own (``eco/b0_extract.tcl``), and the round
+  runs in a session of its own (then ``eco/b0_extract.tcl``, now the routing
+  ECO's ``flow/scripts/eco_extract.tcl``), and the round
   reads its SPEF.
 - From a database read afresh, ``detailed_route`` routes every net with
   guides again, as in run walker-eco-1, so the round costs about one full

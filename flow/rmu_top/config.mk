@@ -62,8 +62,8 @@ export RMU_SCAN_GATE_ORDER = 0
 # the trees under its taps and the clock gates (clock_trunk.tcl). Every
 # legalisation from the tree on moves cells out of the channels and off the
 # partitions first (legalise.tcl). The port budgets are repaired on the
-# built tree as in the partitions (common.mk); nothing is repaired after
-# global routing.
+# built tree as in the partitions (common.mk), and again after global
+# routing.
 export PRE_CTS_TCL = $(RMU_FLOW)/rmu_top/pre_cts.tcl
 # After the tree: own drivers at the register files' clock pins, delay at
 # the early taps and partitions, then the port budgets' repair with data
@@ -82,7 +82,13 @@ export RMU_FLOW_AXI_AS_CORE = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(RMU_FLOW)/rmu_top/legalise.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, setup and hold are repaired again on the global routes. The top
+# skipped it while its tree spread the core clock over 494 ps (run top-6).
+# With the groups balanced to 21.9 ps (run top-13), global routing found the
+# AXI output ports at 280 ps and u_slice3/scan_in at 373 ps of slew at SS,
+# nets that detour round the walker and the slices beyond the placement
+# estimate that the repair after the tree used, and hold at FF at -20.3 ps.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(RMU_FLOW)/rmu_top/pre_final_report.tcl

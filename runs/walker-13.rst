@@ -43,3 +43,28 @@ Own checks with this run's parasitics: clock slew passes (52.8 ps), all
 four chains shift 3,676 cycles unchanged, cell mix passes (SLVT 8.6%, hold
 buffers 5.05%, utilization 53.3%). ECO margin counts for B0: 0 endpoints
 under 5 ps of hold slack at FF, 101 data nets between 70 and 90 ps at SS.
+
+Why the routing ECO left the two port nets (read in the next session)
+----------------------------------------------------------------------
+
+A scratch session on this run's final database (one core, the slow
+Liberty, the flow's SDC and the final SPEF) read the slews three ways:
+
+.. code-block:: text
+
+   spef ptw_req_line[11] slew 99.635002     (report_check_types: 109.34)
+   spef input335/A slew 93.574379
+   est ptw_req_line[11] slew 63.438080      (estimate_parasitics -placement)
+   est input335/A slew 39.004471
+   [INFO RSZ-0034] Found 8 slew violations.   ... 0 resized, 0 buffers
+
+The output buffer ``place3383`` (BUFx4) stands at y = 60.5 um and its port
+at y = 28.5 um on the east edge, 32 um away. The extraction gives the net
+109 ps, the placement estimate 63 ps, and the route stage's session has no
+estimate at all (EST-0027: wire-load models), so ``repair_design`` counts
+the nets as violations on the SPEF and then sizes its buffering against
+estimated wires under the limit: nothing changes. A repair on a routed
+level has to place its buffers by the extracted slew, for example one
+buffer half-way along each net over the limit (``insert_buffer -location``),
+and upsize where that is not enough. Not changed in this session: the
+route stage is an input of the top's run top-14, which was under way.

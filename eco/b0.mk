@@ -68,7 +68,7 @@ b0-$(1)-start: $(foreach block,$(b0_blocks_$(1)),b0-$(block)-views)
 # Extraction of the A0 layout in a session of its own, then the ECO round
 b0-$(1)-eco: b0-$(1)-start
 	$(call b0_stage,$(1),eco) --results $(call b0_results,$(1))/b0_route.odb \
-	  --inputs $(B0_WORK)/$(1)/start.stamp $(wildcard eco/*.tcl) flow/scripts/eco_extract.tcl $(wildcard eco/constraints/$(1)/*.sdc) \
+	  --inputs $(B0_WORK)/$(1)/start.stamp $(wildcard eco/*.tcl) flow/scripts/eco_extract.tcl flow/scripts/slew_extracted.tcl $(wildcard eco/constraints/$(1)/*.sdc) \
 	    $(wildcard constraints/$(1)/*.sdc) $(call flow_common,$(1)) $(call b0_views,$(1)) \
 	  -- sh -c "$(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=b0_extract \
 	      RMU_ECO_DB=$(CURDIR)/$(B0_WORK)/$(1)/a0_start.odb RMU_ECO_SPEF=$(CURDIR)/$(call b0_results,$(1))/a0_start.spef \

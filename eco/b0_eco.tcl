@@ -36,6 +36,10 @@ global_route -start_incremental
 
 # DATA SLEW
 repair_design -slew_margin $::env(B0_SLEW_MARGIN) -cap_margin $::env(B0_SLEW_MARGIN) -verbose
+# Nets that the extraction still reads over the target, which repair_design
+# buffers against estimated wires, get a buffer half-way along.
+source $::env(RMU_FLOW_DIR)/scripts/slew_extracted.tcl
+eco_slew_by_extraction [expr {70.0 * (100 - $::env(B0_SLEW_MARGIN)) / 100}] BUFx4_ASAP7_75t_L
 
 # SETUP AND HOLD
 repair_timing -setup -setup_margin $::env(B0_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose

@@ -87,7 +87,7 @@ flow-$(1)-cts: flow-$(1)-place
 # FLOW_ROUTE_ECO an ECO in the router's session (post_routing_eco.tcl)
 flow-$(1)-route: flow-$(1)-cts
 	$(call flow_stage,$(1),route) --results $(call flow_results,$(1))/5_route.odb \
-	  --inputs $(FLOW_WORK)/$(1)/cts.stamp $(call flow_common,$(1)) $(wildcard flow/scripts/*route*.tcl) $(if $(call flow_eco,$(1)),flow/scripts/post_routing_eco.tcl flow/scripts/eco_extract.tcl) \
+	  --inputs $(FLOW_WORK)/$(1)/cts.stamp $(call flow_common,$(1)) $(wildcard flow/scripts/*route*.tcl) $(if $(call flow_eco,$(1)),flow/scripts/post_routing_eco.tcl flow/scripts/eco_extract.tcl flow/scripts/slew_extracted.tcl) \
 	  -- $(call flow_orfs,$(1)) do-route $(call flow_eco,$(1))
 
 # Final database, netlist, DEF and GDS. At a level that merges partitions

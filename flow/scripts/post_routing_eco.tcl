@@ -4,7 +4,8 @@
 # (run walker-eco-1). The level is timed on its own extraction, read once for
 # each corner, and what is left is mended:
 #   - data slew and capacitance, with RMU_ECO_SLEW_MARGIN percent of margin
-#     (repair_design);
+#     (repair_design, then a buffer half-way along each net that the
+#     extraction still reads over it: slew_extracted.tcl);
 #   - clock-tree pins over RMU_ECO_CLOCK_SLEW ps, by the next larger buffer
 #     at their driver;
 #   - setup and hold misses, to margins of RMU_ECO_SETUP_MARGIN and
@@ -58,6 +59,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # top's nets into the partitions' scan inputs and to its AXI ports, run
 # top-12), on the extraction; nets that it creates are estimated.
 repair_design -slew_margin $::env(RMU_ECO_SLEW_MARGIN) -cap_margin $::env(RMU_ECO_SLEW_MARGIN) -verbose
+# What repair_design leaves over the target on the extraction (its buffering
+# reads estimated wires): a buffer half-way along each such net.
+source $::env(RMU_FLOW_DIR)/scripts/slew_extracted.tcl
+set slew_buffers [eco_slew_by_extraction [expr {90.0 * (100 - $::env(RMU_ECO_SLEW_MARGIN)) / 100}] BUFx4_ASAP7_75t_L]
 
 # CLOCK SLEW
 # A clock buffer is upsized while any pin of the net that it drives reads
@@ -135,7 +140,7 @@ foreach inst [$block getInsts] {
     incr touched
   }
 }
-puts "ECO: $touched new or resized cells, [llength $upsized] clock buffers upsized, $clock_buffers added at macro clock pins"
+puts "ECO: $touched new or resized cells, $slew_buffers slew buffers by the extraction, [llength $upsized] clock buffers upsized, $clock_buffers added at macro clock pins"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

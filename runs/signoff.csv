@@ -43,15 +43,15 @@ rmu_top,timed_endpoints,50691
 rmu_top,wire_length_um,687500
 rmu_walker,bench_hit_latency_cycles,8
 rmu_walker,bench_lookups_per_cycle,2
-rmu_walker,cell_area_um2,3457.06
+rmu_walker,cell_area_um2,3458.59
 rmu_walker,core_area_um2,9177.26
 rmu_walker,die_area_um2,9490.36
 rmu_walker,excepted_endpoints,0
 rmu_walker,exceptions,4
-rmu_walker,hold_slack_ns,0.005221
+rmu_walker,hold_slack_ns,0.00521
 rmu_walker,period_ns,1
-rmu_walker,power_mw,20.2211
-rmu_walker,setup_slack_ns,0.037204
+rmu_walker,power_mw,20.222
+rmu_walker,setup_slack_ns,0.039643
 rmu_walker,synth_cells,16509
 rmu_walker,timed_endpoints,15298
-rmu_walker,wire_length_um,186211
+rmu_walker,wire_length_um,186203

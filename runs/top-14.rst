@@ -1,0 +1,86 @@
+top-14: the top on the partitions at 52% and 54%, chains in one serpentine, repair after global routing
+========================================================================================================
+
+As run top-13 (balanced tree, three corners, AXI hold budgets on
+``core_clk``, M8/M9 mesh), with two changes: the scan chains in one
+serpentine over the level (``RMU_SCAN_GATE_ORDER = 0``; gate-ordered chains
+overflowed global routing in the spine in top-13), and slew, setup and
+hold repaired again after global routing (``SKIP_INCREMENTAL_REPAIR = 0``).
+Eight cores. Synthesis, floorplan, placement, the tree step and global
+routing read the views of runs slice-10 and walker-13. While it routed,
+the walker and the slice were routed again with the routing ECO's slew step
+(runs walker-14 and slice-11), so the later stages of this run and its
+signoff read those partitions' files; the top is therefore rebuilt from
+synthesis on the next run.
+
+Stage times: synthesis 1.4 min, floorplan 1.4, placement 21.4, tree step
+13.1, global routing with repair 18.9.
+
+The tree step
+-------------
+
+.. code-block:: text
+
+   [INFO FLW-0931] Clock trunk: A 2, BW 2, BE 1, W 178, SW 1057, SE 751, E 1278 sinks.
+   [INFO FLW-0938] Clock groups before at SS: SW 452.7, SE 474.2, E 478.2, W 441.0, u_slice0 519.0, u_slice1 519.5, u_slice2 393.6, u_slice3 414.1, u_walker 525.1 ps
+   [INFO FLW-0938] Clock groups after round 1 at SS: SW 525.2, SE 521.9, E 525.9, W 537.5, u_slice0 518.1, u_slice1 518.6, u_slice2 515.0, u_slice3 535.0, u_walker 523.3 ps
+   [INFO FLW-0939] Clock balance: 21 delay buffers.
+   [INFO RSZ-0059] Removed 62 buffers.
+   [INFO RSZ-0046] Found 4667 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5270 hold buffers.
+
+The groups came within 22.5 ps of each other, as in top-13. The tree
+step's hold buffers rose from 934 (top-13, chains by gate) to 5,270 with
+the serpentine: shift paths from one gate's branch to another's. Setup
+after the step's repair: +6.3 ps at SS (one endpoint short of the 10 ps
+margin).
+
+Global routing
+--------------
+
+No overflow (10.77% of the resources used; M7 0.09%). The repair on the
+global routes found 766 slew violations and inserted 805 buffers, then
+setup repair removed 70 buffers, resized 131 cells and left
+``u_slice2/scan_in[0]`` at -211.9 ps; hold repair inserted 784 buffers.
+
+A session on the routed database (slow corner only, the signoff SDC of
+the functional mode, global-route parasitics) read:
+
+.. code-block:: text
+
+   worst slack max -239.6
+   worst slack min 20.5
+   u_slice2/scan_in[0] (rmu_slice)      1350.3 1590.0 -239.6 (VIOLATED)   from the port scan_in[8]
+   u_axi.fault_held[31]$_DFFE_PP_/D     1426.6 1444.6  -18.0 (VIOLATED)
+   104 pins over the 90 ps slew: s_axi_rdata (32), scan_out (25), xlt_hdr0 (6),
+   partition scan inputs (7), repair's own wire buffers; worst wire54587/A 790.8 ps
+
+Where the worst nets run (driver and load places in um):
+
+.. code-block:: text
+
+   net45652:        place45653 BUFx24 (461.3, 28.1) -> wire54587/A (289.2, 101.0)
+   net48365:        wire48366 BUFx6f (281.4, 102.6) -> u_slice0/scan_in[0] (121.8, 156.5)
+   req_credit[1]:   wire7504 BUFx16f (134.7, 129.9) -> port (0.0, 130.3)
+   scan_out[2]:     wire32595 BUFx16f (272.8, 147.7) -> port (281.4, 0.0)
+   s_axi_rdata[22]: output1166 BUFx6f (571.6, 147.2) -> port (564.9, 256.9)
+
+Each is a single wire of 100 to 245 um from a large driver, most of them
+from one of the repair's own long-wire buffers (``wire*``): the chain of
+buffers that repair_design lays along a long net has lost its middle
+members. The setup repair that follows each slew repair starts with
+UnbufferMove, which removed 62 buffers after the tree and 70 after global
+routing, about as many as the nets left over the limit; its moves do not
+weigh slew. Two kinds of net cannot be buffered along their length in any
+case: the scan and clock ports on the bottom edge in the channel between
+the slice columns (x 279.9 to 291.8 um), since no cell may stand in a
+channel, and the AXI ports on the north edge, whose nets run 110 um up the
+east strip.
+
+Fixes for the next top run, not made in this one: setup repair without
+buffer removal (``SKIP_BUFFER_REMOVAL = 1``) after each slew repair, so
+that the repair's buffer chains stay whole; the ports in the channel and
+the AXI ports judged again in the global routing session before detailed
+routing. Detailed routing was started on this database all the same, to
+learn the routed hold, clock, IR and DRC state of the top on the new
+partitions.

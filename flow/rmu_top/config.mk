@@ -89,6 +89,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(RMU_FLOW)/rmu_top/legalise.tcl
 # nets that detour round the walker and the slices beyond the placement
 # estimate that the repair after the tree used, and hold at FF at -20.3 ps.
 export SKIP_INCREMENTAL_REPAIR = 0
+# Setup repair keeps the buffers that slew repair has just laid: its
+# UnbufferMove removed 62 after the tree and 70 after global routing, and
+# about as many long nets were left at 160 to 790 ps of slew at SS, each a
+# single wire from a large driver (run top-14).
+export SKIP_BUFFER_REMOVAL = 1
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(RMU_FLOW)/rmu_top/pre_final_report.tcl

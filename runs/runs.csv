@@ -46,3 +46,5 @@ b0-1,rmu_slice,"B0 ECO to GDS and signoff (A0 layout of slice-10)","+26.3 (signo
 walker-13,rmu_walker,final (GDS) and signoff,"+37.2 (signoff, SS)",,"+5.2 (signoff, FF)",0,0 (router; signoff routing and drc pass),3457.1,23139,53.3,"0 (FF, signoff parasitics)","101 (SS, signoff parasitics)",8.6,3641,"SIGNOFF FAIL on electrical only: 3 pins over 90 ps on two port nets (ptw_req_line[11] 109.3 ps); die 9,490 um2"
 walker-14,rmu_walker,final (GDS) and signoff,"+39.6 (signoff, SS)",,"+5.2 (signoff, FF)",0,0 (router; signoff routing and drc pass),3458.6,23154,53.3,"0 (FF, signoff parasitics)","92 (SS, signoff parasitics)",8.5,3641,"as walker-13 with the routing ECO's slew step (15 buffers half-way along nets over 81 ps on the extraction): SIGNOFF PASS (28 checks); die 9,490 um2"
 slice-11,rmu_slice,final (GDS) and signoff,"+26.3 (signoff, SS)",,"+3.0 (signoff, FF)",0,0 (router; signoff routing and drc pass),2290.4,16151,52.0,"6 (FF, signoff parasitics)","7 (SS, signoff parasitics)",8.7,2381,"route stage again with the ECO's slew step, which found no net over 81 ps on the extraction: every figure as slice-10; SIGNOFF PASS (28 checks)"
+b0-2,rmu_slice,"B0 ECO to GDS and signoff (A0 layout of slice-11), with the slew step by the extraction","+26.4 (signoff, SS)",,"+1.3 (signoff, FF, 10 ps uncertainty)",n/a,0 (router; signoff routing and drc pass),2302.3,,,,0 over 70 ps (worst 67.7),,,"SIGNOFF PASS rmu_slice_b0; 132 of 16,155 instances changed (0.82%): 129 added, 3 resized; signoff frozen: 2 moved, 283 nets rerouted"
+b0-2,rmu_walker,"B0 ECO round (A0 layout of walker-14), stopped in detailed routing",,,,n/a,"1,654 after ten passes (not converging)",,,,,"92 over 70 ps before the round",,,"598 cells changed in the round (2.6%): 288 repair_design buffers, 128 slew-step buffers, hold buffers; no database written"

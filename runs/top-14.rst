@@ -84,3 +84,77 @@ the AXI ports judged again in the global routing session before detailed
 routing. Detailed routing was started on this database all the same, to
 learn the routed hold, clock, IR and DRC state of the top on the new
 partitions.
+
+Detailed routing, final and signoff
+-----------------------------------
+
+Detailed routing took 110.7 minutes on eight cores (143 in run top-12):
+26,307 violations after the first pass, then 4,980, 3,878, 196, 8 and 0.
+The final stage took 6.9 minutes. The bump feed points were written again
+for this outline (``scripts/bump_sources.py`` on this run's final
+database: two points a bump on the 12.5 um mesh).
+
+A ``make bumps`` called first rebuilt the top from synthesis, since the
+partitions' views had changed under it (runs slice-11 and walker-14); it
+was stopped in the tree step after 30 minutes, having replaced this run's
+synthesis, floorplan, placement and tree results (the routed and final
+results are this run's). Signoff's ``synth`` file is therefore the top's
+netlist synthesised on the new views, which its equivalence and RTL
+checks compared.
+
+Signoff, full run with ``--record``, eight cores, 30.4 minutes (DRC the
+last):
+
+.. code-block:: text
+
+   FAIL  slack        34 of 38 items passed
+           fail pending/setup/func/SS: nothing fails under the pending row rmu_top:slack:setup/func/SS: remove the row
+           fail pending/output_hold/*: nothing fails under the pending row rmu_top:slack:output_hold/*: remove the row
+           fail hold/func/FF: -0.005967 ns (at least 0), u_egress.done_slot[13]$_DFF_P_/QN to u_egress.g_lane[1].u_queue.g_entry[15].data[75]$_DFF_P_/SI; 15 of 24985 endpoints miss, by 0.03107 ns in all
+           fail hold/shift/FF: -0.005967 ns ... 15 of 24984 endpoints miss
+   FAIL  clocks       13 of 15 items passed
+           fail pending/port_skew/*: nothing fails under the pending row rmu_top:clocks:port_skew/*: remove the row
+           fail pending/slew/*/TT: nothing fails under the pending row rmu_top:clocks:slew/*/TT: remove the row
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 90 pins over; worst u_slice0/scan_in[0] 0.262 ns (at most 0.09), wire54587/A 0.2537 ns (at most 0.09)
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 4.1566 % (at most 2), 29.1 mV at u_slice1 (200.88, 52.833)
+           fail drop/VSS: 3.7826 % (at most 2), 26.5 mV at u_slice0 (200.88, 206.423)
+   PASS  drc, lvs, routing, gatesim (24 of 24), power, equiv, rtl, mutants, structure, crossings, sdc, goals ...
+   SIGNOFF FAIL rmu_top (not signed off): 25 passed; failed: slack, clocks; open: ir, electrical
+   figures: die_area_um2=1.4752e+05 core_area_um2=1.4617e+05 cell_area_um2=9360.1 power_mw=275.26
+            setup_slack_ns=7e-05 hold_slack_ns=-0.005967
+
+=============================  ==================  ==================
+figure (signoff)               top-12              top-14
+=============================  ==================  ==================
+setup at SS                    -9.9 ps             +0.1 ps
+hold at FF                     -27.5 ps, 540 ends  -6.0 ps, 15 ends
+hold at TT, shift at SS        miss                met
+output hold (req_credit[1])    -5.5 ps             met
+port-register skew             126 ps (SS)         within 50 ps
+clock pins over 60 ps at TT    7                   0
+data pins over 90 ps at SS     311                 90
+IR drop VDD / VSS              3.19% / 5.15% (*)   4.16% / 3.78%
+die area                       147,934 um2         147,516 um2
+=============================  ==================  ==================
+
+(*) run gatesim-2 on top-12's layout, with the partitions counted from
+their views (57 mW); signoff now counts each partition with its own run's
+power (275 mW in all), so the drop now sits at the partitions' supply
+pins.
+
+Own checks on this run's final database with its signoff parasitics: cell
+mix passes (SLVT 5.0% of 57,826 cells, hold buffers 4.72% of cell area,
+6,054 cells); placed cells over all levels 145,584 against the plan of
+145,000 (pass); clock slew fails on two pins (worst 72.7 ps at SS at
+``clock_port_buffer48150/A``, the clock port's own buffer); IR over the levels fails (VDD 4.75%,
+VSS 4.42% against 3% a rail). Flat timing (run flat-3, below) fails by
+7.5 ps of setup and 6.0 ps of hold.
+
+What is left at the top, by cause: the 15 hold endpoints are egress queue
+scan inputs fed across clock-gate branches by the serpentine chain, for a
+repair after detailed routing (the partitions' routing ECO, not yet on at
+the top); the slew misses are the buffers removed by setup repair and the
+ports in the channel and on the north edge (the flow now keeps those
+buffers); the IR drop needs a stronger grid into the partitions' pins.

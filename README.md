@@ -12,26 +12,26 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 
 ![routed top](doc/images/rmu_top_final.png)
 
-**Status: not signed off at every level; RTL frozen.** The slice is
-signed off at its new outline, in both revisions: A0 (run slice-10,
-SIGNOFF PASS, 52.0%, die 15,753 um2, setup +26.3 ps, hold +3.0 ps) and B0
-(run b0-1, SIGNOFF PASS, hold +1.3 ps at 10 ps uncertainty, worst data
-slew 68.8 ps, 0.44% of instances changed). The walker, routed again at its
-new outline (run walker-13, 53.3%, die 9,490 um2, hold buffers 5.05% of
-cell area), meets slack at every corner (setup +37.2 ps, hold +5.2 ps) and
-passes routing, DRC and LVS, but two port nets miss the 90 ps data slew
-(109.3 ps at `ptw_req_line[11]`), so it is SIGNOFF OPEN with that row
-pending. The top on the
-new partitions (run top-13) balanced its clock groups to 21.9 ps and cut
-the tree step's hold buffers from 6,044 to 934, but its gate-ordered scan
-chains overflowed global routing in the spine, so the top's chains are one
-serpentine again and the top is still to be routed on the new partitions.
-The top's signed-off figures below are those of run top-12 on the earlier
-partitions (SIGNOFF OPEN). Its gate simulation, power and IR now run in
-signoff, since the bench drives its west link after the scoreboard call,
-which avoids a Verilator 5.046 fault (runs gatesim-1 and gatesim-2). B0 of
-the walker and the top has not run, and release 1.0 has not been made.
-Every miss is in `signoff/pending` and `runs/`.
+**Status: not signed off at every level; RTL frozen.** The slice and the
+walker are signed off in A0: the slice (run slice-11, SIGNOFF PASS, 52.0%,
+die 15,753 um2, setup +26.3 ps, hold +3.0 ps) and the walker (run
+walker-14, SIGNOFF PASS, 53.3%, die 9,490 um2, setup +39.6 ps, hold
++5.2 ps), whose two port nets over the 90 ps data slew were mended by a
+new step of the routing ECO that buffers nets by their extracted slew. The
+slice's B0 is signed off (run b0-2, SIGNOFF PASS, hold +1.3 ps at 10 ps
+uncertainty, worst data slew 67.7 ps, 0.82% of instances changed); the
+walker's B0 round changed 598 cells (2.6%) and its detailed routing
+stopped gaining at 1,654 violations, so it has no B0 database. The top
+is routed on the new partitions (run top-14, die 147,516 um2): setup
++0.1 ps, port-register skew, clock slew at TT and output hold are met,
+but signoff fails on hold at FF (-6.0 ps on 15 egress queue scan inputs),
+90 data pins over 90 ps (long nets whose slew buffers setup repair
+removed; the flow now keeps them, not yet run) and IR drop (4.16% VDD,
+3.78% VSS at the partitions' supply pins, with every partition's own
+power counted), so it is SIGNOFF FAIL. The top's run read the partitions'
+earlier views up to global routing, so the next `make` builds it again
+from synthesis. The top's B0 has not run, and release 1.0 has not been
+made. Every miss is in `signoff/pending` and `runs/`.
 
 ## RTL freeze
 
@@ -44,33 +44,33 @@ test, and its commit names it.
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv`, each with its record,
-and were taken at commit 0d87c70 and the commits before it. SRAM and
+and were taken at commits cf82bc9 to 823f8e5. SRAM and
 register-file timing rests on typical-only views with a 10% derate, so
 those figures are estimates. The partitions' figures come from their
-routed layouts of runs slice-10 and walker-13; the top's from its routed
-layout of run top-12, on the earlier partitions.
+routed layouts of runs slice-11 (the same layout as slice-10) and
+walker-14; the top's from run top-14, whose signoff read those partitions.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| outline (die area) | slice 15,900, walker 9,600, top 148,000 um2 | slice 15,753 (signoff goal passes), walker 9,491 um2; top 147,516 um2 on the new partitions (floorplan of run top-13), 147,934 in run top-12 | slice-10, walker-12, top-13 |
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +26.3 ps, walker +37.2 ps (signoff); top -9.9 ps on one endpoint (signoff) | slice-10, walker-13, top-12 |
-| hold at every corner, 5 ps uncertainty | >= 0 | slice +3.0 ps, walker +5.2 ps at FF (signoff); top -27.5 ps at FF, 540 endpoints (signoff) | slice-10, walker-13, top-12 |
+| outline (die area) | slice 15,900, walker 9,600, top 148,000 um2 | slice 15,753, walker 9,490, top 147,516 um2 (signoff's goals pass at every level) | slice-11, walker-14, top-14 |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +26.3 ps, walker +39.6 ps, top +0.1 ps (signoff) | slice-11, walker-14, top-14 |
+| hold at every corner, 5 ps uncertainty | >= 0 | slice +3.0 ps, walker +5.2 ps at FF (signoff); top -6.0 ps at FF on 15 endpoints, TT and SS met (signoff, a miss) | slice-11, walker-14, top-14 |
 | port budgets | locked limits | in the SDC; `signoff --early` passes on the placed slice and walker and on the synthesized top | CI |
 | hit latency, west to east, no contention | at most 10 cycles | 8 cycles, every hit alike | bench test=workload |
 | lookups a cycle to different slices | at least 1.95 | 2.00 | bench test=workload |
 | bench, coverage, mutants | pass | pass at every level; the top's mutants pass with one survivor that no test can tell apart (in `signoff/pending`) | function checks |
-| utilization | 52% slice, 54% walker | 52.0%, 53.3% (routed, own cell-mix check) | slice-10, walker-12 |
-| max transition | 90 ps data, 60 ps clock | slice passes signoff's electrical and clocks checks (own clock slew 55.7 ps); walker: 3 data pins over 90 ps on two port nets, worst 109.3 ps (a miss), own clock slew 52.8 ps; top 311 data pins over 90 ps at SS and 28 clock-tree pins over 60 ps (misses) | slice-10, walker-13, top-12 |
-| port-register skew | 50 ps window | slice 11.5 ps (signoff); top 126 ps (signoff, a miss); top-13's clock groups balanced to 21.9 ps after the tree | slice-10, top-12, top-13 |
-| SLVT share of cells | at most 25% | slice 8.7%, walker 8.6%, top 5.2% | slice-10, walker-12, top-12 |
-| hold buffers | under 10% slice, 8% elsewhere | slice 2.13%, walker 5.05%, top 4.73% of cell area | slice-10, walker-12, top-12 |
-| static IR drop | top 2%, 3% a rail over the levels | slice 0.64%, walker 0.43% (signoff); top 3.19% VDD and 5.15% VSS at the register files (signoff on the layout of top-12, a miss; the grid there is reinforced for the next top run) | slice-10, gatesim-2 |
-| power at TT, workload | no limit | slice 54.6 mW; top 56.97 mW as signoff counts it (partitions from their views) | slice-10, gatesim-2 |
-| placed cells, all levels | about 145,000 (corrected plan) | 144,678: slice 16,151 (x4), walker 23,139, top's own 56,935 | slice-10, walker-12, top-12 |
-| top channels | at most 12 um, plain | widest 11.93 um (own channel check) | top-12 |
-| flat timing | met | setup -33.8 ps, hold -27.5 ps on one SPEF joined across the partition edges (a miss) | flat-2 |
-| DRC, LVS, antennas | clean | pass in signoff for the slice (A0 and B0) and the top (top-12); the kit has no antenna rules | slice-10, b0-1, top-12 |
-| B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, hold +1.3 ps at FF, worst data slew 68.8 ps, 0.44% changed; walker and top not run | b0-1 |
+| utilization | 52% slice, 54% walker | 52.0%, 53.3% (routed, own cell-mix check) | slice-11, walker-14 |
+| max transition | 90 ps data, 60 ps clock | slice and walker pass signoff's electrical and clocks checks (own clock slew 55.7 and 52.9 ps); top: 90 data pins over 90 ps at SS (a miss), clock pins pass signoff, own clock slew 72.7 ps at the clock port's buffer (2 pins, a miss) | slice-11, walker-14, top-14 |
+| port-register skew | 50 ps window | slice 11.5 ps (signoff, slice-10); walker and top pass signoff's clock check | slice-10, walker-14, top-14 |
+| SLVT share of cells | at most 25% | slice 8.7%, walker 8.5%, top 5.0% | slice-11, walker-14, top-14 |
+| hold buffers | under 10% slice, 8% elsewhere | slice 2.13%, walker 5.05%, top 4.72% of cell area | slice-11, walker-14, top-14 |
+| static IR drop | top 2%, 3% a rail over the levels | slice 0.64%, walker 0.43% (signoff); top 4.16% VDD and 3.78% VSS at the partitions' supply pins (signoff, a miss); over the levels 4.75% and 4.42% (own check, a miss) | slice-11, walker-14, top-14 |
+| power at TT, workload | no limit | slice 54.6 mW, walker 20.2 mW; top 275.3 mW with every partition's own power | slice-11, walker-14, top-14 |
+| placed cells, all levels | about 145,000 (corrected plan) | 145,584: slice 16,151 (x4), walker 23,154, top's own 57,826 | slice-11, walker-14, top-14 |
+| top channels | at most 12 um, plain | widest 11.90 um (own channel check) | top-14 |
+| flat timing | met | setup -7.5 ps, hold -6.0 ps on one SPEF joined across the partition edges (a miss) | flat-3 |
+| DRC, LVS, antennas | clean | pass in signoff at every level (A0) and for the slice's B0; the kit has no antenna rules | slice-11, walker-14, top-14, b0-2 |
+| B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, hold +1.3 ps at FF, worst data slew 67.7 ps, 0.82% changed; walker: round stopped in detailed routing (598 cells, 2.6%); top not run | b0-2 |
 
 ## Building and testing
 

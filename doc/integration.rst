@@ -8,8 +8,10 @@ chip around it must provide and what the hand-off contains. The ports,
 headers, registers and order rules are in the interface description.
 
 Every figure below names its source. Layout figures come from the A0 layouts
-of runs slice-8, walker-9 and top-12 and will change when the partitions are
-rebuilt. SRAM and register-file timing rests on typical-only views with a 10%
+of runs slice-8, walker-9 and top-12 unless they name a later run; the
+comparison of the partitions' views with flat timing is from run
+handoff-2, on the layouts of runs slice-11, walker-14 and top-14 (the
+top's outline there is 573.91 x 257.04 um). SRAM and register-file timing rests on typical-only views with a 10%
 derate, so every timing figure is an estimate in that respect.
 
 Outline and pins
@@ -283,44 +285,46 @@ input side ends at the partition's input pins in the view and at its edge
 registers when flat, and the output side starts at its output pins. A
 partition's figure is the worst of its copies.
 
-The figures are from run handoff-1, on the A0 layouts of runs slice-8,
-walker-9 and top-12, and will change with the rebuilt partitions. The
-difference is flat minus view, so a negative one means that the view reads
-better than the layout.
+The figures are from run handoff-2 (``make handoff-a0`` and
+``make model-vs-flat-a0``), on the A0 layouts of runs slice-11, walker-14
+and top-14. The difference is flat minus view, so a negative one means that
+the view reads better than the layout.
 
 ===========  =======  ====  =====  =========  =========  ==========
 partition    corner   side  check  view (ps)  flat (ps)  difference
 ===========  =======  ====  =====  =========  =========  ==========
-rmu_slice    SS       in    setup  2.9        -33.8      -36.7
-rmu_slice    SS       in    hold   64.5       55.5       -9.0
-rmu_slice    SS       out   setup  74.1       72.6       -1.5
-rmu_slice    SS       out   hold   14.7       2.1        -12.6
-rmu_walker   SS       in    setup  53.9       11.4       -42.5
-rmu_walker   SS       in    hold   42.6       24.8       -17.8
-rmu_walker   SS       out   setup  113.8      112.0      -1.8
-rmu_walker   SS       out   hold   44.6       32.0       -12.6
-rmu_slice    TT       in    setup  106.5      62.9       -43.6
-rmu_slice    TT       in    hold   36.2       29.6       -6.6
-rmu_slice    TT       out   setup  169.6      167.2      -2.4
-rmu_slice    TT       out   hold   -3.0       -11.0      -8.0
-rmu_walker   TT       in    setup  199.9      172.2      -27.7
-rmu_walker   TT       in    hold   19.7       6.8        -12.9
-rmu_walker   TT       out   setup  203.3      200.6      -2.7
-rmu_walker   TT       out   hold   23.4       14.7       -8.7
-rmu_slice    FF       in    setup  158.5      123.6      -34.9
-rmu_slice    FF       in    hold   20.4       14.9       -5.5
-rmu_slice    FF       out   setup  225.2      221.9      -3.3
-rmu_slice    FF       out   hold   -16.0      -21.2      -5.2
-rmu_walker   FF       in    setup  279.0      260.0      -19.0
-rmu_walker   FF       in    hold   4.4        -6.9       -11.3
-rmu_walker   FF       out   setup  254.0      250.5      -3.5
-rmu_walker   FF       out   hold   12.9       6.3        -6.6
+rmu_slice    SS       in    setup  44.6       -7.5       -52.1
+rmu_slice    SS       in    hold   84.0       70.8       -13.2
+rmu_slice    SS       out   setup  16.7       14.3       -2.4
+rmu_slice    SS       out   hold   44.5       32.4       -12.1
+rmu_walker   SS       in    setup  56.1       18.4       -37.7
+rmu_walker   SS       in    hold   52.5       38.3       -14.2
+rmu_walker   SS       out   setup  147.1      144.2      -2.9
+rmu_walker   SS       out   hold   62.2       49.3       -12.9
+rmu_slice    TT       in    setup  130.2      84.8       -45.4
+rmu_slice    TT       in    hold   53.2       43.5       -9.7
+rmu_slice    TT       out   setup  136.3      133.5      -2.8
+rmu_slice    TT       out   hold   23.4       15.0       -8.4
+rmu_walker   TT       in    setup  193.6      168.0      -25.6
+rmu_walker   TT       in    hold   26.1       14.7       -11.4
+rmu_walker   TT       out   setup  232.6      229.3      -3.3
+rmu_walker   TT       out   hold   37.2       28.1       -9.1
+rmu_slice    FF       in    setup  179.6      138.9      -40.7
+rmu_slice    FF       in    hold   34.2       26.4       -7.8
+rmu_slice    FF       out   setup  201.2      199.7      -1.5
+rmu_slice    FF       out   hold   10.8       4.9        -5.9
+rmu_walker   FF       in    setup  272.0      252.1      -19.9
+rmu_walker   FF       in    hold   9.6        -1.6       -11.2
+rmu_walker   FF       out   setup  276.3      274.2      -2.1
+rmu_walker   FF       out   hold   23.4       16.7       -6.7
 ===========  =======  ====  =====  =========  =========  ==========
 
-The view reads better than the layout in all 24 cases. Copy by copy the gap
-is larger: up to 55.3 ps of input setup (``u_slice3`` at FF), 17.8 ps of
-input hold, 13.2 ps of output hold and 3.5 ps of output setup. We found three
-causes, each shown by a path of the run:
+The view reads better than the layout in all 24 cases, by up to 52.1 ps of
+input setup (slice at SS), 14.2 ps of input hold, 12.9 ps of output hold
+and 3.3 ps of output setup (differences of each partition's worst figures; run handoff-1 on
+the earlier layouts: 43.6, 17.8, 12.6 and 3.5 ps). The causes below were
+found in run handoff-1, each shown by a path of that run, and were not
+traced again on the new layouts:
 
 * ``write_timing_model`` sets the SDC's timing derates aside while it builds
   a view, so the inside of every arc is timed at nominal delay, where the

@@ -50,3 +50,4 @@ b0-2,rmu_slice,"B0 ECO to GDS and signoff (A0 layout of slice-11), with the slew
 b0-2,rmu_walker,"B0 ECO round (A0 layout of walker-14), stopped in detailed routing",,,,n/a,"1,654 after ten passes (not converging)",,,,,"92 over 70 ps before the round",,,"598 cells changed in the round (2.6%): 288 repair_design buffers, 128 slew-step buffers, hold buffers; no database written"
 top-14,rmu_top,final (GDS) and signoff,"+0.1 (signoff, SS)",,"-6.0 (signoff, FF, 15 endpoints)",0,0 (router; signoff routing and drc pass),9360.1,57826,56.5,"(margins not run)","90 pins over 90 ps at SS (signoff)",5.0,,"SIGNOFF FAIL: hold at FF (15 endpoints), electrical (90 pins), IR 4.16%/3.78%; port skew, TT clock slew, output hold and setup now met; partitions of slice-11 and walker-14 in signoff; die 147,516 um2"
 flat-3,all,flat timing on one joined SPEF (slice-11, walker-14, top-14),"-7.5 (func, SS)",,"-6.0 (FF, both modes)",n/a,n/a,,,,,,,,"every loaded net annotated; setup at u_slice2/sd_ack/SI behind a long top scan net; walker hold -1.1 ps inside the hierarchy"
+handoff-2,all,"hand-off A0 and partition views against flat timing (slice-11, walker-14, top-14)",,,,n/a,n/a,,,,,,,,"36 files, MANIFEST check passes; views read up to 52.1 ps better than flat (slice input setup at SS)"

@@ -146,11 +146,14 @@ pins.
 
 Own checks on this run's final database with its signoff parasitics: cell
 mix passes (SLVT 5.0% of 57,826 cells, hold buffers 4.72% of cell area,
-6,054 cells); placed cells over all levels 145,584 against the plan of
+6,054 cells); all 32 chains shift 3,856 cycles unchanged; the widest
+channel is 11.90 um (pass); placed cells over all levels 145,584 against the plan of
 145,000 (pass); clock slew fails on two pins (worst 72.7 ps at SS at
 ``clock_port_buffer48150/A``, the clock port's own buffer); IR over the levels fails (VDD 4.75%,
-VSS 4.42% against 3% a rail). Flat timing (run flat-3, below) fails by
-7.5 ps of setup and 6.0 ps of hold.
+VSS 4.42% against 3% a rail). Flat timing (run flat-3) fails by
+7.5 ps of setup and 6.0 ps of hold. ECO margin counts for B0: 49
+endpoints under 5 ps of hold slack at FF and 286 data nets between 70 and
+90 ps at SS (859 and 514 in run top-12).
 
 What is left at the top, by cause: the 15 hold endpoints are egress queue
 scan inputs fed across clock-gate branches by the serpentine chain, for a

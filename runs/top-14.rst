@@ -161,3 +161,11 @@ repair after detailed routing (the partitions' routing ECO, not yet on at
 the top); the slew misses are the buffers removed by setup repair and the
 ports in the channel and on the north edge (the flow now keeps those
 buffers); the IR drop needs a stronger grid into the partitions' pins.
+
+Where the IR drop lies (read from signoff's VDD voltage map of this run):
+the left column's slices drop 4.16% (``u_slice1``) and 4.14%
+(``u_slice0``), the right column's 1.25% and 1.18%, the walker 1.29%, the
+register files 1.41% and the top's own cells 1.10%. The top's grid meets
+each slice through about the same number of vias (VDD: 252 on M6, 120 on
+M7, 96 on M8 in the left column; 270, 120 and 104 in the right), so the
+via count does not explain the difference; it was not traced further.

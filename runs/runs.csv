@@ -49,5 +49,6 @@ slice-11,rmu_slice,final (GDS) and signoff,"+26.3 (signoff, SS)",,"+3.0 (signoff
 b0-2,rmu_slice,"B0 ECO to GDS and signoff (A0 layout of slice-11), with the slew step by the extraction","+26.4 (signoff, SS)",,"+1.3 (signoff, FF, 10 ps uncertainty)",n/a,0 (router; signoff routing and drc pass),2302.3,,,,0 over 70 ps (worst 67.7),,,"SIGNOFF PASS rmu_slice_b0; 132 of 16,155 instances changed (0.82%): 129 added, 3 resized; signoff frozen: 2 moved, 283 nets rerouted"
 b0-2,rmu_walker,"B0 ECO round (A0 layout of walker-14), stopped in detailed routing",,,,n/a,"1,654 after ten passes (not converging)",,,,,"92 over 70 ps before the round",,,"598 cells changed in the round (2.6%): 288 repair_design buffers, 128 slew-step buffers, hold buffers; no database written"
 top-14,rmu_top,final (GDS) and signoff,"+0.1 (signoff, SS)",,"-6.0 (signoff, FF, 15 endpoints)",0,0 (router; signoff routing and drc pass),9360.1,57826,56.5,"49 (FF, signoff parasitics)","286 (SS, signoff parasitics); 90 pins over 90 ps (signoff)",5.0,,"SIGNOFF FAIL: hold at FF (15 endpoints), electrical (90 pins), IR 4.16%/3.78%; port skew, TT clock slew, output hold and setup now met; partitions of slice-11 and walker-14 in signoff; die 147,516 um2"
-flat-3,all,flat timing on one joined SPEF (slice-11, walker-14, top-14),"-7.5 (func, SS)",,"-6.0 (FF, both modes)",n/a,n/a,,,,,,,,"every loaded net annotated; setup at u_slice2/sd_ack/SI behind a long top scan net; walker hold -1.1 ps inside the hierarchy"
+flat-3,all,"flat timing on one joined SPEF (slice-11, walker-14, top-14)","-7.5 (func, SS)",,"-6.0 (FF, both modes)",n/a,n/a,,,,,,,,"every loaded net annotated; setup at u_slice2/sd_ack/SI behind a long top scan net; walker hold -1.1 ps inside the hierarchy"
 handoff-2,all,"hand-off A0 and partition views against flat timing (slice-11, walker-14, top-14)",,,,n/a,n/a,,,,,,,,"36 files, MANIFEST check passes; views read up to 52.1 ps better than flat (slice input setup at SS)"
+b0-guides-trial,rmu_slice,"B0 round with the guides of untouched nets cleared before detailed routing (scratch, two cores, A0 layout of slice-10)",,,,n/a,"34 after seven passes (stopped)",,,,,,,,"untouched nets kept their wires (118,338 um against 118,116) but each pass cost as much as a full one (16.4 CPU-min against 18.5); not used (run b0-2, its record)"

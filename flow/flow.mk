@@ -32,8 +32,10 @@ RMU_VIEW_SOURCE ?= 6_final
 # 5 ps for the 4 to 6 ps by which hold inside a block reads worse in flat
 # timing than alone; clock-tree pins are kept under 56 ps, below the 60 ps
 # target. Tried on copies of the slice's and the walker's routing (runs
-# slice-eco-1 and walker-eco-2).
-FLOW_ROUTE_ECO := rmu_slice rmu_walker
+# slice-eco-1 and walker-eco-2). The top takes it from run top-15: routed
+# without it, it missed hold at FF by 6.0 ps on 15 endpoints that its
+# repair after global routing had met with 8 ps of margin (run top-14).
+FLOW_ROUTE_ECO := rmu_slice rmu_walker rmu_top
 flow_eco = $(if $(filter $(1),$(FLOW_ROUTE_ECO)),POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/post_routing_eco.tcl \
   RMU_ECO_SETUP_MARGIN=3 RMU_ECO_HOLD_MARGIN=5 RMU_ECO_CLOCK_SLEW=56 RMU_ECO_SLEW_MARGIN=10)
 

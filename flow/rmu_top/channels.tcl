@@ -26,6 +26,18 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] channel]
 }
+# The channels' south mouths below their blockages (RMU_PORT_POCKET,
+# macros.tcl) take the port buffers only: buffers and inverters stay, other
+# cells are moved out as from the channel.
+if {[info exists ::env(RMU_PORT_POCKET)]} {
+  set pocket [expr {round($::env(RMU_PORT_POCKET) * $dbu)}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] > [$core yMin] && [$box yMin] - [$core yMin] <= $pocket} {
+      lappend obstacles [list [$box xMin] [$core yMin] [$box xMax] [$box yMin] pocket]
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
@@ -77,6 +89,7 @@ foreach inst [$block getInsts] {
   set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
   set obstacle [obstacle_at $x $y]
   if {$obstacle eq ""} continue
+  if {[lindex $obstacle 4] eq "pocket" && [regexp {^(BUF|INV|HB)} [$master getName]]} continue
   if {[lindex $obstacle 4] eq "partition"} {
     set ways {{0 -1 0 1} {-1 0 1 0}}
   } else {

@@ -31,6 +31,10 @@ export RMU_WEST_STRIP = 121
 # Channels of 11.9 um come out at most 12 um once place_macro has moved the
 # slices onto the routing tracks.
 export RMU_CHANNEL = 11.9
+# The channels' south mouths take the port buffers (macros.tcl): 20 rows,
+# 7.8 um wide between the slices' halos, for the 20 ports of the middle
+# channel and the 16 of the east one.
+export RMU_PORT_POCKET = 5.4
 # The spine's first width of 40 um overflowed in global routing: 7,931 of
 # the top's 9,826 overflow at its 20th pass (run top-8), 7,735 of it
 # horizontal, so it takes 40% more tracks.

@@ -50,14 +50,20 @@ place_macro -macro_name [instances_of rmu_walker] \
 
 # Plain channels
 # The 12 um channels beside each slice column stay free of cells, except
-# where the spine crosses them. The global placer ignores these blockages, so
+# where the spine crosses them and at their south mouths. The global placer ignores these blockages, so
 # the cells that it leaves there are moved out before legalisation
 # (channels.tcl). They are soft, since hard ones left the rows' end cells
 # outside any row (DPL-0004, trial of run top-5).
+# The channels' mouths on the south edge, RMU_PORT_POCKET deep, stay open
+# for the buffers of the ports there (clock, reset, scan): with the whole
+# channel blocked, the clock port's buffer went to the channel's north end
+# and the port drove 100 um of channel on its own, 72.7 ps of slew at SS
+# against the clock's 60 ps (run top-14).
 set south_top [expr {$core_lly + $slice_height}]
 set north_bottom [expr {$core_ury - $slice_height - $inset}]
+set pocket_top [expr {$core_lly + $::env(RMU_PORT_POCKET)}]
 foreach x [list [expr {$west_column + $slice_width}] [expr {$east_column + $slice_width}]] {
-  foreach {y0 y1} [list $core_lly $south_top $north_bottom $core_ury] {
+  foreach {y0 y1} [list $pocket_top $south_top $north_bottom $core_ury] {
     set blockage [odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($y0 * $dbu)}] \
       [expr {round(($x + $::env(RMU_CHANNEL)) * $dbu)}] [expr {round($y1 * $dbu)}]]
     $blockage setSoft

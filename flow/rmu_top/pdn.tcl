@@ -6,7 +6,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # Rails and M5/M6 straps as in the partitions where top cells sit; M7 over
-# everything, partitions included; an M8 and M9 mesh for the bump array.
+# everything, where over the partitions and register files their own grids'
+# M7 takes its place (below); an M8 and M9 mesh for the bump array.
 # The M6-M7 and M8-M9 via arrays take wider cut pitches, since pdngen's
 # default ones break the via spacing rules of the deck.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -30,9 +31,26 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
-# Their supply pins are the M6 straps; the top's M7 straps cross them.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {rmu_slice rmu_walker} -halo {2 2 2 2}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+# Their supply pins are the M6 straps; M7 straps of their own grid cross
+# them at twice the core grid's density and join the M8 mesh. signoff's IR
+# solver joins a partition's whole current at its centre and spreads it
+# along the M6 pins from there (0.38 ohm a square, 1.3 ohm/um on a 0.288 um
+# pin). With the core grid's M7 at 10.8 um, the nearest strap lay 2.7 um
+# (VDD) and 3.7 um (VSS) from the west column's centres and 0.2 and 0.9 um
+# from the east column's, and the west slices dropped 4.16% where the east
+# ones dropped 1.25% (run top-14). Each grid's offset puts a VSS and a VDD
+# strap on either side of its partition's centre: at 79.056 um from a
+# slice's west edge and 47.628 um from the walker's, each strap 0.336 um
+# from it (the first VSS strap of a grid with offset 0 is centred on the
+# partition's west edge, and VDD follows at 0.672 um).
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells {rmu_slice} -halo {2 2 2 2}
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 3.12
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid slices -layers {M7 M8}
+define_pdn_grid -name walker -voltage_domains CORE -macro -cells {rmu_walker} -halo {2 2 2 2}
+add_pdn_stripe -grid walker -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 4.092
+add_pdn_connect -grid walker -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid walker -layers {M7 M8}
 
 # REGISTER FILES
 # M5 straps across their M4 rails, and M6 and M7 straps over them at four

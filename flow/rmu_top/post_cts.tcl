@@ -2,6 +2,24 @@
 # The partitions' clock pins and the clock port, as in the partitions
 source $::env(RMU_FLOW_DIR)/scripts/clock_repair.tcl
 
+# The clock port stands in the middle channel's south mouth, where its
+# buffer now sits (RMU_PORT_POCKET, macros.tcl): a second buffer at the
+# channel's north end drives the trunk, so that neither drives the 100 um
+# of channel and the spine on its own (72.7 ps at the port's buffer in run
+# top-14, which stood at the channel's north end, so that the port drove the
+# channel).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+set port_net [[$port_buffer findITerm Y] getNet]
+set box [[$block findBTerm clk] getBBox]
+set south_top [tcl::mathfunc::min {*}[lmap inst [get_cells -filter "ref_name == rmu_slice" *] {
+  expr {[[[$block findInst [get_full_name $inst]] getBBox] yMax] / double($dbu)}}]]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$port_net getName]] \
+  -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {$south_top + 1.0}]] \
+  -buffer_name clock_port_relay -net_name clock_port_relay
+utl::info FLW 933 "Clock port relay added at [format %.1f [expr {$south_top + 1.0}]] um."
+
 # Register file clock pins, one buffer each. On a leaf of the east tap they
 # read 100 ps at SS, and the leaf buffer 127 ps (run top-12).
 set block [ord::get_db_block]

@@ -35,7 +35,13 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # DATA SLEW
-repair_design -slew_margin $::env(B0_SLEW_MARGIN) -cap_margin $::env(B0_SLEW_MARGIN) -verbose
+# repair_design buffers against estimated wires, and reads more nets over
+# the target than the extraction does: 302 in the walker, where the
+# extraction read 92, for 288 buffers (run b0-2). A level with
+# B0_REPAIR_DESIGN = 0 leaves it out and takes the extraction's step alone.
+if {![info exists ::env(B0_REPAIR_DESIGN)] || $::env(B0_REPAIR_DESIGN)} {
+  repair_design -slew_margin $::env(B0_SLEW_MARGIN) -cap_margin $::env(B0_SLEW_MARGIN) -verbose
+}
 # Nets that the extraction still reads over the target, which repair_design
 # buffers against estimated wires, get a buffer half-way along.
 source $::env(RMU_FLOW_DIR)/scripts/slew_extracted.tcl
@@ -109,6 +115,8 @@ foreach net [dict values $nets] {
   }
 }
 puts "B0: [llength $changed] new, resized or moved cells, [dict size $nets] nets to route again"
+# The placed change before routing, to read where the router struggles
+write_db $::env(RESULTS_DIR)/b0_placed.odb
 
 # ROUTING
 # The touched nets lose their wires and get new guides; every other net keeps

@@ -889,7 +889,13 @@ east strip, global routing ends with no overflow (run top-12). The
 channels are held free of
 cells by blockages, and the cells that the global placer or repair leaves
 in them or over the partitions are moved out before each legalisation
-(``channels.tcl``).
+(``channels.tcl``). The bottom 5.4 um of each channel, at the south edge,
+is left open for the buffers of the ports there (clock, reset, test
+controls and scan); other cells are moved out of it too. With the whole
+channel blocked, the clock port's buffer went to the channel's north end,
+and the port drove the 100 um of channel on its own: 72.7 ps of slew at
+SS against the clock's 60 ps (run top-14). The clock port's buffer now
+drives a second one at the channel's north end, which drives the trunk.
 
 The top's pins follow the data flow. ``req_`` ports are on the west edge.
 Each ``ptw_`` port sits on the east edge at the height and on the layer of
@@ -910,8 +916,19 @@ channel its path missed setup by 177 ps, run top-11). Each scan chain's
 pair of ports is on the free stretch of the south edge nearest its flops.
 
 The partitions have M1 and M2 rails, M5 and M6 straps and their supply
-pins on M6. The top adds M7 straps over everything at 10.8 um, and an M8
-and M9 mesh at 25 um fed from the 50 um bump array over the die.
+pins on M6. The top adds M7 straps at 10.8 um over its own rows, and over
+each partition M7 straps of the partition's own grid at 5.4 um, placed so
+that a VSS and a VDD strap stand on either side of the partition's centre;
+an M8 and M9 mesh with a VDD and a VSS strap every 4 um joins them and is
+fed from the 50 um bump array over the die. signoff's IR solver joins a
+partition's whole current at its centre. With the core grid's M7 at
+10.8 um and the mesh at 12.5 um, the west column's slices, whose centres
+lay 2.7 to 3.7 um from the nearest M7 strap and 18 um from the nearest
+bumped M9 strap, dropped 4.16% where the east column's dropped 1.25%
+(run top-14). On the floorplan of run top-15, with the partitions' and
+register files' power alone, the same solver read 3.03% with the
+partitions' own M7 and the 12.5 um mesh, and 1.37% with the 4 um mesh
+(probe ir-probe-1).
 
 Sizes
 -----

@@ -16,13 +16,19 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-# The mesh is at 12.5 um, twice the first density: a point of the 50 um
-# bump array feeds the register files' corner over about 16 um of a 1.6 um
-# M9 strap, at 0.4 ohm a square, and the drop there read 5.2% on VSS (the
-# width cannot grow, since the deck allows 2 um at most). Halving the
-# pitch keeps every strap of the first mesh, so every bump stays on a strap.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 12.5 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 12.5 -offset 5.0
+# M8 and M9 carry no signal (the top routes up to M7), so the mesh is as
+# dense as the 1.6 um straps and their 0.4 um spacing allow: a VDD and a
+# VSS strap every 4 um, close to two full planes. A strap may be at most
+# 2 um wide, and M9 is thin (0.4 ohm a square), so the current of a
+# partition, which signoff's IR solver joins at its centre, reaches the
+# bumps over the mesh's width. At 12.5 um, the west slices, whose centres
+# lie 18 um from the nearest bumped M9 strap, dropped 4.16% (run top-14);
+# on the floorplan of run top-15, with the partitions' and register files'
+# power alone, OpenROAD's solver fed at the bump points read 3.03% VDD and
+# 3.28% VSS at 12.5 um, 1.96% and 2.05% at 6.25 um, and 1.37% and 1.45% at
+# 4 um (probe ir-probe-1, scripts/probes/ir_partitions.tcl).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 4.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 4.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

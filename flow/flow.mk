@@ -39,6 +39,16 @@ FLOW_ROUTE_ECO := rmu_slice rmu_walker rmu_top
 flow_eco = $(if $(filter $(1),$(FLOW_ROUTE_ECO)),POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/post_routing_eco.tcl \
   RMU_ECO_SETUP_MARGIN=3 RMU_ECO_HOLD_MARGIN=5 RMU_ECO_CLOCK_SLEW=56 RMU_ECO_SLEW_MARGIN=10)
 
+# Route-stage settings of a level, passed on the route stage's command line
+# so that a change reruns that stage only (the level's config.mk is an input
+# of every stage, its folder's scripts of the floorplan and later). The top's
+# incremental global routes go on with a small overflow, in the global
+# routing session and in the router's own, where the ECO routes globally
+# again (flow/rmu_top/route).
+flow_route_files_rmu_top := flow/rmu_top/route/pre_global_route.tcl flow/rmu_top/route/allow_overflow.tcl
+flow_route_args_rmu_top := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/rmu_top/route/pre_global_route.tcl \
+  PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/rmu_top/route/allow_overflow.tcl
+
 # The GDS repair of a level that merges partitions (flow/LEVEL/gds_unique.py)
 FLOW_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 flow_gds_sources = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
@@ -89,8 +99,8 @@ flow-$(1)-cts: flow-$(1)-place
 # FLOW_ROUTE_ECO an ECO in the router's session (post_routing_eco.tcl)
 flow-$(1)-route: flow-$(1)-cts
 	$(call flow_stage,$(1),route) --results $(call flow_results,$(1))/5_route.odb \
-	  --inputs $(FLOW_WORK)/$(1)/cts.stamp $(call flow_common,$(1)) $(wildcard flow/scripts/*route*.tcl) $(if $(call flow_eco,$(1)),flow/scripts/post_routing_eco.tcl flow/scripts/eco_extract.tcl flow/scripts/slew_extracted.tcl) \
-	  -- $(call flow_orfs,$(1)) do-route $(call flow_eco,$(1))
+	  --inputs $(FLOW_WORK)/$(1)/cts.stamp $(call flow_common,$(1)) $(wildcard flow/scripts/*route*.tcl) $(if $(call flow_eco,$(1)),flow/scripts/post_routing_eco.tcl flow/scripts/eco_extract.tcl flow/scripts/slew_extracted.tcl) $(flow_route_files_$(1)) \
+	  -- $(call flow_orfs,$(1)) do-route $(call flow_eco,$(1)) $(flow_route_args_$(1))
 
 # Final database, netlist, DEF and GDS. At a level that merges partitions
 # (gds_unique.py in its folder), the merged GDS is repaired afterwards.

@@ -21,8 +21,15 @@ B0_HOLD_MARGIN ?= 5
 
 # The walker's round with repair_design changed 598 cells (2.6%), and its
 # detailed routing stopped gaining at 1,654 violations after ten passes
-# (run b0-2): its slew is repaired by the extraction's step alone.
+# (run b0-2). Without repair_design, its slew step at a 5% margin still
+# added 295 buffers and hold repair 155 at a 5 ps margin (451 changed
+# cells), and routing stalled again at 2,111 violations after five passes
+# (run b0-3). Its round takes the extraction's slew step alone, to the
+# 70 ps limit itself (the touch-up stage mends what routing leaves over
+# 69 ps), and hold to 2 ps.
 B0_REPAIR_DESIGN_rmu_walker := 0
+B0_SLEW_MARGIN_rmu_walker := 0
+B0_HOLD_MARGIN_rmu_walker := 2
 
 # Data nets over this slew in ps on the routed layout get a faster driver.
 B0_TOUCHUP_SLEW ?= 69
@@ -80,7 +87,7 @@ b0-$(1)-eco: b0-$(1)-start
 	    && $(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/b0_eco.tcl RUN_LOG_NAME_STEM=b0_eco B0_ROOT=$(CURDIR) \
 	      B0_DB=$(CURDIR)/$(B0_WORK)/$(1)/a0_start.odb B0_SPEF=$(CURDIR)/$(call b0_results,$(1))/a0_start.spef \
 	      B0_SDC=$(CURDIR)/eco/constraints/$(1)/timing.sdc \
-	      B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) B0_HOLD_MARGIN=$(B0_HOLD_MARGIN)$(if $(B0_REPAIR_DESIGN_$(1)), B0_REPAIR_DESIGN=$(B0_REPAIR_DESIGN_$(1)))"
+	      B0_SLEW_MARGIN=$(or $(B0_SLEW_MARGIN_$(1)),$(B0_SLEW_MARGIN)) B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) B0_HOLD_MARGIN=$(or $(B0_HOLD_MARGIN_$(1)),$(B0_HOLD_MARGIN))$(if $(B0_REPAIR_DESIGN_$(1)), B0_REPAIR_DESIGN=$(B0_REPAIR_DESIGN_$(1)))"
 
 # Data slew on the routed layout's own extraction, by threshold voltage
 # swaps that change no placement or wire

@@ -52,3 +52,4 @@ top-14,rmu_top,final (GDS) and signoff,"+0.1 (signoff, SS)",,"-6.0 (signoff, FF,
 flat-3,all,"flat timing on one joined SPEF (slice-11, walker-14, top-14)","-7.5 (func, SS)",,"-6.0 (FF, both modes)",n/a,n/a,,,,,,,,"every loaded net annotated; setup at u_slice2/sd_ack/SI behind a long top scan net; walker hold -1.1 ps inside the hierarchy"
 handoff-2,all,"hand-off A0 and partition views against flat timing (slice-11, walker-14, top-14)",,,,n/a,n/a,,,,,,,,"36 files, MANIFEST check passes; views read up to 52.1 ps better than flat (slice input setup at SS)"
 b0-guides-trial,rmu_slice,"B0 round with the guides of untouched nets cleared before detailed routing (scratch, two cores, A0 layout of slice-10)",,,,n/a,"34 after seven passes (stopped)",,,,,,,,"untouched nets kept their wires (118,338 um against 118,116) but each pass cost as much as a full one (16.4 CPU-min against 18.5); not used (run b0-2, its record)"
+ir-probe-1,rmu_top,"IR probe of the grid on the floorplan (partitions power at the bump points, scripts/probes/ir_partitions.tcl)",,,,n/a,n/a,,,,,,,,top-14 grid 4.14% VDD; partitions own M7 with the 12.5 um mesh 3.03%/3.28%; 4 um mesh 1.37%/1.45% (taken for top-15)

@@ -132,20 +132,43 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt -output_ma
   -or_seed 1 -verbose 1]
 
 # DRT-1231 (a pin without access point) can stop the router on nets that
-# were not touched. Those nets lose their wires too, and the router runs
-# once more.
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match "*DRT-1231*" $message]} {
+# were not touched. The nets on the pins that its messages name lose their
+# wires too, and the router runs again, four times at most (the walker
+# stopped on a scan flop's SE pin, run b0-4). The error that reaches Tcl
+# holds only its number, so the router's output is read for the pins.
+proc b0_detailed_route {arguments} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$arguments} message]
+  set text [utl::teeStringEnd]
+  return [list $failed $message $text]
+}
+set route_rounds 0
+while {[lindex [set routed [b0_detailed_route $route_args]] 0]} {
+  lassign $routed failed message text
+  incr route_rounds
+  if {![string match "*DRT-1231*" $message] || $route_rounds > 4} {
     error $message
   }
-  foreach {match name} [regexp -all -inline {net (\S+)} $message] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      puts "B0: $name loses its wires after DRT-1231"
+  set cleared 0
+  foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "B0: DRT-1231 names $name, which has no net"
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      puts "B0: [$net getName] loses its wires after DRT-1231 on $name"
       odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
-  detailed_route {*}$route_args
+  if {!$cleared} {
+    error "B0: DRT-1231 names no net with wires to clear"
+  }
 }
 
 # FILL AND SUPPLIES

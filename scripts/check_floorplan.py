@@ -18,6 +18,7 @@ UTILIZATION = {"rmu_slice": 52.0, "rmu_walker": 54.0}
 PLACED_MARGIN = 6.0
 TOP_LAYER = {"rmu_slice": "M6", "rmu_walker": "M6", "rmu_top": "M7"}
 CHANNEL_MAX_UM = 12.0
+EAST_STRIP_UM = 16.0  # rows east of the walker for the page-table port buffers
 SCAN_CHAINS = {"rmu_slice": 4, "rmu_walker": 4, "rmu_top": 12}  # chains of the level's own flops
 SCAN_LENGTH_MAX = 1000
 PIN_SIDES = {
@@ -181,8 +182,11 @@ class Check:
         for walker in walkers:
             box = walker.getBBox()
             self.expect(walker.getOrient() == "R0", "walker is R0, page-table pins east")
-            self.expect(core.xMax() - box.xMax() < 10 * self.dbu and core.yMax() - box.yMax() < self.dbu,
-                        "walker sits in the north-east corner")
+            # The walker stands 16 um in from the east edge, over a strip of
+            # rows for the page-table port buffers (RMU_EAST_STRIP, run top-10).
+            east = (core.xMax() - box.xMax()) / self.dbu
+            self.expect(east <= EAST_STRIP_UM + 1 and core.yMax() - box.yMax() < self.dbu,
+                        f"walker sits in the north-east corner ({east:.1f} um from the east edge, at most {EAST_STRIP_UM + 1})")
             if len(columns) == 2:
                 gap = self.um(box.xMin() - (columns[1] + slices[0].getBBox().getDX()))
                 self.expect(0 < gap <= CHANNEL_MAX_UM, f"channel before the walker {gap:.1f} um, at most {CHANNEL_MAX_UM}")

@@ -24,11 +24,13 @@ B0_HOLD_MARGIN ?= 5
 # (run b0-2). Without repair_design, its slew step at a 5% margin still
 # added 295 buffers and hold repair 155 at a 5 ps margin (451 changed
 # cells), and routing stalled again at 2,111 violations after five passes
-# (run b0-3). Its round takes the extraction's slew step alone, to the
-# 70 ps limit itself (the touch-up stage mends what routing leaves over
-# 69 ps), and hold to 2 ps.
+# (run b0-3). Its round takes the extraction's slew step alone, and hold to
+# 2 ps. To the 70 ps limit itself, 137 cells changed and routing converged,
+# but routing left 23 pins of six nets at 70.1 to 70.6 ps, each driven by a
+# register, which the touch-up stage leaves as it is (run b0-5); the step
+# now aims at 68.6 ps (2%).
 B0_REPAIR_DESIGN_rmu_walker := 0
-B0_SLEW_MARGIN_rmu_walker := 0
+B0_SLEW_MARGIN_rmu_walker := 2
 B0_HOLD_MARGIN_rmu_walker := 2
 
 # Data nets over this slew in ps on the routed layout get a faster driver.

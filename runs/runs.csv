@@ -53,3 +53,6 @@ flat-3,all,"flat timing on one joined SPEF (slice-11, walker-14, top-14)","-7.5 
 handoff-2,all,"hand-off A0 and partition views against flat timing (slice-11, walker-14, top-14)",,,,n/a,n/a,,,,,,,,"36 files, MANIFEST check passes; views read up to 52.1 ps better than flat (slice input setup at SS)"
 b0-guides-trial,rmu_slice,"B0 round with the guides of untouched nets cleared before detailed routing (scratch, two cores, A0 layout of slice-10)",,,,n/a,"34 after seven passes (stopped)",,,,,,,,"untouched nets kept their wires (118,338 um against 118,116) but each pass cost as much as a full one (16.4 CPU-min against 18.5); not used (run b0-2, its record)"
 ir-probe-1,rmu_top,"IR probe of the grid on the floorplan (partitions power at the bump points, scripts/probes/ir_partitions.tcl)",,,,n/a,n/a,,,,,,,,top-14 grid 4.14% VDD; partitions own M7 with the 12.5 um mesh 3.03%/3.28%; 4 um mesh 1.37%/1.45% (taken for top-15)
+b0-3,rmu_walker,"B0 round without repair_design, slew step at 66.5 ps (walker-14)",,,"-2.2 before (own extraction, FF)",n/a,"2,111 after five passes (stopped, no database)",,,,,,,,"295 slew buffers and 155 hold buffers, 451 cells changed; routing stalled as in b0-2"
+b0-4,rmu_walker,"B0 round, slew step at 70 ps, hold to 2 ps (walker-14)",,,,n/a,stopped: DRT-1231 on u_response.line_data[342] SE pin,,,,,,,,"137 cells changed; the DRT-1231 handler read no pin from the Tcl error, which holds only the message number"
+b0-5,rmu_walker,B0 round to GDS and signoff (walker-14),"+37.1 (signoff, SS)",,"+2.2 (signoff, FF, 10 ps uncertainty)",n/a,"0 (router, 17 passes)",,23156,,,,,,"151 of 23,156 instances changed (0.65%); SIGNOFF FAIL on electrical only: 23 pins of six register-driven nets at 70.1 to 70.6 ps (limit 70)"

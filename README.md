@@ -16,22 +16,23 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 walker are signed off in A0: the slice (run slice-11, SIGNOFF PASS, 52.0%,
 die 15,753 um2, setup +26.3 ps, hold +3.0 ps) and the walker (run
 walker-14, SIGNOFF PASS, 53.3%, die 9,490 um2, setup +39.6 ps, hold
-+5.2 ps), whose two port nets over the 90 ps data slew were mended by a
-new step of the routing ECO that buffers nets by their extracted slew. The
-slice's B0 is signed off (run b0-2, SIGNOFF PASS, hold +1.3 ps at 10 ps
-uncertainty, worst data slew 67.7 ps, 0.82% of instances changed); the
-walker's B0 round changed 598 cells (2.6%) and its detailed routing
-stopped gaining at 1,654 violations, so it has no B0 database. The top
-is routed on the new partitions (run top-14, die 147,516 um2): setup
-+0.1 ps, port-register skew, clock slew at TT and output hold are met,
-but signoff fails on hold at FF (-6.0 ps on 15 egress queue scan inputs),
-90 data pins over 90 ps (long nets whose slew buffers setup repair
-removed; the flow now keeps them, not yet run) and IR drop (4.16% VDD,
-3.78% VSS at the partitions' supply pins, with every partition's own
-power counted), so it is SIGNOFF FAIL. The top's run read the partitions'
-earlier views up to global routing, so the next `make` builds it again
-from synthesis. The top's B0 has not run, and release 1.0 has not been
-made. Every miss is in `signoff/pending` and `runs/`.
++5.2 ps). The top's last complete signoff run is run top-14 (SIGNOFF
+FAIL: hold -6.0 ps at FF on 15 endpoints, 90 data pins over 90 ps, IR
+4.16% VDD / 3.78% VSS, clock slew 72.7 ps at the clock port's buffer;
+setup +0.1 ps). The causes were found and the top rebuilt with the fixes
+(run top-15): its IR miss lay in how signoff's solver joins each
+partition's current at its centre, far from the west slices' M7 straps
+and bumped M9 straps (probe ir-probe-1: 4.14% on top-14's grid, 1.37% with
+the partitions' own M7 grids and a 4 um M8/M9 mesh); the clock port's
+buffer now sits at the port in an opened channel mouth; the routing ECO
+runs at the top too. Run top-15 was in detailed routing when this status was written. The slice's B0 is signed off (run b0-2,
+SIGNOFF PASS, hold +1.3 ps at 10 ps uncertainty, worst data slew 67.7 ps,
+0.82% of instances changed). The walker's B0 now routes with a smaller
+round (run b0-5: 0.65% changed, setup +37.1 ps, hold +2.2 ps) but fails
+signoff's electrical check on 23 pins of six register-driven nets at
+70.1 to 70.6 ps against 70 ps (run b0-6, with a 2% slew margin, was routing). The top's B0 has not run, and
+release 1.0 has not been made. Every miss is in `signoff/pending` and
+`runs/`.
 
 ## RTL freeze
 
@@ -70,7 +71,7 @@ walker-14; the top's from run top-14, whose signoff read those partitions.
 | top channels | at most 12 um, plain | widest 11.90 um (own channel check) | top-14 |
 | flat timing | met | setup -7.5 ps, hold -6.0 ps on one SPEF joined across the partition edges (a miss) | flat-3 |
 | DRC, LVS, antennas | clean | pass in signoff at every level (A0) and for the slice's B0; the kit has no antenna rules | slice-11, walker-14, top-14, b0-2 |
-| B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, hold +1.3 ps at FF, worst data slew 67.7 ps, 0.82% changed; walker: round stopped in detailed routing (598 cells, 2.6%); top not run | b0-2 |
+| B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, hold +1.3 ps at FF, worst data slew 67.7 ps, 0.82% changed; walker: hold +2.2 ps, setup +37.1 ps, 0.65% changed, worst data slew 70.57 ps on 23 pins (signoff FAIL, electrical only); top not run | b0-2, b0-5 |
 
 ## Building and testing
 
@@ -93,7 +94,7 @@ also needs Debian's `rumur`.
 | `make -f scripts/targets/targets.mk check-gate-sim` | the bench on the top's final netlist in the project's own Verilator build, for investigations of the gate simulation |
 | `make -f scripts/targets/targets.mk port-skew LEVEL=...` | clock arrival at a level's port registers by mode and corner, for the run records (signoff's clock check judges it) |
 | `make -f scripts/targets/targets.mk margins LEVEL=...` | the ECO margin counts of a final layout (endpoints under 5 ps of hold slack, data nets at 70 to 90 ps), for the run records |
-| `make flow FLOW_ROUTE_ECO='...'` | the levels whose routing ends with the ECO in the router's session (`flow/scripts/post_routing_eco.tcl`): the slice and the walker by default |
+| `make flow FLOW_ROUTE_ECO='...'` | the levels whose routing ends with the ECO in the router's session (`flow/scripts/post_routing_eco.tcl`): every level by default (the top from run top-15) |
 
 `build/` holds every result and is rebuilt from the committed files.
 
@@ -108,7 +109,7 @@ also needs Debian's `rumur`.
 | `flow/` | ORFS configuration and hook scripts by level |
 | `signoff/` | sign-off configurations of A0 and B0, locked limits and the pending list |
 | `eco/` | the B0 ECO: its stages, repair round, touch-up and report scripts, and its constraints by level and mode |
-| `scripts/` | own checks of the targets that `signoff` does not measure, and the hand-off |
+| `scripts/` | own checks of the targets that `signoff` does not measure, the hand-off, and design probes (`scripts/probes/`, not checks) |
 | `doc/` | specification, interface, models, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | model tests and the project's own test inputs (`tests/cases/`) |

@@ -896,6 +896,11 @@ channel blocked, the clock port's buffer went to the channel's north end,
 and the port drove the 100 um of channel on its own: 72.7 ps of slew at
 SS against the clock's 60 ps (run top-14). The clock port's buffer now
 drives a second one at the channel's north end, which drives the trunk.
+For the data ports the opening is wrong: their buffers stay in the mouth
+and drive the blocked channel on their own, and the routed top of run
+top-15 missed setup at SS by 123 ps on ten partition scan inputs (where
+run top-14, with those buffers at the channel's north end, met it). The
+mouth is to take the clock port's buffer only.
 
 The top's pins follow the data flow. ``req_`` ports are on the west edge.
 Each ``ptw_`` port sits on the east edge at the height and on the layer of

@@ -56,4 +56,5 @@ ir-probe-1,rmu_top,"IR probe of the grid on the floorplan (partitions power at t
 b0-3,rmu_walker,"B0 round without repair_design, slew step at 66.5 ps (walker-14)",,,"-2.2 before (own extraction, FF)",n/a,"2,111 after five passes (stopped, no database)",,,,,,,,"295 slew buffers and 155 hold buffers, 451 cells changed; routing stalled as in b0-2"
 b0-4,rmu_walker,"B0 round, slew step at 70 ps, hold to 2 ps (walker-14)",,,,n/a,stopped: DRT-1231 on u_response.line_data[342] SE pin,,,,,,,,"137 cells changed; the DRT-1231 handler read no pin from the Tcl error, which holds only the message number"
 b0-5,rmu_walker,B0 round to GDS and signoff (walker-14),"+37.1 (signoff, SS)",,"+2.2 (signoff, FF, 10 ps uncertainty)",n/a,"0 (router, 17 passes)",,23156,,,,,,"151 of 23,156 instances changed (0.65%); SIGNOFF FAIL on electrical only: 23 pins of six register-driven nets at 70.1 to 70.6 ps (limit 70)"
-top-15,rmu_top,"route (session ended in the routing ECO; no final, no signoff)","-137.5 before the ECO, -123.4 after its repair (own extraction, SS; u_slice1/scan_in[0])",,"-0.5 before the ECO, +5.0 after its repair (own extraction, FF)",0 first route; 7 GCells by 1 after repair (carried into detailed routing),"0 (router, 13 passes, 184 min)",,,,,,,,"partitions own M7 grids and a 4 um M8/M9 mesh (probe ir-probe-1), channel mouths open to buffers, clock port relay, routing ECO at the top; the scan ports buffers in the mouth drive the blocked channel, hence the setup miss"
+top-15,rmu_top,"route (stopped in the routing ECO; no final, no signoff)","-137.5 before the ECO, -123.4 after its repair (own extraction, SS; u_slice1/scan_in[0])",,"-0.5 before the ECO, +5.0 after its repair (own extraction, FF)",0 first route; 7 GCells by 1 after repair (carried into detailed routing),"0 (router, 13 passes, 184 min)",,,,,,,,"partitions own M7 grids and a 4 um M8/M9 mesh (probe ir-probe-1), channel mouths open to buffers, clock port relay, routing ECO at the top; the scan ports buffers in the mouth drive the blocked channel, hence the setup miss"
+b0-6,rmu_walker,B0 round with the slew step at 68.6 ps (walker-14); stopped in detailed routing,,,,n/a,"27 after about 35 passes (stopped, no database)",,,,,,,,"186 cells changed, 372 nets rerouted; converged far slower than b0-5 (5099, 2224, 1815, 1068 ...)"

@@ -109,7 +109,7 @@ followed by the relay, and wrong for the data ports: the next run keeps
 the mouth for the clock port's buffer only, or sizes the port buffers
 there for the wire.
 
-The session ended before the ECO's own detailed routing, the final stage
+The run was stopped in the ECO's own detailed routing, before the final stage
 and signoff; ``5_2_eco_before.odb`` in the build holds the routed top
 before the ECO. No signoff figure comes from this run: the top's last
 complete signoff is run top-14's.

@@ -25,12 +25,17 @@ partition's current at its centre, far from the west slices' M7 straps
 and bumped M9 straps (probe ir-probe-1: 4.14% on top-14's grid, 1.37% with
 the partitions' own M7 grids and a 4 um M8/M9 mesh); the clock port's
 buffer now sits at the port in an opened channel mouth; the routing ECO
-runs at the top too. Run top-15 was in detailed routing when this status was written. The slice's B0 is signed off (run b0-2,
+runs at the top too. Run top-15 routed clean, but its routing ECO read
+setup -123 ps at SS on ten partition scan inputs: the scan ports' buffers
+now stay in the opened channel mouth and drive the blocked channel on
+their own, so the mouth is to take the clock port's buffer only; it was
+stopped before its final stage and signoff. The slice's B0 is signed off (run b0-2,
 SIGNOFF PASS, hold +1.3 ps at 10 ps uncertainty, worst data slew 67.7 ps,
 0.82% of instances changed). The walker's B0 now routes with a smaller
 round (run b0-5: 0.65% changed, setup +37.1 ps, hold +2.2 ps) but fails
 signoff's electrical check on 23 pins of six register-driven nets at
-70.1 to 70.6 ps against 70 ps (run b0-6, with a 2% slew margin, was routing). The top's B0 has not run, and
+70.1 to 70.6 ps against 70 ps (run b0-6, with a 2% slew margin, was
+still routing at 27 violations when it was stopped). The top's B0 has not run, and
 release 1.0 has not been made. Every miss is in `signoff/pending` and
 `runs/`.
 

@@ -890,17 +890,17 @@ channels are held free of
 cells by blockages, and the cells that the global placer or repair leaves
 in them or over the partitions are moved out before each legalisation
 (``channels.tcl``). The bottom 5.4 um of each channel, at the south edge,
-is left open for the buffers of the ports there (clock, reset, test
-controls and scan); other cells are moved out of it too. With the whole
-channel blocked, the clock port's buffer went to the channel's north end,
-and the port drove the 100 um of channel on its own: 72.7 ps of slew at
-SS against the clock's 60 ps (run top-14). The clock port's buffer now
-drives a second one at the channel's north end, which drives the trunk.
-For the data ports the opening is wrong: their buffers stay in the mouth
-and drive the blocked channel on their own, and the routed top of run
-top-15 missed setup at SS by 123 ps on ten partition scan inputs (where
-run top-14, with those buffers at the channel's north end, met it). The
-mouth is to take the clock port's buffer only.
+is left open for the clock port's buffer; every other cell is moved out of
+it too. With the whole channel blocked, the clock port's buffer went to the
+channel's north end, and the port drove the 100 um of channel on its own:
+72.7 ps of slew at SS against the clock's 60 ps (run top-14). The clock
+port's buffer now stays in the mouth and drives a second one at the
+channel's north end, which drives the trunk. Run top-15 let every buffer
+stay in the mouths: the data ports' buffers then drove the blocked channel
+on their own, and the routed top missed setup at SS by 123 ps on ten
+partition scan inputs (run top-14, with those buffers at the channel's
+north end, met it). The data ports in a mouth drive the channel
+themselves, as in run top-14.
 
 The top's pins follow the data flow. ``req_`` ports are on the west edge.
 Each ``ptw_`` port sits on the east edge at the height and on the layer of
@@ -918,7 +918,15 @@ walker. The clock, reset and test controls are on the south edge in the
 middle channel, except ``axi_clk_en``, which is on the south edge below
 the east region, near the AXI block and its clock gate (from the middle
 channel its path missed setup by 177 ps, run top-11). Each scan chain's
-pair of ports is on the free stretch of the south edge nearest its flops.
+pair of ports is on the free stretch of the south edge nearest, by route,
+to its partition pins or flops. The slices' scan pins stand at the west end
+of each slice's spine-side edge, so the west slices' chains (0 to 7) are at
+the east end of the west strip, whose rows lead straight to the spine, and
+the east slices' chains (8 to 15) in the middle channel. Until run top-15
+they were one channel further east (the middle and the east channel); the
+inputs then ran up the blocked channel and 120 to 160 um along the spine,
+and missed setup at SS by up to 134 ps before the routing ECO (run top-15,
+u_slice0/scan_in[0]).
 
 The partitions have M1 and M2 rails, M5 and M6 straps and their supply
 pins on M6. The top adds M7 straps at 10.8 um over its own rows, and over

@@ -27,8 +27,12 @@ foreach blockage [$block getBlockages] {
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] channel]
 }
 # The channels' south mouths below their blockages (RMU_PORT_POCKET,
-# macros.tcl) take the port buffers only: buffers and inverters stay, other
-# cells are moved out as from the channel.
+# macros.tcl) take the clock port's buffer only; every other cell is moved
+# out as from the channel. With every buffer let stay there (run top-15), the
+# data ports' buffers drove the blocked channel on their own and the scan
+# inputs behind them missed setup; the ports themselves, timed with their
+# driving cell, drive the channel better, as in run top-14.
+set clock_port_net [[$block findBTerm clk] getNet]
 if {[info exists ::env(RMU_PORT_POCKET)]} {
   set pocket [expr {round($::env(RMU_PORT_POCKET) * $dbu)}]
   foreach blockage [$block getBlockages] {
@@ -89,7 +93,8 @@ foreach inst [$block getInsts] {
   set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
   set obstacle [obstacle_at $x $y]
   if {$obstacle eq ""} continue
-  if {[lindex $obstacle 4] eq "pocket" && [regexp {^(BUF|INV|HB)} [$master getName]]} continue
+  if {[lindex $obstacle 4] eq "pocket" && [regexp {^BUF} [$master getName]] && [$inst findITerm A] ne "NULL"
+      && [[$inst findITerm A] getNet] eq $clock_port_net} continue
   if {[lindex $obstacle 4] eq "partition"} {
     set ways {{0 -1 0 1} {-1 0 1 0}}
   } else {

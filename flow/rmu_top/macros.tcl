@@ -55,7 +55,7 @@ place_macro -macro_name [instances_of rmu_walker] \
 # (channels.tcl). They are soft, since hard ones left the rows' end cells
 # outside any row (DPL-0004, trial of run top-5).
 # The channels' mouths on the south edge, RMU_PORT_POCKET deep, stay open
-# for the buffers of the ports there (clock, reset, scan): with the whole
+# for the clock port's buffer (channels.tcl keeps no other cell there): with the whole
 # channel blocked, the clock port's buffer went to the channel's north end
 # and the port drove 100 um of channel on its own, 72.7 ps of slew at SS
 # against the clock's 60 ps (run top-14).

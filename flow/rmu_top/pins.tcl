@@ -48,11 +48,19 @@ set_io_pin_constraint -pin_names [ports axi_clk_en] \
   -region [format "bottom:%.2f-%.2f" [expr {$east_region + 4.0}] [expr {$core_urx - 4.0}]]
 
 # Scan ports
-# Each chain's pair sits on the free stretch of the south edge nearest its
-# flops: the west slices' chains (0 to 7) in the middle channel, the east
-# slices' (8 to 15) in the east channel, the walker's (16 to 19) below the
-# east region. The stitcher splits the top's own flops by x into chains 20
-# to 31 from west to east, so those follow their twelfth of the width.
+# Each chain's pair sits on the free stretch of the south edge that is
+# nearest, by route, to the partition pins or flops of the chain. The slices'
+# scan pins stand at the west end of each slice's spine-side edge, so the
+# west slices' chains (0 to 7) are at the east end of the west strip, whose
+# rows lead straight up to the spine, and the east slices' chains (8 to 15)
+# in the middle channel beside them. From the middle and east channels
+# (run top-15) the west slices' and east slices' scan inputs ran up the
+# blocked channel and 120 to 160 um along the spine, about 280 um, and
+# missed setup at SS by up to 134 ps (u_slice0/scan_in[0]); from the strip
+# the way is about 150 um with no channel. The walker's chains (16 to 19)
+# are below the east region. The stitcher splits the top's own flops by x
+# into chains 20 to 31 from west to east, so those follow their twelfth of
+# the width.
 proc scan_ports {bits} {
   set names {}
   foreach bit $bits {
@@ -60,12 +68,15 @@ proc scan_ports {bits} {
   }
   return $names
 }
+set west_strip_east [expr {$core_llx + $::env(RMU_WEST_STRIP)}]
 set east_channel_west [expr {$east_region - $::env(RMU_CHANNEL)}]
 set_io_pin_constraint -pin_names [scan_ports {20 21}] \
-  -region [format "bottom:%.2f-%.2f" $core_llx [expr {$core_llx + $::env(RMU_WEST_STRIP)}]]
-set_io_pin_constraint -pin_names [scan_ports {0 1 2 3 4 5 6 7 22 23 24 25}] \
+  -region [format "bottom:%.2f-%.2f" $core_llx [expr {$west_strip_east - 30.0}]]
+set_io_pin_constraint -pin_names [scan_ports {0 1 2 3 4 5 6 7}] \
+  -region [format "bottom:%.2f-%.2f" [expr {$west_strip_east - 28.0}] [expr {$west_strip_east - 2.0}]]
+set_io_pin_constraint -pin_names [scan_ports {8 9 10 11 12 13 14 15 22 23 24 25}] \
   -region [format "bottom:%.2f-%.2f" $channel_west $channel_east]
-set_io_pin_constraint -pin_names [scan_ports {8 9 10 11 12 13 14 15 26 27 28}] \
+set_io_pin_constraint -pin_names [scan_ports {26 27 28}] \
   -region [format "bottom:%.2f-%.2f" $east_channel_west $east_region]
 set_io_pin_constraint -pin_names [scan_ports {16 17 18 19 29 30 31}] \
   -region [format "bottom:%.2f-%.2f" $east_region $core_urx]

@@ -27,10 +27,13 @@ B0_HOLD_MARGIN ?= 5
 # (run b0-3). Its round takes the extraction's slew step alone, and hold to
 # 2 ps. To the 70 ps limit itself, 137 cells changed and routing converged,
 # but routing left 23 pins of six nets at 70.1 to 70.6 ps, each driven by a
-# register, which the touch-up stage leaves as it is (run b0-5); the step
-# now aims at 68.6 ps (2%).
+# register, which the touch-up stage then left as it was (run b0-5). A step
+# aimed at 68.6 ps (2%) changed 186 cells and routing had not converged
+# after about 35 passes (27 violations, run b0-6). The step aims at the
+# limit again, and the touch-up stage now gives such registers a faster
+# threshold voltage too.
 B0_REPAIR_DESIGN_rmu_walker := 0
-B0_SLEW_MARGIN_rmu_walker := 2
+B0_SLEW_MARGIN_rmu_walker := 0
 B0_HOLD_MARGIN_rmu_walker := 2
 
 # Data nets over this slew in ps on the routed layout get a faster driver.
@@ -82,7 +85,7 @@ b0-$(1)-start: $(foreach block,$(b0_blocks_$(1)),b0-$(block)-views)
 # Extraction of the A0 layout in a session of its own, then the ECO round
 b0-$(1)-eco: b0-$(1)-start
 	$(call b0_stage,$(1),eco) --results $(call b0_results,$(1))/b0_route.odb \
-	  --inputs $(B0_WORK)/$(1)/start.stamp $(wildcard eco/*.tcl) flow/scripts/eco_extract.tcl flow/scripts/slew_extracted.tcl $(wildcard eco/constraints/$(1)/*.sdc) \
+	  --inputs $(B0_WORK)/$(1)/start.stamp $(filter-out eco/b0_touchup.tcl,$(wildcard eco/*.tcl)) flow/scripts/eco_extract.tcl flow/scripts/slew_extracted.tcl $(wildcard eco/constraints/$(1)/*.sdc) \
 	    $(wildcard constraints/$(1)/*.sdc) $(call flow_common,$(1)) $(call b0_views,$(1)) \
 	  -- sh -c "$(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=b0_extract \
 	      RMU_ECO_DB=$(CURDIR)/$(B0_WORK)/$(1)/a0_start.odb RMU_ECO_SPEF=$(CURDIR)/$(call b0_results,$(1))/a0_start.spef \

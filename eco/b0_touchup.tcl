@@ -5,9 +5,11 @@ b0_report routed
 # The router's new pass moves slews by a few ps, so a net can end over the
 # limit after the round's repair. Its driver takes the next faster threshold
 # voltage of the same cell (R, then L, then SL), which has the same
-# footprint and pins: neither placement nor wires change. Registers and
-# clock gates keep their cells. Two rounds at most, each on the slews of the
-# one before.
+# footprint and pins: neither placement nor wires change. Registers take
+# the swap too: with their cells kept, six register-driven nets of the
+# walker stayed at 70.1 to 70.6 ps (run b0-5). Clock gates keep their cells,
+# as clock-tree cells of the freeze. Two rounds at most, each on the slews
+# of the one before.
 set limit [sta::time_sta_ui [expr {$::env(B0_TOUCHUP_SLEW) * 1e-12}]]
 set faster {_R _L _L _SL}
 set swapped {}
@@ -30,7 +32,7 @@ for {set round 1} {$round <= 2} {incr round} {
     if {[llength $driver] != 1} continue
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
-    if {[string match {SDF*} $master] || [string match {DFF*} $master] || [string match {ICG*} $master]} continue
+    if {[string match {ICG*} $master]} continue
     if {![regexp {^(.*)(_R|_L|_SL)$} $master -> stem flavour] || $flavour eq "_SL"} continue
     set next $stem[dict get $faster $flavour]
     if {![llength [get_lib_cells -quiet */$next]]} continue

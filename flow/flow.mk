@@ -46,8 +46,11 @@ flow_eco = $(if $(filter $(1),$(FLOW_ROUTE_ECO)),POST_DETAIL_ROUTE_TCL=$(CURDIR)
 # routing session and in the router's own, where the ECO routes globally
 # again (flow/rmu_top/route).
 flow_route_files_rmu_top := flow/rmu_top/route/pre_global_route.tcl flow/rmu_top/route/allow_overflow.tcl
+# The top's routing stage runs on twelve cores: its detailed routing took
+# 184 minutes on eight (run top-15), and the partitions' runs are done by
+# then, apart from a B0 round on four.
 flow_route_args_rmu_top := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/rmu_top/route/pre_global_route.tcl \
-  PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/rmu_top/route/allow_overflow.tcl
+  PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/rmu_top/route/allow_overflow.tcl NUM_CORES=12
 
 # The GDS repair of a level that merges partitions (flow/LEVEL/gds_unique.py)
 FLOW_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -31,11 +31,11 @@ now stay in the opened channel mouth and drive the blocked channel on
 their own, so the mouth is to take the clock port's buffer only; it was
 stopped before its final stage and signoff. The slice's B0 is signed off (run b0-2,
 SIGNOFF PASS, hold +1.3 ps at 10 ps uncertainty, worst data slew 67.7 ps,
-0.82% of instances changed). The walker's B0 now routes with a smaller
-round (run b0-5: 0.65% changed, setup +37.1 ps, hold +2.2 ps) but fails
-signoff's electrical check on 23 pins of six register-driven nets at
-70.1 to 70.6 ps against 70 ps (run b0-6, with a 2% slew margin, was
-still routing at 27 violations when it was stopped). The top's B0 has not run, and
+0.82% of instances changed). The walker's B0 is signed off (run b0-7,
+SIGNOFF PASS, setup +37.1 ps, hold +2.2 ps at 10 ps uncertainty, worst
+data slew 69.73 ps, 0.75% of instances changed): its touch-up now gives
+register drivers a faster threshold voltage too, which cleared the six
+register-driven nets at 70.1 to 70.6 ps of run b0-5. The top's B0 has not run, and
 release 1.0 has not been made. Every miss is in `signoff/pending` and
 `runs/`.
 
@@ -76,7 +76,7 @@ walker-14; the top's from run top-14, whose signoff read those partitions.
 | top channels | at most 12 um, plain | widest 11.90 um (own channel check) | top-14 |
 | flat timing | met | setup -7.5 ps, hold -6.0 ps on one SPEF joined across the partition edges (a miss) | flat-3 |
 | DRC, LVS, antennas | clean | pass in signoff at every level (A0) and for the slice's B0; the kit has no antenna rules | slice-11, walker-14, top-14, b0-2 |
-| B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, hold +1.3 ps at FF, worst data slew 67.7 ps, 0.82% changed; walker: hold +2.2 ps, setup +37.1 ps, 0.65% changed, worst data slew 70.57 ps on 23 pins (signoff FAIL, electrical only); top not run | b0-2, b0-5 |
+| B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, hold +1.3 ps at FF, worst data slew 67.7 ps, 0.82% changed; walker: SIGNOFF PASS, hold +2.2 ps at FF, setup +37.1 ps, worst data slew 69.73 ps, 0.75% changed; top not run | b0-2, b0-7 |
 
 ## Building and testing
 

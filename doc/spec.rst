@@ -900,7 +900,13 @@ stay in the mouths: the data ports' buffers then drove the blocked channel
 on their own, and the routed top missed setup at SS by 123 ps on ten
 partition scan inputs (run top-14, with those buffers at the channel's
 north end, met it). The data ports in a mouth drive the channel
-themselves, as in run top-14.
+themselves, as in run top-14. That is not enough either (run top-16):
+repair buffers on the nets through a channel are pushed to its north end
+and stack there, 14 buffers on the worst scan input (setup -20.8 ps at
+SS), and the scan output nets in the channels run 100 um from a buffer at
+the north end to their ports (up to 227 ps of slew). Buffers are to stand
+in the channels along the nets that run through them; the own channel
+check already counts only logic there.
 
 The top's pins follow the data flow. ``req_`` ports are on the west edge.
 Each ``ptw_`` port sits on the east edge at the height and on the layer of

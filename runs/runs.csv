@@ -59,3 +59,4 @@ b0-5,rmu_walker,B0 round to GDS and signoff (walker-14),"+37.1 (signoff, SS)",,"
 top-15,rmu_top,"route (stopped in the routing ECO; no final, no signoff)","-137.5 before the ECO, -123.4 after its repair (own extraction, SS; u_slice1/scan_in[0])",,"-0.5 before the ECO, +5.0 after its repair (own extraction, FF)",0 first route; 7 GCells by 1 after repair (carried into detailed routing),"0 (router, 13 passes, 184 min)",,,,,,,,"partitions own M7 grids and a 4 um M8/M9 mesh (probe ir-probe-1), channel mouths open to buffers, clock port relay, routing ECO at the top; the scan ports buffers in the mouth drive the blocked channel, hence the setup miss"
 b0-6,rmu_walker,B0 round with the slew step at 68.6 ps (walker-14); stopped in detailed routing,,,,n/a,"27 after about 35 passes (stopped, no database)",,,,,,,,"186 cells changed, 372 nets rerouted; converged far slower than b0-5 (5099, 2224, 1815, 1068 ...)"
 b0-7,rmu_walker,B0 round to GDS and signoff (walker-14),"+37.1 (signoff, SS)",,"+2.2 (signoff, FF, 10 ps uncertainty)",n/a,"0 (router, 17 passes); signoff drc pass",,23156,,,,,,"173 of 23,156 instances changed (0.75%: 136 added, 37 resized); touch-up swapped 39 drivers, 22 of them registers; worst data slew 69.73 ps (signoff); SIGNOFF PASS rmu_walker_b0"
+b0-8,rmu_slice,"B0 round to GDS and signoff (slice-11), current B0 scripts","+26.4 (signoff, SS)",,"+1.3 (signoff, FF, 10 ps uncertainty)",n/a,"0 (router, 6 passes); signoff drc pass",,16155,,,,,,"132 of 16,155 instances changed (0.82%: 129 added, 3 resized), as in b0-2; worst data slew 67.7 ps; SIGNOFF PASS rmu_slice_b0"

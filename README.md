@@ -16,28 +16,26 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 walker are signed off in A0: the slice (run slice-11, SIGNOFF PASS, 52.0%,
 die 15,753 um2, setup +26.3 ps, hold +3.0 ps) and the walker (run
 walker-14, SIGNOFF PASS, 53.3%, die 9,490 um2, setup +39.6 ps, hold
-+5.2 ps). The top's last complete signoff run is run top-14 (SIGNOFF
-FAIL: hold -6.0 ps at FF on 15 endpoints, 90 data pins over 90 ps, IR
-4.16% VDD / 3.78% VSS, clock slew 72.7 ps at the clock port's buffer;
-setup +0.1 ps). The causes were found and the top rebuilt with the fixes
-(run top-15): its IR miss lay in how signoff's solver joins each
-partition's current at its centre, far from the west slices' M7 straps
-and bumped M9 straps (probe ir-probe-1: 4.14% on top-14's grid, 1.37% with
-the partitions' own M7 grids and a 4 um M8/M9 mesh); the clock port's
-buffer now sits at the port in an opened channel mouth; the routing ECO
-runs at the top too. Run top-15 routed clean, but its routing ECO read
-setup -123 ps at SS on ten partition scan inputs: the scan ports' buffers
-now stay in the opened channel mouth and drive the blocked channel on
-their own, so the mouth is to take the clock port's buffer only; it was
-stopped before its final stage and signoff. The slice's B0 is signed off (run b0-2,
-SIGNOFF PASS, hold +1.3 ps at 10 ps uncertainty, worst data slew 67.7 ps,
-0.82% of instances changed). The walker's B0 is signed off (run b0-7,
-SIGNOFF PASS, setup +37.1 ps, hold +2.2 ps at 10 ps uncertainty, worst
-data slew 69.73 ps, 0.75% of instances changed): its touch-up now gives
-register drivers a faster threshold voltage too, which cleared the six
-register-driven nets at 70.1 to 70.6 ps of run b0-5. The top's B0 has not run, and
-release 1.0 has not been made. Every miss is in `signoff/pending` and
-`runs/`.
++5.2 ps). The top's last signoff run is run top-16: SIGNOFF OPEN, with
+two misses, both listed in `signoff/pending`: setup at SS -20.8 ps on two
+partition scan inputs from scan ports in the middle channel, and 34 data
+pins over 90 ps at SS (scan output ports in the channels, `irq` and AXI
+read ports, up to 227 ps). Hold (+2.8 ps at FF), IR (1.41% VDD, 1.45%
+VSS), clocks, DRC, LVS and every other check pass there. Against run top-14
+(SIGNOFF FAIL: hold -6.0 ps, 90 slew pins, IR 4.16%) the top now has the
+partitions' own M7 grids and a 4 um M8/M9 mesh, the routing ECO, the west
+slices' scan ports in the west strip and the clock port's buffer in the
+channel's mouth. The cause of both remaining misses is the same: no
+buffer may stand in the channels, so repair buffers on the nets that run
+through a channel are pushed to its end and stacked, and the port nets run
+the 100 um of channel alone; the fix (buffers along those nets in the
+channels) is not yet built. The own clock-slew check also misses (68.2 ps
+at SS on one buffer that slew repair put on a clock net). B0: the slice
+(run b0-2, reproduced by run b0-8) and the walker (run b0-7) are signed
+off (SIGNOFF PASS; hold +1.3 and +2.2 ps at 10 ps uncertainty, worst data
+slew 67.7 and 69.7 ps, 0.82% and 0.75% of instances changed). The top's
+B0 has not run, and release 1.0 has not been made. Every miss is in
+`signoff/pending` and `runs/`.
 
 ## RTL freeze
 
@@ -50,33 +48,34 @@ test, and its commit names it.
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv`, each with its record,
-and were taken at commits cf82bc9 to 823f8e5. SRAM and
-register-file timing rests on typical-only views with a 10% derate, so
-those figures are estimates. The partitions' figures come from their
-routed layouts of runs slice-11 (the same layout as slice-10) and
-walker-14; the top's from run top-14, whose signoff read those partitions.
+and were taken at commits cf82bc9 to 823f8e5 (partitions) and f12b86c (the
+top, run top-16). SRAM and register-file timing rests on typical-only
+views with a 10% derate, so those figures are estimates. The partitions'
+figures come from their routed layouts of runs slice-11 (the same layout
+as slice-10) and walker-14; the top's from run top-16, whose signoff read
+those partitions.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| outline (die area) | slice 15,900, walker 9,600, top 148,000 um2 | slice 15,753, walker 9,490, top 147,516 um2 (signoff's goals pass at every level) | slice-11, walker-14, top-14 |
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +26.3 ps, walker +39.6 ps, top +0.1 ps (signoff) | slice-11, walker-14, top-14 |
-| hold at every corner, 5 ps uncertainty | >= 0 | slice +3.0 ps, walker +5.2 ps at FF (signoff); top -6.0 ps at FF on 15 endpoints, TT and SS met (signoff, a miss) | slice-11, walker-14, top-14 |
+| outline (die area) | slice 15,900, walker 9,600, top 148,000 um2 | slice 15,753, walker 9,490, top 147,516 um2 (signoff's goals pass at every level) | slice-11, walker-14, top-16 |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +26.3 ps, walker +39.6 ps (signoff); top -20.8 ps on two partition scan inputs from the middle channel (signoff, a miss; TT +100.5 ps) | slice-11, walker-14, top-16 |
+| hold at every corner, 5 ps uncertainty | >= 0 | slice +3.0 ps, walker +5.2 ps, top +2.8 ps at FF (signoff; top-14: -6.0 ps) | slice-11, walker-14, top-16 |
 | port budgets | locked limits | in the SDC; `signoff --early` passes on the placed slice and walker and on the synthesized top | CI |
 | hit latency, west to east, no contention | at most 10 cycles | 8 cycles, every hit alike | bench test=workload |
 | lookups a cycle to different slices | at least 1.95 | 2.00 | bench test=workload |
 | bench, coverage, mutants | pass | pass at every level; the top's mutants pass with one survivor that no test can tell apart (in `signoff/pending`) | function checks |
 | utilization | 52% slice, 54% walker | 52.0%, 53.3% (routed, own cell-mix check) | slice-11, walker-14 |
-| max transition | 90 ps data, 60 ps clock | slice and walker pass signoff's electrical and clocks checks (own clock slew 55.7 and 52.9 ps); top: 90 data pins over 90 ps at SS (a miss), clock pins pass signoff, own clock slew 72.7 ps at the clock port's buffer (2 pins, a miss) | slice-11, walker-14, top-14 |
-| port-register skew | 50 ps window | slice 11.5 ps (signoff, slice-10); walker and top pass signoff's clock check | slice-10, walker-14, top-14 |
-| SLVT share of cells | at most 25% | slice 8.7%, walker 8.5%, top 5.0% | slice-11, walker-14, top-14 |
-| hold buffers | under 10% slice, 8% elsewhere | slice 2.13%, walker 5.05%, top 4.72% of cell area | slice-11, walker-14, top-14 |
-| static IR drop | top 2%, 3% a rail over the levels | slice 0.64%, walker 0.43% (signoff); top 4.16% VDD and 3.78% VSS at the partitions' supply pins (signoff, a miss); over the levels 4.75% and 4.42% (own check, a miss) | slice-11, walker-14, top-14 |
-| power at TT, workload | no limit | slice 54.6 mW, walker 20.2 mW; top 275.3 mW with every partition's own power | slice-11, walker-14, top-14 |
-| placed cells, all levels | about 145,000 (corrected plan) | 145,584: slice 16,151 (x4), walker 23,154, top's own 57,826 | slice-11, walker-14, top-14 |
-| top channels | at most 12 um, plain | widest 11.90 um (own channel check) | top-14 |
+| max transition | 90 ps data, 60 ps clock | slice and walker pass signoff's electrical and clocks checks (own clock slew 55.7 and 52.9 ps); top: 34 data pins over 90 ps at SS, worst scan_out[15] 227 ps (signoff, a miss; top-14: 90 pins), clock pins pass signoff, own clock slew 68.2 ps at SS on one slew-repair buffer on a clock net (a miss) | slice-11, walker-14, top-16 |
+| port-register skew | 50 ps window | slice 11.5 ps (signoff, slice-10); walker passes signoff's clock check; top 47.2 ps at SS (signoff) | slice-10, walker-14, top-16 |
+| SLVT share of cells | at most 25% | slice 8.7%, walker 8.5%, top 5.3% | slice-11, walker-14, top-16 |
+| hold buffers | under 10% slice, 8% elsewhere | slice 2.13%, walker 5.05%, top 4.60% of cell area | slice-11, walker-14, top-16 |
+| static IR drop | top 2%, 3% a rail over the levels | slice 0.64%, walker 0.43%, top 1.41% VDD and 1.45% VSS (signoff; top-14: 4.16%); over the levels 2.00% and 2.09% (own check) | slice-11, walker-14, top-16 |
+| power at TT, workload | no limit | slice 54.6 mW, walker 20.2 mW; top 275.4 mW with every partition's own power | slice-11, walker-14, top-16 |
+| placed cells, all levels | about 145,000 (corrected plan) | 145,546: slice 16,151 (x4), walker 23,154, top's own 57,788 | slice-11, walker-14, top-16 |
+| top channels | at most 12 um, plain | widest 11.90 um (own channel check) | top-16 |
 | flat timing | met | setup -7.5 ps, hold -6.0 ps on one SPEF joined across the partition edges (a miss) | flat-3 |
-| DRC, LVS, antennas | clean | pass in signoff at every level (A0) and for the slice's B0; the kit has no antenna rules | slice-11, walker-14, top-14, b0-2 |
-| B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, hold +1.3 ps at FF, worst data slew 67.7 ps, 0.82% changed; walker: SIGNOFF PASS, hold +2.2 ps at FF, setup +37.1 ps, worst data slew 69.73 ps, 0.75% changed; top not run | b0-2, b0-7 |
+| DRC, LVS, antennas | clean | pass in signoff at every level (A0) and for the slice's and walker's B0; the kit has no antenna rules | slice-11, walker-14, top-16, b0-7, b0-8 |
+| B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, hold +1.3 ps at FF, worst data slew 67.7 ps, 0.82% changed; walker: SIGNOFF PASS, hold +2.2 ps at FF, setup +37.1 ps, worst data slew 69.73 ps, 0.75% changed; top not run | b0-8, b0-7 |
 
 ## Building and testing
 

@@ -60,3 +60,5 @@ top-15,rmu_top,"route (stopped in the routing ECO; no final, no signoff)","-137.
 b0-6,rmu_walker,B0 round with the slew step at 68.6 ps (walker-14); stopped in detailed routing,,,,n/a,"27 after about 35 passes (stopped, no database)",,,,,,,,"186 cells changed, 372 nets rerouted; converged far slower than b0-5 (5099, 2224, 1815, 1068 ...)"
 b0-7,rmu_walker,B0 round to GDS and signoff (walker-14),"+37.1 (signoff, SS)",,"+2.2 (signoff, FF, 10 ps uncertainty)",n/a,"0 (router, 17 passes); signoff drc pass",,23156,,,,,,"173 of 23,156 instances changed (0.75%: 136 added, 37 resized); touch-up swapped 39 drivers, 22 of them registers; worst data slew 69.73 ps (signoff); SIGNOFF PASS rmu_walker_b0"
 b0-8,rmu_slice,"B0 round to GDS and signoff (slice-11), current B0 scripts","+26.4 (signoff, SS)",,"+1.3 (signoff, FF, 10 ps uncertainty)",n/a,"0 (router, 6 passes); signoff drc pass",,16155,,,,,,"132 of 16,155 instances changed (0.82%: 129 added, 3 resized), as in b0-2; worst data slew 67.7 ps; SIGNOFF PASS rmu_slice_b0"
+flat-4,rmu_top,"flat timing (slice-11, walker-14, top-16)","-43.8 (func, SS, u_slice2 scan input flop)",,"-2.2 (func, FF, inside the walker)",n/a,,,,,,,,,"one SPEF joined across the partition edges, 2,733 nets joined, 0 loaded nets without parasitics; top own hold +2.8 ps"
+top-16,rmu_top,"flow to GDS and signoff (slice-11, walker-14)","-20.8 (signoff, SS; 2 endpoints, u_slice2/scan_in[2])",,"+2.8 (signoff, FF)",0 (first route and after repair),"0 (router, 8 passes, 90.4 min at 12 cores; ECO 6 passes); signoff drc pass",9363.1,57788,56.5,5,293,5.3,,"SIGNOFF OPEN: setup and 34 slew pins over 90 ps (scan output, irq and AXI ports) listed; IR 1.41%/1.45%, port skew 47.2 ps, power 275.4 mW; west slices scan ports in the west strip, channel mouths for the clock port buffer only"

@@ -73,7 +73,7 @@ those partitions.
 | power at TT, workload | no limit | slice 54.6 mW, walker 20.2 mW; top 275.4 mW with every partition's own power | slice-11, walker-14, top-16 |
 | placed cells, all levels | about 145,000 (corrected plan) | 145,546: slice 16,151 (x4), walker 23,154, top's own 57,788 | slice-11, walker-14, top-16 |
 | top channels | at most 12 um, plain | widest 11.90 um (own channel check) | top-16 |
-| flat timing | met | setup -7.5 ps, hold -6.0 ps on one SPEF joined across the partition edges (a miss) | flat-3 |
+| flat timing | met | setup -43.8 ps (the slice scan inputs of the top's setup miss), hold -2.2 ps inside the walker, top's own hold +2.8 ps, on one SPEF joined across the partition edges (a miss) | flat-4 |
 | DRC, LVS, antennas | clean | pass in signoff at every level (A0) and for the slice's and walker's B0; the kit has no antenna rules | slice-11, walker-14, top-16, b0-7, b0-8 |
 | B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, hold +1.3 ps at FF, worst data slew 67.7 ps, 0.82% changed; walker: SIGNOFF PASS, hold +2.2 ps at FF, setup +37.1 ps, worst data slew 69.73 ps, 0.75% changed; top not run | b0-8, b0-7 |
 

@@ -17,27 +17,28 @@ derate, so every timing figure is an estimate in that respect.
 Outline and pins
 ----------------
 
-The macro is 575.532 x 257.04 um (hand-off LEF of run top-12), long side west
+The macro is 573.912 x 257.04 um (hand-off LEF of run top-16), long side west
 to east. Signals use M1 to M7 inside it. The pins follow the data flow:
 
 ============================  ======  =====  ========  ==================
 pins                          edge    count  layers    position (um)
 ============================  ======  =====  ========  ==================
-``req_``                      west    260    M4, M6    y 103.8 to 256.2
-``xlt_``                      east    260    M4, M6    y 106.6 to 151.6
-``cpl_``                      east    18     M4, M6    y 122.8 to 154.6
-``ptw_``                      east    565    M4, M6    y 168.5 to 224.5
-``s_axi_``, ``irq``           north   107    M5        x 560.8 to 571.8
-``clk``                       south   1      M5        x 285.5
-``rst_n``                     south   1      M5        x 295.4
-``scan_en``, ``test_mode``    south   2      M5        x 285.6 to 286.1
-``axi_clk_en``                south   1      M5        x 473.2
-``scan_in``, ``scan_out``     south   64     M5        x 0.9 to 542.5
+``req_``                      west    260    M4, M6    y 104.1 to 256.2
+``xlt_``                      east    260    M4, M6    y 107.5 to 148.3
+``cpl_``                      east    18     M4, M6    y 136.2 to 154.6
+``ptw_``                      east    565    M4, M6    y 168.5 to 224.8
+``s_axi_``, ``irq``           north   107    M5        x 559.2 to 570.2
+``clk``                       south   1      M5        x 280.3
+``rst_n``                     south   1      M5        x 290.2
+``scan_en``, ``test_mode``    south   2      M5        x 280.4 to 280.9
+``axi_clk_en``                south   1      M5        x 465.9
+``scan_in``, ``scan_out``     south   64     M5        x 0.9 to 515.5
 ``VDD``, ``VSS``              die     2      M9        straps over the die
 ============================  ======  =====  ========  ==================
 
 Counts, layers and positions (pin centres from the south-west corner) are
-read from the hand-off LEF. The ``ptw_`` pins stand beside the walker, at
+read from the final layout of run top-16, from which the hand-off LEF is
+written. The ``ptw_`` pins stand beside the walker, at
 the height and on the layer of the walker pins behind them, and ``xlt_`` and
 ``cpl_`` below them beside the east region. ``axi_clk_en`` sits on the south
 edge below the east region, near the AXI block and its clock gate, and not
@@ -144,8 +145,10 @@ Scan
   internal reset inactive, and ``scan_en`` = 1 shifts. Shift runs at 200 MHz.
 * Each chain holds at most 1,000 flops. The scan flops have only an
   inverting output, so a chain inverts every stage.
-* Every chain has its own pair of ports on the south edge, placed nearest its
-  flops:
+* Every chain has its own pair of ports on the south edge, placed nearest,
+  by route, to its partition pins or flops: chains 0 to 7 at x 118.3 to
+  119.7 um (the east end of the west strip), 8 to 15 at x 290.3 to 291.7 um
+  (the middle channel), 16 to 19 below the east region (run top-16):
 
 =================  ===========  ===============
 chains             ports        logic
@@ -159,7 +162,7 @@ chains             ports        logic
 =================  ===========  ===============
 
 The project's own scan shift simulation passed through all 32 chains on the
-final netlist of run top-12.
+final netlist of run top-16.
 
 Power
 -----

@@ -10,7 +10,7 @@ headers, registers and order rules are in the interface description.
 Every figure below names its source. Layout figures come from the A0 layouts
 of runs slice-8, walker-9 and top-12 unless they name a later run; the
 comparison of the partitions' views with flat timing is from run
-handoff-2, on the layouts of runs slice-11, walker-14 and top-14 (the
+handoff-3, on the layouts of runs slice-11, walker-14 and top-16 (the
 top's outline there is 573.91 x 257.04 um). SRAM and register-file timing rests on typical-only views with a 10%
 derate, so every timing figure is an estimate in that respect.
 
@@ -288,44 +288,46 @@ input side ends at the partition's input pins in the view and at its edge
 registers when flat, and the output side starts at its output pins. A
 partition's figure is the worst of its copies.
 
-The figures are from run handoff-2 (``make handoff-a0`` and
+The figures are from run handoff-3 (``make handoff-a0`` and
 ``make model-vs-flat-a0``), on the A0 layouts of runs slice-11, walker-14
-and top-14. The difference is flat minus view, so a negative one means that
+and top-16. The difference is flat minus view, so a negative one means that
 the view reads better than the layout.
 
 ===========  =======  ====  =====  =========  =========  ==========
 partition    corner   side  check  view (ps)  flat (ps)  difference
 ===========  =======  ====  =====  =========  =========  ==========
-rmu_slice    SS       in    setup  44.6       -7.5       -52.1
-rmu_slice    SS       in    hold   84.0       70.8       -13.2
-rmu_slice    SS       out   setup  16.7       14.3       -2.4
-rmu_slice    SS       out   hold   44.5       32.4       -12.1
-rmu_walker   SS       in    setup  56.1       18.4       -37.7
-rmu_walker   SS       in    hold   52.5       38.3       -14.2
-rmu_walker   SS       out   setup  147.1      144.2      -2.9
-rmu_walker   SS       out   hold   62.2       49.3       -12.9
-rmu_slice    TT       in    setup  130.2      84.8       -45.4
-rmu_slice    TT       in    hold   53.2       43.5       -9.7
-rmu_slice    TT       out   setup  136.3      133.5      -2.8
-rmu_slice    TT       out   hold   23.4       15.0       -8.4
-rmu_walker   TT       in    setup  193.6      168.0      -25.6
-rmu_walker   TT       in    hold   26.1       14.7       -11.4
-rmu_walker   TT       out   setup  232.6      229.3      -3.3
-rmu_walker   TT       out   hold   37.2       28.1       -9.1
-rmu_slice    FF       in    setup  179.6      138.9      -40.7
-rmu_slice    FF       in    hold   34.2       26.4       -7.8
-rmu_slice    FF       out   setup  201.2      199.7      -1.5
-rmu_slice    FF       out   hold   10.8       4.9        -5.9
-rmu_walker   FF       in    setup  272.0      252.1      -19.9
-rmu_walker   FF       in    hold   9.6        -1.6       -11.2
-rmu_walker   FF       out   setup  276.3      274.2      -2.1
-rmu_walker   FF       out   hold   23.4       16.7       -6.7
+rmu_slice    SS       in    setup  -20.4      -43.8      -23.4
+rmu_slice    SS       in    hold   60.2       50.0       -10.2
+rmu_slice    SS       out   setup  25.6       26.9       +1.3
+rmu_slice    SS       out   hold   43.5       31.0       -12.5
+rmu_walker   SS       in    setup  53.1       11.4       -41.7
+rmu_walker   SS       in    hold   47.5       38.4       -9.1
+rmu_walker   SS       out   setup  131.3      132.0      +0.7
+rmu_walker   SS       out   hold   53.9       41.5       -12.4
+rmu_slice    TT       in    setup  101.7      84.0       -17.7
+rmu_slice    TT       in    hold   39.1       31.6       -7.5
+rmu_slice    TT       out   setup  147.9      149.0      +1.1
+rmu_slice    TT       out   hold   23.8       15.2       -8.6
+rmu_walker   TT       in    setup  193.7      164.3      -29.4
+rmu_walker   TT       in    hold   24.4       14.0       -10.4
+rmu_walker   TT       out   setup  225.6      226.3      +0.7
+rmu_walker   TT       out   hold   34.7       25.7       -9.0
+rmu_slice    FF       in    setup  167.5      154.7      -12.8
+rmu_slice    FF       in    hold   26.6       20.3       -6.3
+rmu_slice    FF       out   setup  216.9      215.9      -1.0
+rmu_slice    FF       out   hold   15.1       9.2        -5.9
+rmu_walker   FF       in    setup  270.4      249.6      -20.8
+rmu_walker   FF       in    hold   7.3        -2.2       -9.5
+rmu_walker   FF       out   setup  278.8      277.6      -1.2
+rmu_walker   FF       out   hold   22.6       16.0       -6.6
 ===========  =======  ====  =====  =========  =========  ==========
 
-The view reads better than the layout in all 24 cases, by up to 52.1 ps of
-input setup (slice at SS), 14.2 ps of input hold, 12.9 ps of output hold
-and 3.3 ps of output setup (differences of each partition's worst figures; run handoff-1 on
-the earlier layouts: 43.6, 17.8, 12.6 and 3.5 ps). The causes below were
+The view reads better than the layout in 20 of the 24 cases, by up to
+41.7 ps of input setup (walker at SS), 10.4 ps of input hold and 12.5 ps
+of output hold; output setup reads 0.7 to 1.3 ps better flat than in the
+view at SS and TT (differences of each partition's worst figures; run
+handoff-2 on the layouts of slice-11, walker-14 and top-14: the view better
+in all 24, by up to 52.1, 14.2, 12.9 and 3.3 ps). The causes below were
 found in run handoff-1, each shown by a path of that run, and were not
 traced again on the new layouts:
 

@@ -62,3 +62,4 @@ b0-7,rmu_walker,B0 round to GDS and signoff (walker-14),"+37.1 (signoff, SS)",,"
 b0-8,rmu_slice,"B0 round to GDS and signoff (slice-11), current B0 scripts","+26.4 (signoff, SS)",,"+1.3 (signoff, FF, 10 ps uncertainty)",n/a,"0 (router, 6 passes); signoff drc pass",,16155,,,,,,"132 of 16,155 instances changed (0.82%: 129 added, 3 resized), as in b0-2; worst data slew 67.7 ps; SIGNOFF PASS rmu_slice_b0"
 flat-4,rmu_top,"flat timing (slice-11, walker-14, top-16)","-43.8 (func, SS, u_slice2 scan input flop)",,"-2.2 (func, FF, inside the walker)",n/a,,,,,,,,,"one SPEF joined across the partition edges, 2,733 nets joined, 0 loaded nets without parasitics; top own hold +2.8 ps"
 top-16,rmu_top,"flow to GDS and signoff (slice-11, walker-14)","-20.8 (signoff, SS; 2 endpoints, u_slice2/scan_in[2])",,"+2.8 (signoff, FF)",0 (first route and after repair),"0 (router, 8 passes, 90.4 min at 12 cores; ECO 6 passes); signoff drc pass",9363.1,57788,56.5,5,293,5.3,,"SIGNOFF OPEN: setup and 34 slew pins over 90 ps (scan output, irq and AXI ports) listed; IR 1.41%/1.45%, port skew 47.2 ps, power 275.4 mW; west slices scan ports in the west strip, channel mouths for the clock port buffer only"
+handoff-3,rmu_top,"hand-off A0 and partition views against flat timing (slice-11, walker-14, top-16)",,,,n/a,,,,,,,,,"36 files present; 24 comparisons, largest difference 41.7 ps (walker input setup at SS), view better in 20"

@@ -63,3 +63,4 @@ b0-8,rmu_slice,"B0 round to GDS and signoff (slice-11), current B0 scripts","+26
 flat-4,rmu_top,"flat timing (slice-11, walker-14, top-16)","-43.8 (func, SS, u_slice2 scan input flop)",,"-2.2 (func, FF, inside the walker)",n/a,,,,,,,,,"one SPEF joined across the partition edges, 2,733 nets joined, 0 loaded nets without parasitics; top own hold +2.8 ps"
 top-16,rmu_top,"flow to GDS and signoff (slice-11, walker-14)","-20.8 (signoff, SS; 2 endpoints, u_slice2/scan_in[2])",,"+2.8 (signoff, FF)",0 (first route and after repair),"0 (router, 8 passes, 90.4 min at 12 cores; ECO 6 passes); signoff drc pass",9363.1,57788,56.5,5,293,5.3,,"SIGNOFF OPEN: setup and 34 slew pins over 90 ps (scan output, irq and AXI ports) listed; IR 1.41%/1.45%, port skew 47.2 ps, power 275.4 mW; west slices scan ports in the west strip, channel mouths for the clock port buffer only"
 handoff-3,rmu_top,"hand-off A0 and partition views against flat timing (slice-11, walker-14, top-16)",,,,n/a,,,,,,,,,"36 files present; 24 comparisons, largest difference 41.7 ps (walker input setup at SS), view better in 20"
+channel-probe-1,rmu_top,design probe on the final layout of top-16 (placement parasitics),"-106.7 before, +49.6 after at the u_slice2/3 scan inputs (estimates)",,,n/a,,,,,,,,,124 stacked chain buffers of the middle channel scan nets removed and the nets rebuffered with 40; scan_out port slew still 249 ps with no buffer in the channel

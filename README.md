@@ -28,8 +28,10 @@ slices' scan ports in the west strip and the clock port's buffer in the
 channel's mouth. The cause of both remaining misses is the same: no
 buffer may stand in the channels, so repair buffers on the nets that run
 through a channel are pushed to its end and stacked, and the port nets run
-the 100 um of channel alone; the fix (buffers along those nets in the
-channels) is not yet built. The own clock-slew check also misses (68.2 ps
+the 100 um of channel alone; rebuilding the stacked buffers of the east
+slices' scan nets turned -106.7 ps into +49.6 ps on placement estimates
+(probe channel-probe-1), and the scan output ports still need buffers
+inside the channel. That fix is not yet built. The own clock-slew check also misses (68.2 ps
 at SS on one buffer that slew repair put on a clock net). B0: the slice
 (run b0-2, reproduced by run b0-8) and the walker (run b0-7) are signed
 off (SIGNOFF PASS; hold +1.3 and +2.2 ps at 10 ps uncertainty, worst data

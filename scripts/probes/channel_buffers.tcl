@@ -2,9 +2,10 @@
 # Asks what the east slices' scan nets, whose ports stand in the middle
 # channel, would read if their buffers could stand in the channel: the
 # buffers of each chain net between its port and its partition pin are
-# removed, repair_design buffers the nets again, and legalisation runs
-# without the top's channel hook, so that the new buffers may stay in the
-# channel. Both readings use placement parasitics, so they compare the two
+# removed, repair_design and repair_timing buffer the nets again, and the
+# channel blockages are removed before legalisation, so that the top's
+# channel hook (channels.tcl) moves cells out of the partitions only and
+# the new buffers may stay in the channel. Both readings use placement parasitics, so they compare the two
 # states with each other, not with signoff (probe channel-probe-1).
 #
 #   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/rmu_top/config.mk WORK_HOME=build/flow/rmu_top \

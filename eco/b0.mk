@@ -7,6 +7,9 @@
 A0_FLOW ?= build/flow
 B0_WORK ?= build/b0
 B0_THREADS ?= 4
+# The top's round routes again on twelve cores, as its A0 routing stage:
+# the partitions' rounds are done by then.
+B0_THREADS_rmu_top := 12
 B0_LEVELS := rmu_slice rmu_walker rmu_top
 
 # Margins of the ECO round: data slew in percent below the 70 ps limit, setup
@@ -57,7 +60,7 @@ b0_top_files = $(if $(b0_blocks_$(1)), \
   ADDITIONAL_GDS='$(foreach block,$(b0_blocks_$(1)),$(abspath $(call b0_results,$(block)))/6_final.gds)')
 
 b0_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(CURDIR)/$(B0_WORK)/$(1) FLOW_VARIANT=b0 NUM_CORES=$(B0_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  WORK_HOME=$(CURDIR)/$(B0_WORK)/$(1) FLOW_VARIANT=b0 NUM_CORES=$(or $(B0_THREADS_$(1)),$(B0_THREADS)) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   RMU_SDC=$(CURDIR)/eco/constraints/$(1)/timing.sdc $(call b0_top_files,$(1))
 
 # The GDS repair of a level that merges partitions, on the B0 partitions

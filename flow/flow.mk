@@ -52,6 +52,22 @@ flow_route_files_rmu_top := flow/rmu_top/route/pre_global_route.tcl flow/rmu_top
 flow_route_args_rmu_top := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/rmu_top/route/pre_global_route.tcl \
   PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/rmu_top/route/allow_overflow.tcl NUM_CORES=12
 
+# Levels whose routed database goes through a closure ECO before the final
+# stage (flow/LEVEL/eco/closure_eco.tcl): at the top, repeaters inside the
+# channels on the scan nets that run through them and on the data nets
+# that the extraction reads over the slew target, clock buffers upsized,
+# setup and hold repaired (run top-17). It runs on twelve cores, as the
+# route stage, since it routes again.
+FLOW_CLOSURE_ECO := rmu_top
+flow_closure = $(filter $(1),$(FLOW_CLOSURE_ECO))
+flow_closure_args := RMU_CLOSURE_SPACING=50 RMU_CLOSURE_BUFFER=BUFx4_ASAP7_75t_L RMU_CLOSURE_PORT_BUFFER=BUFx12f_ASAP7_75t_L \
+  RMU_ECO_SLEW_MARGIN=10 \
+  RMU_ECO_CLOCK_SLEW=56 RMU_ECO_SETUP_MARGIN=10 RMU_ECO_HOLD_MARGIN=5 NUM_CORES=12
+# The final stage of such a level starts from the ECO's database in place
+# of the routing stage's (the flow's fill step only copies it).
+flow_finish = $(if $(call flow_closure,$(1)),cp $(call flow_results,$(1))/5_4_closure.odb $(call flow_results,$(1))/6_1_fill.odb && \
+  $(call flow_orfs,$(1)) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed,$(call flow_orfs,$(1)) do-finish)
+
 # The GDS repair of a level that merges partitions (flow/LEVEL/gds_unique.py)
 FLOW_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 flow_gds_sources = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
@@ -59,7 +75,7 @@ flow_gds_sources = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7
 flow_gds_unique = $(if $(wildcard flow/$(1)/gds_unique.py), && $(FLOW_KLAYOUT_PYTHON) flow/$(1)/gds_unique.py \
   $(call flow_results,$(1))/6_1_merged.gds $(call flow_results,$(1))/6_final.gds $(call flow_gds_sources,$(1)))
 
-.PHONY: flow $(foreach level,$(LEVELS),flow-$(level) $(foreach stage,synth floorplan place report cts route final image abstract early,flow-$(level)-$(stage)))
+.PHONY: flow $(foreach level,$(LEVELS),flow-$(level) $(foreach stage,synth floorplan place report cts route eco final image abstract early,flow-$(level)-$(stage)))
 
 flow: $(foreach level,$(LEVELS),flow-$(level))
 
@@ -105,13 +121,21 @@ flow-$(1)-route: flow-$(1)-cts
 	  --inputs $(FLOW_WORK)/$(1)/cts.stamp $(call flow_common,$(1)) $(wildcard flow/scripts/*route*.tcl) $(if $(call flow_eco,$(1)),flow/scripts/post_routing_eco.tcl flow/scripts/eco_extract.tcl flow/scripts/slew_extracted.tcl) $(flow_route_files_$(1)) \
 	  -- $(call flow_orfs,$(1)) do-route $(call flow_eco,$(1)) $(flow_route_args_$(1))
 
+# Closure ECO on the routed database, at the levels in FLOW_CLOSURE_ECO
+flow-$(1)-eco: flow-$(1)-route
+	$(if $(call flow_closure,$(1)),$(call flow_stage,$(1),eco) --results $(call flow_results,$(1))/5_4_closure.odb \
+	  --inputs $(FLOW_WORK)/$(1)/route.stamp $(call flow_common,$(1)) $(wildcard flow/$(1)/eco/*.tcl) flow/$(1)/channels.tcl \
+	    flow/scripts/eco_extract.tcl \
+	  -- $(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco/closure_eco.tcl RUN_LOG_NAME_STEM=5_4_closure \
+	    $(flow_closure_args),@true)
+
 # Final database, netlist, DEF and GDS. At a level that merges partitions
 # (gds_unique.py in its folder), the merged GDS is repaired afterwards.
-flow-$(1)-final: flow-$(1)-route
+flow-$(1)-final: flow-$(1)-eco
 	$(call flow_stage,$(1),final) \
 	  --results $(foreach file,6_final.odb 6_final.v 6_final.def 6_final.gds,$(call flow_results,$(1))/$(file)) \
-	  --inputs $(FLOW_WORK)/$(1)/route.stamp $(call flow_common,$(1)) $(wildcard flow/scripts/final*.tcl) $(wildcard flow/$(1)/gds_unique.py) \
-	  -- sh -c "$(call flow_orfs,$(1)) do-finish && $(call flow_orfs,$(1)) do-gds$(call flow_gds_unique,$(1))"
+	  --inputs $(FLOW_WORK)/$(1)/$(if $(call flow_closure,$(1)),eco,route).stamp $(call flow_common,$(1)) $(wildcard flow/scripts/final*.tcl) $(wildcard flow/$(1)/gds_unique.py) \
+	  -- sh -c "$(call flow_finish,$(1)) && $(call flow_orfs,$(1)) do-gds$(call flow_gds_unique,$(1))"
 
 # Picture of the routed level
 flow-$(1)-image: flow-$(1)-final

@@ -1,0 +1,575 @@
+# CLOSURE ECO ON THE ROUTED TOP
+# Legalisation keeps cells out of the channels (channels.tcl), so repair
+# buffers on the scan nets through them stacked at the channel's end. Here
+# the channel blockages are lifted for one legalisation, and those nets get
+# repeaters placed inside the channels.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# EXTRACTION
+# What is over its limit is read on the extraction; the nets that the stage
+# changes are then estimated from placement (see PARASITICS).
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set ::env(RMU_ECO_DB) $::env(RESULTS_DIR)/5_route.odb
+set ::env(RMU_ECO_SPEF) $::env(RESULTS_DIR)/5_4_closure_before.spef
+exec openroad -no_init -exit -threads 1 $::env(RMU_FLOW_DIR)/scripts/eco_extract.tcl >& $::env(LOG_DIR)/5_4_closure_extract.log
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $::env(RMU_ECO_SPEF)
+}
+
+proc closure_report {when} {
+  foreach scene [sta::scenes] {
+    puts [format "CLOSURE %s, %s: setup %.1f ps, hold %.1f ps" $when $scene \
+      [worst_slack -scene $scene -max] [worst_slack -scene $scene -min]]
+  }
+}
+closure_report before
+
+proc is_clock_net {net} {
+  set loads [sta::net_load_pins $net]
+  return [expr {[llength $loads] && [sta::is_clock [lindex $loads 0]]}]
+}
+
+# Worst slew at the loads of a net (pins and output ports)
+# (output ports are found through the database: get_ports -of_objects with
+# a direction filter stopped the session with a segmentation fault)
+proc net_worst_slew {net} {
+  set worst 0.0
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set dbnet [$::block findNet [get_full_name $net]]
+  if {$dbnet ne "NULL"} {
+    foreach bterm [$dbnet getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend loads [get_ports [$bterm getName]] }
+    }
+  }
+  foreach pin $loads {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+set target_ps [expr {90.0 * (100 - $::env(RMU_ECO_SLEW_MARGIN)) / 100}]
+set target [sta::time_sta_ui [expr {$target_ps * 1e-12}]]
+set over_before 0
+foreach net [get_nets *] {
+  if {[is_clock_net $net]} continue
+  if {[net_worst_slew $net] > $target} { incr over_before }
+}
+puts [format "CLOSURE before: %d data nets over %.1f ps" $over_before $target_ps]
+
+# CHANNELS
+# The channel blockages (macros.tcl) give the channels' x ranges and the
+# spine between the south and north blockages of each channel.
+set channels {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft]]
+}
+# The south blockages end below the die's middle, the north ones begin
+# above it.
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set spine_low 0
+set spine_high 0
+foreach item $channels {
+  lassign $item x0 y0 x1 y1
+  if {$y1 <= $middle} { set spine_low [expr {max($spine_low, $y1)}] }
+  if {$y0 >= $middle && (!$spine_high || $y0 < $spine_high)} { set spine_high $y0 }
+}
+if {!$spine_low || !$spine_high || $spine_low >= $spine_high} {
+  utl::error FLW 960 "No spine found between the channel blockages."
+}
+puts [format "CLOSURE: %d channel blockages, spine from %.2f to %.2f um" [llength $channels] \
+  [expr {$spine_low / double($dbu)}] [expr {$spine_high / double($dbu)}]]
+
+# A port in a channel: its x within a blockage's x range
+proc channel_of {x} {
+  foreach item $::channels {
+    lassign $item x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1} { return [list $x0 $x1] }
+  }
+  return ""
+}
+
+proc bterm_xy {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# Single-fanout buffers of a port's net, from the port towards the partition
+proc chain_buffers {bterm} {
+  set net [$bterm getNet]
+  set found {}
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  for {set step 0} {$step < 40} {incr step} {
+    set next ""
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {$input && [$iterm isInputSignal]} { set next $iterm; incr count }
+      if {!$input && [$iterm isOutputSignal]} { set next $iterm; incr count }
+    }
+    if {$count != 1} break
+    set inst [$next getInst]
+    if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]]} break
+    lappend found [$inst getName]
+    set net [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+  }
+  return $found
+}
+
+# Whether a port's chain of buffers ends at a partition pin alone: the top's
+# own chains end at a register whose output also drives its logic, and keep
+# their buffers.
+proc chain_ends_at_partition {bterm buffers} {
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  if {![llength $buffers]} {
+    set net [$bterm getNet]
+    set others [$net getITerms]
+  } else {
+    set last [$::block findInst [lindex $buffers end]]
+    set net [[$last findITerm [expr {$input ? "Y" : "A"}]] getNet]
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $last} { lappend others $iterm }
+    }
+  }
+  return [expr {[llength $others] == 1 && [[[[lindex $others 0] getInst] getMaster] isBlock]}]
+}
+
+# Path from a port in a channel to another point (dbu): up or down the
+# channel to the spine, along the spine, and to the point
+# (along the channel's middle, and at least 4 um inside the spine, since
+# legalisation moves a cell within 2 um of a partition out to its north or
+# south: placed in line with ports at the channel's edge, 62 repeaters were
+# moved so in a first start of this stage)
+proc channel_path {port other} {
+  lassign $port px py
+  lassign $other ox oy
+  lassign [channel_of $px] x0 x1
+  set cx [expr {($x0 + $x1) / 2}]
+  set sy [expr {min(max($oy, $::spine_low + 4 * $::dbu), $::spine_high - 4 * $::dbu)}]
+  return [list [list $px $py] [list $cx $py] [list $cx $sy] [list $ox $sy] [list $ox $oy]]
+}
+
+# Repeaters on a net along a path of points (dbu), driver end first: one
+# every RMU_CLOSURE_SPACING um, and one at the path's last point where
+# 'last' is set (beside an output port). insert_buffer -net puts the new
+# buffer in front of the net's loads, so the points go from the driver on.
+set spacing [expr {$::env(RMU_CLOSURE_SPACING) * $dbu}]
+set repeaters 0
+proc path_points {path with_last} {
+  set length 0
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  set tail [expr {$with_last ? 3.0 * $::dbu : 0}]
+  set count [expr {int(ceil(($length - $tail) / double($::spacing))) - 1}]
+  set marks {}
+  if {$count > 0} {
+    set step [expr {($length - $tail) / double($count + 1)}]
+    for {set k 1} {$k <= $count} {incr k} { lappend marks [expr {$k * $step}] }
+  }
+  if {$with_last} { lappend marks [expr {$length - $tail}] }
+  set points {}
+  foreach mark $marks {
+    set walked 0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+      set leg [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+      if {$walked + $leg >= $mark && $leg > 0} {
+        set f [expr {($mark - $walked) / double($leg)}]
+        lappend points [list [expr {[lindex $a 0] + $f * ([lindex $b 0] - [lindex $a 0])}] \
+                             [expr {[lindex $a 1] + $f * ([lindex $b 1] - [lindex $a 1])}]]
+        break
+      }
+      set walked [expr {$walked + $leg}]
+    }
+  }
+  return $points
+}
+proc add_repeaters {net_name path with_last why} {
+  set points [path_points $path $with_last]
+  foreach point $points {
+    incr ::repeaters
+    lassign $point x y
+    # The buffer beside an output port drives the port's load: a stronger one
+    set cell $::env(RMU_CLOSURE_BUFFER)
+    if {$with_last && $point eq [lindex $points end]} { set cell $::env(RMU_CLOSURE_PORT_BUFFER) }
+    insert_buffer -buffer_cell $cell -net [get_nets $net_name] \
+      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -buffer_name closure_buffer_$::repeaters -net_name closure_net_$::repeaters
+    puts [format "CLOSURE repeater %d on %s (%s) at (%.1f, %.1f)" $::repeaters $net_name $why \
+      [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+  }
+}
+
+# Partitions with legalisation's 2 um halo (channels.tcl)
+set partitions {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend partitions [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 2 * $dbu}] \
+    [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
+}
+
+# 1. SCAN PORTS IN THE CHANNELS
+set channel_ports {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  lassign [bterm_xy $bterm] x y
+  if {[channel_of $x] eq ""} continue
+  set buffers [chain_buffers $bterm]
+  if {![chain_ends_at_partition $bterm $buffers]} {
+    puts "CLOSURE: [$bterm getName] keeps its [llength $buffers] buffers (its chain ends at the top's own logic)"
+    continue
+  }
+  lappend channel_ports $bterm
+}
+set removed {}
+foreach bterm $channel_ports {
+  set removed [concat $removed [chain_buffers $bterm]]
+}
+# Every net of these chains, which the next step leaves alone
+set chain_nets [dict create]
+foreach bterm $channel_ports { dict set chain_nets [[$bterm getNet] getName] 1 }
+foreach name $removed {
+  foreach pin {A Y} { dict set chain_nets [[[$block findInst $name] findITerm $pin] getNet] getName] 1 }
+}
+
+puts "CLOSURE: [llength $channel_ports] scan ports in the channels, [llength $removed] buffers on their nets"
+# 2. DATA NETS OVER THE SLEW TARGET ON THE EXTRACTION
+# Read on the extraction before any change; the repeaters go in later.
+set over {}
+foreach net [get_nets *] {
+  set name [get_full_name $net]
+  if {[dict exists $chain_nets $name]} continue
+  set dbnet [$block findNet $name]
+  if {$dbnet eq "NULL" || [$dbnet isSpecial] || [$dbnet getSigType] ne "SIGNAL"} continue
+  if {[is_clock_net $net]} continue
+  set worst [net_worst_slew $net]
+  if {$worst > $target} { lappend over [list $name $worst] }
+}
+# INCREMENTAL GLOBAL ROUTING
+# Started before any change, so that every changed net gets new guides.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# 3. CLOCK SLEW
+# A clock buffer is upsized, keeping its threshold voltage, while a pin of
+# the net that it drives reads over the limit; three rounds at most.
+set limit [sta::time_sta_ui [expr {$::env(RMU_ECO_CLOCK_SLEW) * 1e-12}]]
+set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set upsized {}
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  foreach inst [get_cells -filter "ref_name =~ BUFx*"] {
+    set input [get_pins -of_objects $inst -filter "direction == input"]
+    if {![llength [get_property $input clocks]]} continue
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    if {![llength $net]} continue
+    set worst 0
+    set where ""
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+        set where [get_full_name $pin]
+      }
+    }
+    if {$worst <= $limit} continue
+    set master [get_property $inst ref_name]
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size suffix]} continue
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} continue
+    set bigger [lindex $sizes [expr {$index + 1}]]$suffix
+    puts [format "CLOSURE clock, round %d: %s at %.1f ps, %s from %s to %s" $round $where $worst \
+      [get_full_name $inst] $master $bigger]
+    replace_cell $inst $bigger
+    lappend upsized [get_full_name $inst]
+    incr changed
+  }
+  if {!$changed} break
+}
+set upsized [lsort -unique $upsized]
+# A clock pin still over the limit behind a buffer of the largest size gets
+# a buffer of its own half-way along the wire to it.
+set clock_buffers 0
+foreach inst [get_cells -filter "ref_name =~ BUFx24*"] {
+  set input [get_pins -of_objects $inst -filter "direction == input"]
+  if {![llength [get_property $input clocks]]} continue
+  set out [get_pins -of_objects $inst -filter "direction == output"]
+  set net [get_nets -quiet -of_objects $out]
+  if {![llength $net]} continue
+  lassign [iterm_xy [$block findITerm [get_full_name $out]]] dx dy
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $limit} continue
+    lassign [iterm_xy [$block findITerm [get_full_name $pin]]] lx ly
+    incr clock_buffers
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin -buffer_name closure_clock_buffer_$clock_buffers \
+      -net_name closure_clock_net_$clock_buffers \
+      -location [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]]
+    puts [format "CLOSURE clock: %s at %.1f ps behind %s gets closure_clock_buffer_%d half-way" \
+      [get_full_name $pin] $slew [get_full_name $inst] $clock_buffers]
+  }
+}
+
+# 1. (continued) The chain buffers are taken out through the database, their
+# loads joined to their input nets: remove_buffers under incremental global
+# routing stopped on these nets (GRT-0703, no routing segment at a pin
+# position).
+foreach name $removed {
+  set inst [$block findInst $name]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+  }
+  set ports [$out_net getBTerms]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads { $iterm disconnect; $iterm connect $in_net }
+  foreach bterm $ports { $bterm disconnect; $bterm connect $in_net }
+  if {![llength [$out_net getITerms]] && ![llength [$out_net getBTerms]]} {
+    odb::dbNet_destroy $out_net
+  }
+}
+# PARASITICS
+# Cells are taken out through the database only before placement estimates
+# are made: with the estimates in force, such changes left them
+# inconsistent (EST-0104), as in the probe channel-probe-1. The extraction
+# is then read again over the estimates, so that the nets that the next
+# steps change are estimated from placement and every other net keeps its
+# extraction. With estimates alone, hold repair found 944 endpoints under
+# its 5 ps margin at FF, where the extraction reads five.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $::env(RMU_ECO_SPEF)
+}
+
+# 1. (continued) Repeaters on the channel scan nets
+set channel_nets {}
+foreach bterm $channel_ports {
+  set net [$bterm getNet]
+  lappend channel_nets [$net getName]
+  lassign [bterm_xy $bterm] px py
+  set far ""
+  foreach iterm [$net getITerms] { set far [iterm_xy $iterm] }
+  if {$far eq "" || [llength [$net getITerms]] != 1} {
+    utl::error FLW 962 "Scan port [$bterm getName] does not reach one pin after its buffers are removed."
+  }
+  set path [channel_path [list $px $py] $far]
+  if {[$bterm getIoType] eq "INPUT"} {
+    add_repeaters [$net getName] $path 0 "scan input in a channel"
+  } else {
+    add_repeaters [$net getName] [lreverse $path] 1 "scan output in a channel"
+  }
+}
+
+foreach item $over {
+  lassign $item name worst
+  set dbnet [$block findNet $name]
+  if {$dbnet eq "NULL"} continue
+  set driver {}
+  set sinks {}
+  set port ""
+  foreach iterm [$dbnet getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [iterm_xy $iterm] } else { lappend sinks [iterm_xy $iterm] }
+  }
+  foreach bterm [$dbnet getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set driver [bterm_xy $bterm] } else { lappend sinks [bterm_xy $bterm]; set port $bterm }
+  }
+  if {![llength $driver] || ![llength $sinks]} continue
+  if {$port ne "" && [llength $sinks] == 1} {
+    set end [bterm_xy $port]
+    set last 1
+    # A port's buffer over a partition stands just outside it, towards the
+    # driver, since legalisation moves a cell off a partition to its north
+    # or south only.
+    lassign $end ex ey
+    foreach box $partitions {
+      lassign $box x0 y0 x1 y1
+      if {$ex < $x0 || $ex > $x1 || $ey < $y0 - 4 * $dbu || $ey > $y1 + 4 * $dbu} continue
+      if {[lindex $driver 1] < $y0} {
+        set end [list $ex [expr {$y0 - $dbu}]]
+      } elseif {[lindex $driver 1] > $y1} {
+        set end [list $ex [expr {$y1 + $dbu}]]
+      }
+    }
+  } else {
+    set sx 0; set sy 0
+    foreach sink $sinks { set sx [expr {$sx + [lindex $sink 0]}]; set sy [expr {$sy + [lindex $sink 1]}] }
+    set end [list [expr {$sx / double([llength $sinks])}] [expr {$sy / double([llength $sinks])}]]
+    set last 0
+  }
+  set path [list $driver $end]
+  # A net with a port in a channel runs along the channel and the spine.
+  foreach bterm [$dbnet getBTerms] {
+    lassign [bterm_xy $bterm] bx by
+    if {[channel_of $bx] eq ""} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      set path [channel_path $driver $end]
+    } else {
+      set path [lreverse [channel_path $end $driver]]
+    }
+  }
+  set before_count $::repeaters
+  add_repeaters $name $path $last [format "%.1f ps" $worst]
+  # A short net over the target still gets one buffer half-way.
+  if {$::repeaters == $before_count} {
+    set mid [list [expr {([lindex $driver 0] + [lindex $end 0]) / 2.0}] [expr {([lindex $driver 1] + [lindex $end 1]) / 2.0}]]
+    add_repeaters $name [list $driver $mid $end] 1 [format "%.1f ps, half-way" $worst]
+  }
+}
+puts "CLOSURE: [llength $over] data nets over [format %.1f $target_ps] ps on the extraction, $repeaters repeaters in all"
+
+# 4. SETUP AND HOLD
+repair_timing -setup -setup_margin $::env(RMU_ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(RMU_ECO_HOLD_MARGIN) -verbose
+closure_report "after the repairs (changed nets estimated)"
+
+# PLACEMENT
+# The channel blockages are lifted, cells over the partitions are moved out
+# (channels.tcl, which then knows no channel and no port pocket), and only
+# new and resized cells move.
+set locked {}
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr touched
+  }
+}
+puts "CLOSURE: $touched new or resized cells ([llength $removed] removed), $repeaters repeaters, [llength $upsized] clock buffers upsized"
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+unset -nocomplain ::env(RMU_PORT_POCKET)
+source $::env(RMU_FLOW_DIR)/rmu_top/channels.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+foreach item $channels {
+  lassign $item x0 y0 x1 y1 soft
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  if {$soft} { $blockage setSoft }
+}
+set in_channels 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach item $channels {
+    lassign $item x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { incr in_channels; break }
+  }
+}
+puts "CLOSURE: $in_channels new cells stand in the channels"
+
+# CHANGED NETS
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    dict set nets [$net getName] $net
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set nets [$net getName] $net
+  }
+}
+puts "CLOSURE: [dict size $nets] changed nets"
+write_db $::env(RESULTS_DIR)/5_4_closure_placed.odb
+
+# ROUTING
+# Every net is routed again from its guides. With the wires of the changed
+# nets alone destroyed, the router stopped with DRT-1231 (a pin without
+# access point) on a register pin that the stage had not touched, in its
+# first or second pass, three times running, each time on another pin.
+global_route -end_incremental
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_closure_drc.rpt -output_maze $::env(RESULTS_DIR)/5_4_closure_maze.log \
+  -or_seed 1 -verbose 1]
+# DRT-1231 (a pin without access point) can stop the router on nets that
+# were not touched: the nets of the cells whose pins its messages name lose
+# their wires too, and the router runs again, four times at most (as in the
+# B0 round, eco/b0_eco.tcl, which clears the named pin's net alone). In the
+# first start of this stage it named a scan flop's SE pin in the egress
+# queue, whose name the database keeps with its backslashes.
+proc closure_detailed_route {arguments} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$arguments} message]
+  set text [utl::teeStringEnd]
+  return [list $failed $message $text]
+}
+for {set round 0} {1} {incr round} {
+  lassign [closure_detailed_route $route_args] failed message text
+  if {!$failed} break
+  if {![string match "*DRT-1231*" $message] || $round >= 4} {
+    error $message
+  }
+  set cleared 0
+  foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    # The database keeps escaped names with their backslashes, or not.
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "CLOSURE: DRT-1231 names $name, which has no net"
+      continue
+    }
+    # Every signal net of the pin's cell loses its wires.
+    foreach other [[$iterm getInst] getITerms] {
+      set net [$other getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$net getWire] ne "NULL"} {
+        puts "CLOSURE: [$net getName] loses its wires after DRT-1231 on $name"
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  if {!$cleared} {
+    error "CLOSURE: DRT-1231 names no net with wires to clear"
+  }
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/5_4_closure.odb

@@ -904,9 +904,17 @@ themselves, as in run top-14. That is not enough either (run top-16):
 repair buffers on the nets through a channel are pushed to its north end
 and stack there, 14 buffers on the worst scan input (setup -20.8 ps at
 SS), and the scan output nets in the channels run 100 um from a buffer at
-the north end to their ports (up to 227 ps of slew). Buffers are to stand
-in the channels along the nets that run through them; the own channel
-check already counts only logic there.
+the north end to their ports (up to 227 ps of slew). We therefore let
+buffers stand in the channels on the nets that run along them, in a
+closure ECO on the routed top (``flow/rmu_top/eco/closure_eco.tcl``, run
+top-17): the stacked buffers of the east slices' 16 scan nets are taken
+out, and each net gets a repeater every 50 um along the channel's middle
+and the spine, with a stronger buffer beside each output port. A 50 um
+segment on M2 has about 2.3 kohm and 9.2 fF (the platform's layer values),
+so the wire adds about 19 ps (0.9 RC) to the buffer's own slew, well
+inside the 81 ps repair target; the 100 um from the channel's end to a
+port with its 10 fF load read 130 to 227 ps. The channels stay free of
+logic, and the channel check measures their width only.
 
 The top's pins follow the data flow. ``req_`` ports are on the west edge.
 Each ``ptw_`` port sits on the east edge at the height and on the layer of

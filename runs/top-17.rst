@@ -1,0 +1,118 @@
+top-17: the closure ECO on the routed top of run top-16
+========================================================
+
+``make flow-rmu_top-final``, which now runs a closure ECO stage
+(``flow/rmu_top/eco/closure_eco.tcl``, ``make flow-rmu_top-eco``) between
+the routing stage and the final stage. Every stage before it is run
+top-16's, unchanged (synthesis to routing up to date); the stage starts
+from top-16's routed database ``5_route.odb``.
+
+Cause
+-----
+
+Both misses of run top-16 (setup -20.8 ps at SS on the east slices' scan
+inputs, 34 data pins over 90 ps at SS) come from the channel blockages.
+Every legalisation moves cells out of the channels (``channels.tcl``), so
+the repair buffers on the scan nets from the ports in the middle channel
+were pushed to the channel's north end and stacked there (up to 14 on one
+net, probe channel-probe-1), and the routing ECO's half-way slew buffers
+on the scan output nets, placed inside the channel, were moved out of it
+again (``FLW-0917 42 cells moved`` in the routing stage). The AXI read and
+response ports and ``irq`` sit about 50 um from their drivers with a
+10 fF load and no buffer beside them. One clock-tree pin, ``wire47731/A``,
+read 68.2 ps at SS: a slew-repair buffer on a clock net, whose driver
+(``BUFx12f``) is not in the routing ECO's upsizing list.
+
+What the stage does
+-------------------
+
+On its own extraction of ``5_route.odb``, read for each corner:
+
+* the single-fanout buffers of the 16 scan port nets whose chains run
+  from a port in a channel to a partition pin (124 buffers) are taken out,
+  and each net gets ``BUFx4`` repeaters every 50 um along the channel's
+  middle and the spine, with a ``BUFx12f`` 3 um from each output port;
+  the top's own chains in the channels (22 to 28) end at registers that
+  also drive logic and keep their buffers;
+* the other data nets that the extraction reads over 81 ps (90 ps less
+  10%) get repeaters on the line from their driver to their loads, a
+  ``BUFx12f`` beside an output port among them;
+* clock buffers whose net reads over 56 ps are upsized within their
+  threshold voltage, and a pin still over behind a ``BUFx24`` gets a
+  buffer half-way along its wire;
+* setup and hold are repaired to 10 ps and 5 ps; the changed nets are
+  estimated from placement, every other net keeps the extraction;
+* the channel blockages are lifted for one legalisation (cells over the
+  partitions are still moved out) and laid again, and every net is routed
+  again from its guides, the changed nets' guides new.
+
+.. code-block:: text
+
+   CLOSURE before, slow: setup -36.3 ps, hold 20.6 ps
+   CLOSURE before, fast: setup 154.9 ps, hold 2.8 ps
+   CLOSURE before, typical: setup 87.1 ps, hold 10.7 ps
+   CLOSURE before: 37 data nets over 81.0 ps
+   CLOSURE: 16 scan ports in the channels, 124 buffers on their nets
+   CLOSURE clock, round 1: wire47731/A at 68.2 ps, load_slew47732 from BUFx12f_ASAP7_75t_SL to BUFx16f_ASAP7_75t_SL
+   CLOSURE clock, round 2: wire47731/A at 66.3 ps, load_slew47732 from BUFx16f_ASAP7_75t_SL to BUFx24_ASAP7_75t_SL
+   CLOSURE clock: wire47731/A at 64.8 ps behind load_slew47732 gets closure_clock_buffer_1 half-way
+   CLOSURE: 24 data nets over 81.0 ps on the extraction, 100 repeaters in all
+   [INFO RSZ-0051] Resized 59 instances: 31 up, 0 up match, 0 down, 28 VT      (setup, 46 endpoints under 10 ps)
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   CLOSURE after the repairs (changed nets estimated), slow: setup 11.0 ps, hold 20.6 ps
+   CLOSURE after the repairs (changed nets estimated), fast: setup 177.3 ps, hold 5.1 ps
+   CLOSURE: 135 new or resized cells (124 removed), 100 repeaters, 2 clock buffers upsized
+   [INFO FLW-0917] 5 cells moved out of the channels and partitions.
+   CLOSURE: 34 new cells stand in the channels
+   CLOSURE: 198 changed nets
+
+Routing
+-------
+
+Every net was routed again from its guides, on twelve cores: violations
+after each pass 25,318, 4,752, 3,891, 153, 24, 12, 12 (run top-16's full
+routing: 25,086, 4,696, 3,936, 214, 29, 2, 2, 0), then stubborn-tile
+passes.
+
+Starts that failed
+------------------
+
+Eight starts of the stage stopped before this one, and are not figures:
+
+* ``get_ports -of_objects`` with a direction filter ended the session with
+  a segmentation fault (ports are now read through the database);
+* ``remove_buffers`` under incremental global routing stopped with
+  GRT-0703, no routing segment at a pin position (the buffers are now
+  taken out through the database);
+* with placement estimates made before that removal, ``insert_buffer``
+  stopped with EST-0104, an inconsistent parasitics state (the estimates
+  now follow the removal);
+* the repeaters stood in line with ports at the channel's edge, within
+  legalisation's 2 um partition halo, and 62 of them were moved out of the
+  channel (they now follow the channel's middle);
+* with the wires of the changed nets alone destroyed, the router stopped
+  with DRT-1231 (a pin without access point) on register pins that the
+  stage had not touched: in its first pass on an egress queue flop's SE
+  pin, whose name the database keeps with its backslashes (the stage now
+  finds such names), and after the nets of that cell lost their wires, in
+  the second pass on an ingress flop's D pin and then on another egress
+  flop's D pin, each attempt about 35 minutes on twelve cores (violations
+  after the passes: 2,111 and 1,316; then 2,863 and so on). The stage now
+  routes every net again from its guides.
+
+A trial of the edits on placement estimates alone, stopped before routing,
+found 944 endpoints under the 5 ps hold margin at FF where the extraction
+reads five, so the extraction is read again over the estimates and only
+the changed nets are estimated.
+
+Result
+------
+
+None yet. The stage's routing was still in its stubborn-tile passes with
+12 violations when the session ended, and the run was stopped there, so
+the stage wrote no database and the top has no final layout, signoff run
+or own-check figures from it. The figures above are the stage's own
+readings before routing; those after its repairs judge the changed nets
+on placement estimates. Next: run the stage again (about 2.5 hours on
+twelve cores, most of it routing), then ``make flow-rmu_top-final`` and the
+top's signoff.

@@ -31,8 +31,16 @@ through a channel are pushed to its end and stacked, and the port nets run
 the 100 um of channel alone; rebuilding the stacked buffers of the east
 slices' scan nets turned -106.7 ps into +49.6 ps on placement estimates
 (probe channel-probe-1), and the scan output ports still need buffers
-inside the channel. That fix is not yet built. The own clock-slew check also misses (68.2 ps
-at SS on one buffer that slew repair put on a clock net). B0: the slice
+inside the channel. The fix is now a closure ECO stage on the routed top
+(`make flow-rmu_top-eco`, run top-17): on top-16's routed database it
+replaced the 124 stacked buffers of those 16 scan nets with repeaters every
+50 um inside the channels and the spine, put repeaters on the 24 other data
+nets over 81 ps on the extraction, split the clock net behind `wire47731`,
+and read setup +11.0 ps and hold +5.1 ps after its repairs, with the
+changed nets estimated. Its routing had not converged when the session
+ended, so the top has no signed-off layout from it yet. The own clock-slew
+check also misses on top-16 (68.2 ps at SS on one buffer that slew repair
+put on a clock net). B0: the slice
 (run b0-2, reproduced by run b0-8) and the walker (run b0-7) are signed
 off (SIGNOFF PASS; hold +1.3 and +2.2 ps at 10 ps uncertainty, worst data
 slew 67.7 and 69.7 ps, 0.82% and 0.75% of instances changed). The top's
@@ -100,6 +108,7 @@ also needs Debian's `rumur`.
 | `make -f scripts/targets/targets.mk check-gate-sim` | the bench on the top's final netlist in the project's own Verilator build, for investigations of the gate simulation |
 | `make -f scripts/targets/targets.mk port-skew LEVEL=...` | clock arrival at a level's port registers by mode and corner, for the run records (signoff's clock check judges it) |
 | `make -f scripts/targets/targets.mk margins LEVEL=...` | the ECO margin counts of a final layout (endpoints under 5 ps of hold slack, data nets at 70 to 90 ps), for the run records |
+| `make flow-rmu_top-eco` | the closure ECO on the routed top (`flow/rmu_top/eco/closure_eco.tcl`): repeaters inside the channels on the scan nets that run through them, repeaters on data nets over the slew target, clock buffers upsized, setup and hold repaired; the top's final stage starts from it (run top-17) |
 | `make flow FLOW_ROUTE_ECO='...'` | the levels whose routing ends with the ECO in the router's session (`flow/scripts/post_routing_eco.tcl`): every level by default (the top from run top-15) |
 
 `build/` holds every result and is rebuilt from the committed files.

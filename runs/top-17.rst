@@ -72,7 +72,8 @@ Routing
 Every net was routed again from its guides, on twelve cores: violations
 after each pass 25,318, 4,752, 3,891, 153, 24, 12, 12 (run top-16's full
 routing: 25,086, 4,696, 3,936, 214, 29, 2, 2, 0), then stubborn-tile
-passes.
+passes: after one, of about 27 minutes, 0 violations. The stage took
+127.4 minutes in all, about 105 of them in detailed routing.
 
 Starts that failed
 ------------------
@@ -108,11 +109,9 @@ the changed nets are estimated.
 Result
 ------
 
-None yet. The stage's routing was still in its stubborn-tile passes with
-12 violations when the session ended, and the run was stopped there, so
-the stage wrote no database and the top has no final layout, signoff run
-or own-check figures from it. The figures above are the stage's own
-readings before routing; those after its repairs judge the changed nets
-on placement estimates. Next: run the stage again (about 2.5 hours on
-twelve cores, most of it routing), then ``make flow-rmu_top-final`` and the
-top's signoff.
+The stage wrote its routed database, and ``make flow-rmu_top-final`` ran
+the final stage from it at the session's end. The top's signoff on this
+layout, the own checks, the picture and the hand-off were not run in the
+session, so the top's verdict stays that of run top-16. The figures above
+are the stage's own readings before routing; those after its repairs
+judge the changed nets on placement estimates.

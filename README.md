@@ -37,8 +37,9 @@ replaced the 124 stacked buffers of those 16 scan nets with repeaters every
 50 um inside the channels and the spine, put repeaters on the 24 other data
 nets over 81 ps on the extraction, split the clock net behind `wire47731`,
 and read setup +11.0 ps and hold +5.1 ps after its repairs, with the
-changed nets estimated. Its routing had not converged when the session
-ended, so the top has no signed-off layout from it yet. The own clock-slew
+changed nets estimated. It routed every net again to 0 violations
+(127.4 minutes on twelve cores). The top's signoff on that layout has not
+been run yet, so its verdict stays run top-16's. The own clock-slew
 check also misses on top-16 (68.2 ps at SS on one buffer that slew repair
 put on a clock net). B0: the slice
 (run b0-2, reproduced by run b0-8) and the walker (run b0-7) are signed

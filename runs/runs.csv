@@ -64,4 +64,4 @@ flat-4,rmu_top,"flat timing (slice-11, walker-14, top-16)","-43.8 (func, SS, u_s
 top-16,rmu_top,"flow to GDS and signoff (slice-11, walker-14)","-20.8 (signoff, SS; 2 endpoints, u_slice2/scan_in[2])",,"+2.8 (signoff, FF)",0 (first route and after repair),"0 (router, 8 passes, 90.4 min at 12 cores; ECO 6 passes); signoff drc pass",9363.1,57788,56.5,5,293,5.3,,"SIGNOFF OPEN: setup and 34 slew pins over 90 ps (scan output, irq and AXI ports) listed; IR 1.41%/1.45%, port skew 47.2 ps, power 275.4 mW; west slices scan ports in the west strip, channel mouths for the clock port buffer only"
 handoff-3,rmu_top,"hand-off A0 and partition views against flat timing (slice-11, walker-14, top-16)",,,,n/a,,,,,,,,,"36 files present; 24 comparisons, largest difference 41.7 ps (walker input setup at SS), view better in 20"
 channel-probe-1,rmu_top,design probe on the final layout of top-16 (placement parasitics),"-106.7 before, +49.6 after at the u_slice2/3 scan inputs (estimates)",,,n/a,,,,,,,,,124 stacked chain buffers of the middle channel scan nets removed and the nets rebuffered with 40; scan_out port slew still 249 ps with no buffer in the channel
-top-17,rmu_top,"closure ECO on the routed database of top-16 (flow-rmu_top-eco), 127.4 min; final stage run; signoff not run","+11.0 after its repairs (SS, changed nets estimated; -36.3 before, extraction)",,+5.1 after its repairs (FF; +2.8 before),n/a,"router: 25318, 4752, 3891, 153, 24, 12, 12, then 0 after one stubborn-tile pass (every net routed again from its guides)",,,,,,,,"124 stacked chain buffers of 16 channel scan nets replaced by repeaters every 50 um in the channels (34 new cells in the channels), 100 repeaters in all, 2 clock buffers upsized and one clock buffer added; eight earlier starts stopped (segfault, GRT-0703, EST-0104, channel halo, DRT-1231 three times)"
+top-17,rmu_top,"closure ECO on the routed database of top-16 (flow-rmu_top-eco), 127.4 min; final stage; signoff --only slack,electrical","+14.8 (signoff slack check alone, SS; -20.8 in top-16)",,"+4.2 (signoff slack check alone, FF)",n/a,"router: 25318, 4752, 3891, 153, 24, 12, 12, then 0 after one stubborn-tile pass (every net routed again from its guides)",,,,,,,,"partial signoff: slack met (only the stale pending row failed, removed), 10 slew pins over 90 ps at SS (worst scan_out[23] 190.3 ps, top chain ports in the middle channel); 124 stacked chain buffers of 16 channel scan nets replaced by repeaters every 50 um (34 new cells in the channels), 100 repeaters in all, 2 clock buffers upsized and one added; eight earlier starts stopped (segfault, GRT-0703, EST-0104, channel halo, DRT-1231 three times); full signoff not run"

@@ -110,8 +110,34 @@ Result
 ------
 
 The stage wrote its routed database, and ``make flow-rmu_top-final`` ran
-the final stage from it at the session's end. The top's signoff on this
-layout, the own checks, the picture and the hand-off were not run in the
-session, so the top's verdict stays that of run top-16. The figures above
-are the stage's own readings before routing; those after its repairs
-judge the changed nets on placement estimates.
+the final stage from it (8.4 minutes). On the final layout,
+``signoff run signoff/rmu_top.toml --only slack,electrical -j 12`` (a
+partial run, no sign-off) read:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed, 139 s
+           fail pending/setup/*: nothing fails under the pending row rmu_top:slack:setup/*: remove the row
+   OPEN  electrical   7 of 13 items passed, 138 s
+           fail slew/func/SS: 10 pins over; worst scan_out[23] 0.1903 ns (at most 0.09), scan_out[25] 0.1444 ns
+   figures: period_ns=1 setup_slack_ns=0.014774 hold_slack_ns=0.004183
+
+=====================  =============  ==================
+signoff item           top-16         top-17 (partial)
+=====================  =============  ==================
+setup WNS              -20.8 ps       +14.8 ps
+hold WNS               +2.8 ps        +4.2 ps
+slew pins over, SS     34             10
+worst data slew, SS    227 ps         190.3 ps
+=====================  =============  ==================
+
+The setup miss is gone, and its pending row was removed. The slew pins
+left are the output ports of the top's own scan chains in the middle
+channel (``scan_out[23]``, ``scan_out[25]`` worst; the full list was not
+read): their chains end at a register that also drives logic, so the
+stage kept their buffers, and the port nets still run the blocked channel
+from a buffer at its north end. The next change gives those port nets
+repeaters along the channel from their last buffer. The top's full
+signoff, the own checks (clock slew among them) and the hand-off were not
+run on this layout in the session; the committed picture
+(``doc/images/rmu_top_final.png``) is of it.

@@ -38,8 +38,13 @@ replaced the 124 stacked buffers of those 16 scan nets with repeaters every
 nets over 81 ps on the extraction, split the clock net behind `wire47731`,
 and read setup +11.0 ps and hold +5.1 ps after its repairs, with the
 changed nets estimated. It routed every net again to 0 violations
-(127.4 minutes on twelve cores). The top's signoff on that layout has not
-been run yet, so its verdict stays run top-16's. The own clock-slew
+(127.4 minutes on twelve cores). On its final layout, signoff's slack and
+electrical checks alone (a partial run, no sign-off) read setup +14.8 ps
+and hold +4.2 ps, every slack item met, and 10 data pins over 90 ps at SS
+(worst `scan_out[23]` 190.3 ps), the output ports of the top's own scan
+chains in the middle channel, whose buffers the stage left alone. The
+top's full signoff on that layout has not been run, so its verdict stays
+run top-16's. The own clock-slew
 check also misses on top-16 (68.2 ps at SS on one buffer that slew repair
 put on a clock net). B0: the slice
 (run b0-2, reproduced by run b0-8) and the walker (run b0-7) are signed

@@ -1,7 +1,7 @@
 top-17: the closure ECO on the routed top of run top-16
 ========================================================
 
-``make flow-rmu_top-final``, which now runs a closure ECO stage
+``make flow-rmu_top-final`` at commit a9ec26f (the stage script as run), which now runs a closure ECO stage
 (``flow/rmu_top/eco/closure_eco.tcl``, ``make flow-rmu_top-eco``) between
 the routing stage and the final stage. Every stage before it is run
 top-16's, unchanged (synthesis to routing up to date); the stage starts
@@ -44,7 +44,9 @@ On its own extraction of ``5_route.odb``, read for each corner:
   estimated from placement, every other net keeps the extraction;
 * the channel blockages are lifted for one legalisation (cells over the
   partitions are still moved out) and laid again, and every net is routed
-  again from its guides, the changed nets' guides new.
+  again from its guides, the changed nets' guides new. With every wire
+  destroyed first, the stage's DRT-1231 retry can clear nothing and would
+  stop with its own error; it did not fire in this run.
 
 .. code-block:: text
 

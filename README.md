@@ -32,7 +32,7 @@ the 100 um of channel alone; rebuilding the stacked buffers of the east
 slices' scan nets turned -106.7 ps into +49.6 ps on placement estimates
 (probe channel-probe-1), and the scan output ports still need buffers
 inside the channel. The fix is now a closure ECO stage on the routed top
-(`make flow-rmu_top-eco`, run top-17): on top-16's routed database it
+(`make flow-rmu_top-eco`, run top-17 at commit a9ec26f): on top-16's routed database it
 replaced the 124 stacked buffers of those 16 scan nets with repeaters every
 50 um inside the channels and the spine, put repeaters on the 24 other data
 nets over 81 ps on the extraction, split the clock net behind `wire47731`,

@@ -916,6 +916,25 @@ inside the 81 ps repair target; the 100 um from the channel's end to a
 port with its 10 fF load read 130 to 227 ps. The channels stay free of
 logic, and the channel check measures their width only.
 
+Run top-17 left ten pins over 90 ps at SS, which a probe of its final
+layout on signoff's extraction traced to three faults of the stage.
+``insert_buffer -net`` puts the new buffer right behind the net's driver
+and leaves the net's name on the loads' side, except where a port drives
+the net, whose name stays with the port: each scan input net, given its
+repeaters on the net by that name, got them in reverse order, and the
+repeater 36 um from the port drove the partition pin 255 um away
+(116.6 ps). The top's own scan chains (22 to 28), which keep their
+buffers, still ran their port nets along the blocked channel, and the
+output buffer of ``scan_out[22]`` to ``[25]``, whose ports stand inside
+u_slice1's 2 um halo, was put at the partition's north edge (up to
+190 ps). Repeaters on ``irq`` and ``scan_out[0]``, on straight lines over
+the walker and u_slice1, were moved up to 100 um by legalisation. The
+stage now puts each repeater on the net that the last one drives, gives
+every other port net in a channel that runs further than 50 um its
+repeaters whatever the extraction reads, and runs a port net whose
+straight line crosses a partition along a column 4 um off the
+partition's side and along the spine (run top-18).
+
 The top's pins follow the data flow. ``req_`` ports are on the west edge.
 Each ``ptw_`` port sits on the east edge at the height and on the layer of
 the walker pin that it feeds, since no horizontal layer of the top crosses

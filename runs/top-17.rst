@@ -143,3 +143,48 @@ repeaters along the channel from their last buffer. The top's full
 signoff, the own checks (clock slew among them) and the hand-off were not
 run on this layout in the session; the committed picture
 (``doc/images/rmu_top_final.png``) is of it.
+
+The ten pins, read afterwards
+-----------------------------
+
+Read in the next session by a probe (an ORFS ``run`` session on top-17's
+``6_final.odb`` with signoff's ``SS.spef`` of the partial run, every data
+pin over 85 ps listed with its net, driver and places; not a check):
+
+.. code-block:: text
+
+   186.8 ps scan_out[23]          net scan_out_buffered_23  driver closure_buffer_99 (BUFx12f) at (282.7, 103.5), port at (279.9, 0)
+   142.3 ps scan_out[25]          net scan_out_buffered_25  driver closure_buffer_93 (BUFx12f) at (283.7, 103.5)
+   140.5 ps scan_out[24]          net scan_out_buffered_24  driver closure_buffer_100 (BUFx12f) at (283.6, 103.0)
+   132.6 ps wire54772/A           net scan_in[24]           driver port scan_in[24] at (280.7, 0), load at (282.8, 102.5)
+   117.9 ps scan_out[22]          net scan_out_buffered_22  driver closure_buffer_98 (BUFx12f) at (283.6, 103.3)
+   116.6 ps u_slice2/scan_in[2]   net closure_net_1         driver closure_buffer_1 at (286.1, 36.3), pin at (370.9, 206.3)
+   109.2 ps closure_buffer_85/A   net closure_net_85        driver closure_buffer_84 at (556.7, 154.3), load at (559.7, 254.5) (irq)
+   107.9 ps closure_buffer_3/A    net scan_in[10]           driver port scan_in[10] at (291.8, 0), load at (287.4, 121.4)
+   104.5 ps closure_buffer_20/A   net scan_in[9]            driver port scan_in[9] at (291.1, 0), load at (286.7, 121.4)
+    90.3 ps scan_out[0]           net scan_out[0]           driver closure_buffer_96 (BUFx12f) at (119.8, 103.5), port at (119.1, 0)
+
+(Buffer names are shortened: the database appends a number to each.)
+Three faults of the stage, each seen in these lines:
+
+- ``insert_buffer -net`` puts the buffer right behind the net's driver and
+  leaves the net's name with the loads, except where a port drives the
+  net: then the name stays with the port. The stage inserted each
+  repeater on the net by its name, so the scan input nets got theirs in
+  reverse order: the port drives the repeater farthest along (121 um up
+  the channel), and the one nearest the port drives the partition pin
+  255 um away. A test in a session on the same database showed both
+  cases (a port-driven net keeps its name on the driver's side, an
+  internal net on the loads' side).
+- The ports of ``scan_out[22]`` to ``[25]`` (x 279.9 to 280.2 um) stand in
+  the middle channel but inside u_slice1's 2 um legalisation halo, so the
+  stage's rule for a port over a partition moved their output buffer to
+  the partition's north edge, the channel's north end, and the port net
+  ran the 100 um alone. ``scan_in[24]`` (and the other inputs of chains 22
+  to 28) had no repeaters, since the extraction of top-16 read them under
+  81 ps.
+- The repeaters of ``irq`` and ``scan_out[0]`` were placed on the straight
+  line from driver to port, over the walker and u_slice1; legalisation
+  moved them out to the partitions' edges, up to 100 um.
+
+The fixes are in run top-18.

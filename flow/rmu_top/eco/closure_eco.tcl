@@ -170,14 +170,23 @@ proc channel_path {port other} {
 # Repeaters on a net along a path of points (dbu), driver end first: one
 # every RMU_CLOSURE_SPACING um, and one at the path's last point where
 # 'last' is set (beside an output port). insert_buffer -net puts the new
-# buffer in front of the net's loads, so the points go from the driver on.
+# buffer right behind the net's driver, so each next repeater goes on the
+# net that the last one drives. (The name of a net that a port drives stays
+# with the port: in run top-17, where each repeater went on the net by its
+# name, the scan input nets got theirs in reverse order, the one nearest the
+# port driving the partition pin 255 um away.)
 set spacing [expr {$::env(RMU_CLOSURE_SPACING) * $dbu}]
 set repeaters 0
-proc path_points {path with_last} {
+set intended [dict create]
+proc path_length {path} {
   set length 0
   foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
     set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
   }
+  return $length
+}
+proc path_points {path with_last} {
+  set length [path_length $path]
   set tail [expr {$with_last ? 3.0 * $::dbu : 0}]
   set count [expr {int(ceil(($length - $tail) / double($::spacing))) - 1}]
   set marks {}
@@ -210,11 +219,13 @@ proc add_repeaters {net_name path with_last why} {
     # The buffer beside an output port drives the port's load: a stronger one
     set cell $::env(RMU_CLOSURE_BUFFER)
     if {$with_last && $point eq [lindex $points end]} { set cell $::env(RMU_CLOSURE_PORT_BUFFER) }
-    insert_buffer -buffer_cell $cell -net [get_nets $net_name] \
+    set inst [insert_buffer -buffer_cell $cell -net [get_nets $net_name] \
       -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
-      -buffer_name closure_buffer_$::repeaters -net_name closure_net_$::repeaters
+      -buffer_name closure_buffer_$::repeaters -net_name closure_net_$::repeaters]
     puts [format "CLOSURE repeater %d on %s (%s) at (%.1f, %.1f)" $::repeaters $net_name $why \
       [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+    dict set ::intended [get_full_name $inst] $point
+    set net_name [[[[$::block findInst [get_full_name $inst]] findITerm Y] getNet] getName]
   }
 }
 
@@ -227,8 +238,68 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
 }
 
+# Path from a port to another point (dbu) where the straight line between
+# them crosses a partition: along a column 4 um off the partition's nearer
+# side, then along the spine. In run top-17, the repeaters of two such
+# straight lines (irq over the walker, scan_out[0] over u_slice1) were moved
+# out of the partitions by legalisation, up to 100 um.
+proc strip_path {port other} {
+  lassign $port px py
+  lassign $other ox oy
+  foreach box $::partitions {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - 2 * $::dbu}]
+    set x1 [expr {$x1 + 2 * $::dbu}]
+    if {$px < $x0 || $px > $x1 || max($py, $oy) < $y0 || min($py, $oy) > $y1} continue
+    set cx [expr {$px - $x0 < $x1 - $px ? $x0 : $x1}]
+    set sy [expr {min(max($oy, $::spine_low + 4 * $::dbu), $::spine_high - 4 * $::dbu)}]
+    return [list [list $px $py] [list $cx $py] [list $cx $sy] [list $ox $sy] [list $ox $oy]]
+  }
+  return [list $port $other]
+}
+
+# Whether a path of points (dbu) runs over a partition or macro
+proc crosses_partition {path} {
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set sx0 [expr {min([lindex $a 0], [lindex $b 0])}]
+    set sx1 [expr {max([lindex $a 0], [lindex $b 0])}]
+    set sy0 [expr {min([lindex $a 1], [lindex $b 1])}]
+    set sy1 [expr {max([lindex $a 1], [lindex $b 1])}]
+    foreach box $::partitions {
+      lassign $box x0 y0 x1 y1
+      # (the boxes without legalisation's halo)
+      if {$sx1 > $x0 + 2 * $::dbu && $sx0 < $x1 - 2 * $::dbu && $sy1 > $y0 + 2 * $::dbu && $sy0 < $y1 - 2 * $::dbu} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Path from a port to another point (dbu): from a port in a channel along
+# the channel and the spine, unless the other point lies outside the
+# channel and is reached along the channel's mouth without crossing a
+# partition (in a first trial of this stage, the first buffers of the
+# top's own scan chains in the east channel, 12 um east of its mouth, got
+# paths 220 um long by way of the spine); from any other port along a
+# strip and the spine where the straight line crosses a partition.
+proc port_path {port other} {
+  lassign $port px py
+  lassign $other ox oy
+  set channel [channel_of $px]
+  if {$channel eq ""} {
+    return [strip_path $port $other]
+  }
+  set direct [list $port [list $ox $py] $other]
+  if {[channel_of $ox] ne $channel && ![crosses_partition $direct]} {
+    return $direct
+  }
+  return [channel_path $port $other]
+}
+
 # 1. SCAN PORTS IN THE CHANNELS
 set channel_ports {}
+set removed {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_(in|out)\[} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
   lassign [bterm_xy $bterm] x y
@@ -239,10 +310,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   lappend channel_ports $bterm
-}
-set removed {}
-foreach bterm $channel_ports {
-  set removed [concat $removed [chain_buffers $bterm]]
+  set removed [concat $removed $buffers]
 }
 # Every net of these chains, which the next step leaves alone
 set chain_nets [dict create]
@@ -262,7 +330,31 @@ foreach net [get_nets *] {
   if {$dbnet eq "NULL" || [$dbnet isSpecial] || [$dbnet getSigType] ne "SIGNAL"} continue
   if {[is_clock_net $net]} continue
   set worst [net_worst_slew $net]
-  if {$worst > $target} { lappend over [list $name $worst] }
+  if {$worst > $target} {
+    lappend over [list $name [format "%.1f ps" $worst]]
+    dict set chain_nets $name 1
+  }
+}
+# The other nets of ports in the channels (the top's own scan chains, whose
+# chains keep their buffers, and test_mode) run the blocked channel from the
+# port to their one pin, whatever the extraction reads now: run top-17 read
+# scan_out[23] at 190 ps after the rerouting. Each that runs further than
+# the spacing gets repeaters.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set dbnet [$bterm getNet]
+  if {$dbnet eq "NULL" || [$dbnet isSpecial] || [$dbnet getSigType] ne "SIGNAL"} continue
+  set name [$dbnet getName]
+  if {[dict exists $chain_nets $name]} continue
+  lassign [bterm_xy $bterm] bx by
+  if {[channel_of $bx] eq ""} continue
+  if {[llength [$dbnet getITerms]] != 1 || [llength [$dbnet getBTerms]] != 1} continue
+  if {[is_clock_net [get_nets $name]]} continue
+  set other [iterm_xy [lindex [$dbnet getITerms] 0]]
+  if {[path_length [port_path [list $bx $by] $other]] <= $spacing} continue
+  lappend over [list $name "port in a channel"]
+  dict set chain_nets $name 1
+  incr port_nets
 }
 # INCREMENTAL GLOBAL ROUTING
 # Started before any change, so that every changed net gets new guides.
@@ -375,7 +467,7 @@ foreach bterm $channel_ports {
   if {$far eq "" || [llength [$net getITerms]] != 1} {
     utl::error FLW 962 "Scan port [$bterm getName] does not reach one pin after its buffers are removed."
   }
-  set path [channel_path [list $px $py] $far]
+  set path [port_path [list $px $py] $far]
   if {[$bterm getIoType] eq "INPUT"} {
     add_repeaters [$net getName] $path 0 "scan input in a channel"
   } else {
@@ -384,7 +476,7 @@ foreach bterm $channel_ports {
 }
 
 foreach item $over {
-  lassign $item name worst
+  lassign $item name why
   set dbnet [$block findNet $name]
   if {$dbnet eq "NULL"} continue
   set driver {}
@@ -400,19 +492,6 @@ foreach item $over {
   if {$port ne "" && [llength $sinks] == 1} {
     set end [bterm_xy $port]
     set last 1
-    # A port's buffer over a partition stands just outside it, towards the
-    # driver, since legalisation moves a cell off a partition to its north
-    # or south only.
-    lassign $end ex ey
-    foreach box $partitions {
-      lassign $box x0 y0 x1 y1
-      if {$ex < $x0 || $ex > $x1 || $ey < $y0 - 4 * $dbu || $ey > $y1 + 4 * $dbu} continue
-      if {[lindex $driver 1] < $y0} {
-        set end [list $ex [expr {$y0 - $dbu}]]
-      } elseif {[lindex $driver 1] > $y1} {
-        set end [list $ex [expr {$y1 + $dbu}]]
-      }
-    }
   } else {
     set sx 0; set sy 0
     foreach sink $sinks { set sx [expr {$sx + [lindex $sink 0]}]; set sy [expr {$sy + [lindex $sink 1]}] }
@@ -420,25 +499,24 @@ foreach item $over {
     set last 0
   }
   set path [list $driver $end]
-  # A net with a port in a channel runs along the channel and the spine.
+  # A net with a port in a channel runs along the channel and the spine,
+  # one with a port beside a partition along a strip and the spine.
   foreach bterm [$dbnet getBTerms] {
-    lassign [bterm_xy $bterm] bx by
-    if {[channel_of $bx] eq ""} continue
     if {[$bterm getIoType] eq "INPUT"} {
-      set path [channel_path $driver $end]
+      set path [port_path $driver $end]
     } else {
-      set path [lreverse [channel_path $end $driver]]
+      set path [lreverse [port_path $end $driver]]
     }
   }
   set before_count $::repeaters
-  add_repeaters $name $path $last [format "%.1f ps" $worst]
+  add_repeaters $name $path $last $why
   # A short net over the target still gets one buffer half-way.
   if {$::repeaters == $before_count} {
     set mid [list [expr {([lindex $driver 0] + [lindex $end 0]) / 2.0}] [expr {([lindex $driver 1] + [lindex $end 1]) / 2.0}]]
-    add_repeaters $name [list $driver $mid $end] 1 [format "%.1f ps, half-way" $worst]
+    add_repeaters $name [list $driver $mid $end] 1 "$why, half-way"
   }
 }
-puts "CLOSURE: [llength $over] data nets over [format %.1f $target_ps] ps on the extraction, $repeaters repeaters in all"
+puts "CLOSURE: [expr {[llength $over] - $port_nets}] data nets over [format %.1f $target_ps] ps on the extraction and $port_nets other port nets in the channels, $repeaters repeaters in all"
 
 # 4. SETUP AND HOLD
 repair_timing -setup -setup_margin $::env(RMU_ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
@@ -476,6 +554,17 @@ foreach item $channels {
   set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
   if {$soft} { $blockage setSoft }
 }
+# Repeaters that legalisation moved more than 5 um from their point
+set moved 0
+dict for {name point} $intended {
+  set box [[$block findInst $name] getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - [lindex $point 0]) + abs(([$box yMin] + [$box yMax]) / 2.0 - [lindex $point 1])}]
+  if {$distance > 5 * $dbu} {
+    incr moved
+    puts [format "CLOSURE: %s moved %.1f um by legalisation" $name [expr {$distance / $dbu}]]
+  }
+}
+puts "CLOSURE: $moved of [dict size $intended] repeaters moved more than 5 um by legalisation"
 set in_channels 0
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} continue
@@ -489,24 +578,6 @@ foreach inst [$block getInsts] {
 }
 puts "CLOSURE: $in_channels new cells stand in the channels"
 
-# CHANGED NETS
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    dict set nets [$net getName] $net
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    dict set nets [$net getName] $net
-  }
-}
-puts "CLOSURE: [dict size $nets] changed nets"
 write_db $::env(RESULTS_DIR)/5_4_closure_placed.odb
 
 # ROUTING
@@ -515,58 +586,34 @@ write_db $::env(RESULTS_DIR)/5_4_closure_placed.odb
 # access point) on a register pin that the stage had not touched, in its
 # first or second pass, three times running, each time on another pin.
 global_route -end_incremental
+# RMU_CLOSURE_TRIAL=1 ends the stage here, with the edits legalised and
+# globally routed, to judge them before the detailed routing: the data nets
+# that read over the slew target on global-route estimates are listed.
+if {[env_var_equals RMU_CLOSURE_TRIAL 1]} {
+  estimate_parasitics -global_routing
+  set trial 0
+  foreach net [get_nets *] {
+    if {[is_clock_net $net]} continue
+    set worst [net_worst_slew $net]
+    if {$worst > $target} {
+      incr trial
+      puts [format "CLOSURE trial: %s %.1f ps on global-route estimates" [get_full_name $net] $worst]
+    }
+  }
+  puts "CLOSURE trial: $trial data nets over [format %.1f $target_ps] ps"
+  closure_report "trial, global-route estimates"
+  report_checks -path_delay min -format end -group_path_count 10
+  report_checks -path_delay min -fields {slew cap} -digits 1
+  exit
+}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_closure_drc.rpt -output_maze $::env(RESULTS_DIR)/5_4_closure_maze.log \
-  -or_seed 1 -verbose 1]
-# DRT-1231 (a pin without access point) can stop the router on nets that
-# were not touched: the nets of the cells whose pins its messages name lose
-# their wires too, and the router runs again, four times at most (as in the
-# B0 round, eco/b0_eco.tcl, which clears the named pin's net alone). In the
-# first start of this stage it named a scan flop's SE pin in the egress
-# queue, whose name the database keeps with its backslashes.
-proc closure_detailed_route {arguments} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$arguments} message]
-  set text [utl::teeStringEnd]
-  return [list $failed $message $text]
-}
-for {set round 0} {1} {incr round} {
-  lassign [closure_detailed_route $route_args] failed message text
-  if {!$failed} break
-  if {![string match "*DRT-1231*" $message] || $round >= 4} {
-    error $message
-  }
-  set cleared 0
-  foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    # The database keeps escaped names with their backslashes, or not.
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $name]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      puts "CLOSURE: DRT-1231 names $name, which has no net"
-      continue
-    }
-    # Every signal net of the pin's cell loses its wires.
-    foreach other [[$iterm getInst] getITerms] {
-      set net [$other getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      if {[$net getWire] ne "NULL"} {
-        puts "CLOSURE: [$net getName] loses its wires after DRT-1231 on $name"
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  if {!$cleared} {
-    error "CLOSURE: DRT-1231 names no net with wires to clear"
-  }
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_closure_drc.rpt -output_maze $::env(RESULTS_DIR)/5_4_closure_maze.log \
+  -or_seed 1 -verbose 1
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)

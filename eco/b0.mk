@@ -36,6 +36,13 @@ B0_HOLD_MARGIN ?= 5
 # limit again, and the touch-up stage now gives such registers a faster
 # threshold voltage too.
 B0_REPAIR_DESIGN_rmu_walker := 0
+# The top takes the extraction's step alone as well: the final layout of
+# run top-17 has 316 data nets at 70 to 90 ps at SS and 5 endpoints under
+# 5 ps of hold slack at FF (make margins on signoff's extraction), and the
+# step gives each net over the target one buffer half-way, where
+# repair_design, buffering against estimated wires, read three times as
+# many nets in the walker; the top's routing takes about two hours.
+B0_REPAIR_DESIGN_rmu_top := 0
 B0_SLEW_MARGIN_rmu_walker := 0
 B0_HOLD_MARGIN_rmu_walker := 2
 

@@ -10,8 +10,9 @@ headers, registers and order rules are in the interface description.
 Every figure below names its source. Layout figures come from the A0 layouts
 of runs slice-8, walker-9 and top-12 unless they name a later run; the
 comparison of the partitions' views with flat timing is from run
-handoff-3, on the layouts of runs slice-11, walker-14 and top-16 (the
-top's outline there is 573.91 x 257.04 um). SRAM and register-file timing rests on typical-only views with a 10%
+handoff-4, on the layouts of runs slice-11, walker-14 and top-18 (the
+top's outline there is 573.91 x 257.04 um, as in top-16, whose floorplan
+and pins top-18 keeps). SRAM and register-file timing rests on typical-only views with a 10%
 derate, so every timing figure is an estimate in that respect.
 
 Outline and pins
@@ -162,7 +163,7 @@ chains             ports        logic
 =================  ===========  ===============
 
 The project's own scan shift simulation passed through all 32 chains on the
-final netlist of run top-16.
+final netlist of run top-18 (and of run top-16).
 
 Power
 -----
@@ -288,46 +289,48 @@ input side ends at the partition's input pins in the view and at its edge
 registers when flat, and the output side starts at its output pins. A
 partition's figure is the worst of its copies.
 
-The figures are from run handoff-3 (``make handoff-a0`` and
+The figures are from run handoff-4 (``make handoff-a0`` and
 ``make model-vs-flat-a0``), on the A0 layouts of runs slice-11, walker-14
-and top-16. The difference is flat minus view, so a negative one means that
+and top-18. The difference is flat minus view, so a negative one means that
 the view reads better than the layout.
 
 ===========  =======  ====  =====  =========  =========  ==========
 partition    corner   side  check  view (ps)  flat (ps)  difference
 ===========  =======  ====  =====  =========  =========  ==========
-rmu_slice    SS       in    setup  -20.4      -43.8      -23.4
-rmu_slice    SS       in    hold   60.2       50.0       -10.2
-rmu_slice    SS       out   setup  25.6       26.9       +1.3
-rmu_slice    SS       out   hold   43.5       31.0       -12.5
-rmu_walker   SS       in    setup  53.1       11.4       -41.7
-rmu_walker   SS       in    hold   47.5       38.4       -9.1
-rmu_walker   SS       out   setup  131.3      132.0      +0.7
-rmu_walker   SS       out   hold   53.9       41.5       -12.4
-rmu_slice    TT       in    setup  101.7      84.0       -17.7
-rmu_slice    TT       in    hold   39.1       31.6       -7.5
-rmu_slice    TT       out   setup  147.9      149.0      +1.1
-rmu_slice    TT       out   hold   23.8       15.2       -8.6
-rmu_walker   TT       in    setup  193.7      164.3      -29.4
-rmu_walker   TT       in    hold   24.4       14.0       -10.4
-rmu_walker   TT       out   setup  225.6      226.3      +0.7
-rmu_walker   TT       out   hold   34.7       25.7       -9.0
-rmu_slice    FF       in    setup  167.5      154.7      -12.8
-rmu_slice    FF       in    hold   26.6       20.3       -6.3
-rmu_slice    FF       out   setup  216.9      215.9      -1.0
-rmu_slice    FF       out   hold   15.1       9.2        -5.9
-rmu_walker   FF       in    setup  270.4      249.6      -20.8
-rmu_walker   FF       in    hold   7.3        -2.2       -9.5
-rmu_walker   FF       out   setup  278.8      277.6      -1.2
-rmu_walker   FF       out   hold   22.6       16.0       -6.6
+rmu_slice    SS       in    setup  67.9       43.4       -24.5
+rmu_slice    SS       in    hold   65.5       54.8       -10.7
+rmu_slice    SS       out   setup  0.5        0.6        +0.1
+rmu_slice    SS       out   hold   43.3       30.8       -12.5
+rmu_walker   SS       in    setup  55.2       14.3       -40.9
+rmu_walker   SS       in    hold   43.1       31.5       -11.6
+rmu_walker   SS       out   setup  126.3      126.1      -0.2
+rmu_walker   SS       out   hold   53.3       40.9       -12.4
+rmu_slice    TT       in    setup  177.7      159.7      -18.0
+rmu_slice    TT       in    hold   40.5       32.6       -7.9
+rmu_slice    TT       out   setup  127.0      126.3      -0.7
+rmu_slice    TT       out   hold   23.7       15.2       -8.5
+rmu_walker   TT       in    setup  193.9      165.6      -28.3
+rmu_walker   TT       in    hold   21.4       11.0       -10.4
+rmu_walker   TT       out   setup  225.5      224.8      -0.7
+rmu_walker   TT       out   hold   34.2       25.3       -8.9
+rmu_slice    FF       in    setup  239.9      225.8      -14.1
+rmu_slice    FF       in    hold   25.6       19.0       -6.6
+rmu_slice    FF       out   setup  200.4      199.2      -1.2
+rmu_slice    FF       out   hold   15.2       9.3        -5.9
+rmu_walker   FF       in    setup  271.0      250.0      -21.0
+rmu_walker   FF       in    hold   6.0        -3.2       -9.2
+rmu_walker   FF       out   setup  278.4      277.3      -1.1
+rmu_walker   FF       out   hold   22.4       15.9       -6.5
 ===========  =======  ====  =====  =========  =========  ==========
 
-The view reads better than the layout in 20 of the 24 cases, by up to
-41.7 ps of input setup (walker at SS), 10.4 ps of input hold and 12.5 ps
-of output hold; output setup reads 0.7 to 1.3 ps better flat than in the
-view at SS and TT (differences of each partition's worst figures; run
-handoff-2 on the layouts of slice-11, walker-14 and top-14: the view better
-in all 24, by up to 52.1, 14.2, 12.9 and 3.3 ps). The causes below were
+The view reads better than the layout in 23 of the 24 cases, by up to
+40.9 ps of input setup (walker at SS), 11.6 ps of input hold and 12.5 ps
+of output hold; output setup reads 0.1 ps better flat than in the view
+for the slice at SS (differences of each partition's worst figures; run
+handoff-3 on the layouts of slice-11, walker-14 and top-16: the view
+better in 20, by up to 41.7, 10.4 and 12.5 ps; run handoff-2 on top-14:
+better in all 24). The walker's input hold at FF reads -3.2 ps flat
+against +6.0 ps in its view: the walker's flat hold miss of run flat-5. The causes below were
 found in run handoff-1, each shown by a path of that run, and were not
 traced again on the new layouts:
 

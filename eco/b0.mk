@@ -43,6 +43,18 @@ B0_REPAIR_DESIGN_rmu_walker := 0
 # repair_design, buffering against estimated wires, read three times as
 # many nets in the walker; the top's routing takes about two hours.
 B0_REPAIR_DESIGN_rmu_top := 0
+# Its first start on run top-18's layout, at the default margins, found 620
+# data nets over 66.5 ps (300 over 70 ps) and 1,320 endpoints under the 5 ps
+# hold margin at FF (7 under 0), and changed 1,905 cells, over the 3% of
+# the top's instances (about 1,730), before its routing was stopped (run
+# b0-9). The hold margin is the partitions' allowance for flat timing,
+# which the top's own hold does not need (runs flat-4 and flat-5: the top's
+# hold passes flat as alone); 1 ps
+# covers the difference between the round's extraction and signoff's
+# (run top-17: +5.1 against +4.2 ps). The slew step aims 2% under 70 ps, and
+# the touch-up stage mends what routing leaves over 69 ps.
+B0_HOLD_MARGIN_rmu_top := 1
+B0_SLEW_MARGIN_rmu_top := 2
 B0_SLEW_MARGIN_rmu_walker := 0
 B0_HOLD_MARGIN_rmu_walker := 2
 

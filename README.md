@@ -12,45 +12,39 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 
 ![routed top](doc/images/rmu_top_final.png)
 
-**Status: not signed off at every level; RTL frozen.** The slice and the
-walker are signed off in A0: the slice (run slice-11, SIGNOFF PASS, 52.0%,
-die 15,753 um2, setup +26.3 ps, hold +3.0 ps) and the walker (run
-walker-14, SIGNOFF PASS, 53.3%, die 9,490 um2, setup +39.6 ps, hold
-+5.2 ps). The top's last signoff run is run top-16: SIGNOFF OPEN, with
-two misses, both listed in `signoff/pending`: setup at SS -20.8 ps on two
-partition scan inputs from scan ports in the middle channel, and 34 data
-pins over 90 ps at SS (scan output ports in the channels, `irq` and AXI
-read ports, up to 227 ps). Hold (+2.8 ps at FF), IR (1.41% VDD, 1.45%
-VSS), clocks, DRC, LVS and every other check pass there. Against run top-14
-(SIGNOFF FAIL: hold -6.0 ps, 90 slew pins, IR 4.16%) the top now has the
-partitions' own M7 grids and a 4 um M8/M9 mesh, the routing ECO, the west
-slices' scan ports in the west strip and the clock port's buffer in the
-channel's mouth. The cause of both remaining misses is the same: no
-buffer may stand in the channels, so repair buffers on the nets that run
-through a channel are pushed to its end and stacked, and the port nets run
-the 100 um of channel alone; rebuilding the stacked buffers of the east
-slices' scan nets turned -106.7 ps into +49.6 ps on placement estimates
-(probe channel-probe-1), and the scan output ports still need buffers
-inside the channel. The fix is now a closure ECO stage on the routed top
-(`make flow-rmu_top-eco`, run top-17 at commit a9ec26f): on top-16's routed database it
-replaced the 124 stacked buffers of those 16 scan nets with repeaters every
-50 um inside the channels and the spine, put repeaters on the 24 other data
-nets over 81 ps on the extraction, split the clock net behind `wire47731`,
-and read setup +11.0 ps and hold +5.1 ps after its repairs, with the
-changed nets estimated. It routed every net again to 0 violations
-(127.4 minutes on twelve cores). On its final layout, signoff's slack and
-electrical checks alone (a partial run, no sign-off) read setup +14.8 ps
-and hold +4.2 ps, every slack item met, and 10 data pins over 90 ps at SS
-(worst `scan_out[23]` 190.3 ps), the output ports of the top's own scan
-chains in the middle channel, whose buffers the stage left alone. The
-top's full signoff on that layout has not been run, so its verdict stays
-run top-16's. The own clock-slew
-check also misses on top-16 (68.2 ps at SS on one buffer that slew repair
-put on a clock net). B0: the slice
-(run b0-2, reproduced by run b0-8) and the walker (run b0-7) are signed
-off (SIGNOFF PASS; hold +1.3 and +2.2 ps at 10 ps uncertainty, worst data
-slew 67.7 and 69.7 ps, 0.82% and 0.75% of instances changed). The top's
-B0 has not run, and release 1.0 has not been made. Every miss is in
+**Status: A0 signed off at every level (SIGNOFF PASS); two own checks
+of the top miss; B0 signed off for the slice and walker only; RTL frozen.**
+The slice (run slice-11: 52.0%, die 15,753 um2, setup +26.3 ps, hold
++3.0 ps), the walker (run walker-14: 53.3%, die 9,490 um2, setup
++39.6 ps, hold +5.2 ps) and the top (run top-18: 56.5%, die 147,518 um2,
+setup +0.6 ps at the `scan_out[8]` output and +18.1 ps inside, hold
++3.2 ps at FF, worst data slew 87.2 ps, IR 1.41% VDD and 1.45% VSS,
+port-register skew 46.9 ps) each give SIGNOFF PASS. The top's layout
+comes from the closure ECO stage on its routed database
+(`make flow-rmu_top-eco`, `flow/rmu_top/eco/closure_eco.tcl`, run top-18
+at commit 0411d4b): the stacked repair buffers of the scan nets that run
+through the blocked channels are replaced by repeaters every 50 um along
+the channels and the spine, every other port net in a channel and every
+data net over 81 ps on the extraction gets repeaters, clock buffers over
+56 ps are upsized, setup and hold are repaired, and every net is routed
+again (126 minutes on twelve cores). Run top-16 before it missed setup
+(-20.8 ps) and slew (34 pins up to 227 ps); run top-17, the stage's first
+version, left ten slew pins, from repeaters inserted in reverse order on
+port-driven nets and port buffers placed outside the channels. Two of the
+project's own checks still miss on the top, both listed in
+`signoff/pending`: clock slew, 64.5 ps at SS against 60 ps at the clock
+port's buffer, which stands at the channel's north end so that the port
+drives the channel itself (signoff's clocks check, at TT, passes); and
+flat timing, which meets setup (+0.5 ps) and misses hold by 3.2 ps at FF
+inside the walker (run flat-5), where the walker alone has +5.2 ps. The
+other own checks pass on top-18 (scan shift 32 of 32 chains, cell mix,
+channels, cell count, IR split 2.01%/2.09%). B0: the slice (run b0-8) and
+the walker (run b0-7) are signed off (SIGNOFF PASS; hold +1.3 and
++2.2 ps at 10 ps uncertainty, worst data slew 67.7 and 69.7 ps, 0.82% and
+0.75% of instances changed). The top's B0 round has no database yet: its
+first start changed 1,905 cells, over the 3% limit, and its second (423
+cells, 0.7%) was killed for memory in routing beside the A0 signoff run
+(run b0-9). Release 1.0 has not been made. Every miss is in
 `signoff/pending` and `runs/`.
 
 ## RTL freeze
@@ -64,34 +58,35 @@ test, and its commit names it.
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv`, each with its record,
-and were taken at commits cf82bc9 to 823f8e5 (partitions) and f12b86c (the
-top, run top-16). SRAM and register-file timing rests on typical-only
-views with a 10% derate, so those figures are estimates. The partitions'
-figures come from their routed layouts of runs slice-11 (the same layout
-as slice-10) and walker-14; the top's from run top-16, whose signoff read
-those partitions.
+and were taken at commits cf82bc9 to 823f8e5 (partitions) and 0411d4b (the
+top, run top-18, whose closure ECO starts from run top-16's routed
+database at commit f12b86c). SRAM and register-file timing rests on
+typical-only views with a 10% derate, so those figures are estimates. The
+partitions' figures come from their routed layouts of runs slice-11 (the
+same layout as slice-10) and walker-14; the top's from run top-18, whose
+signoff read those partitions.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| outline (die area) | slice 15,900, walker 9,600, top 148,000 um2 | slice 15,753, walker 9,490, top 147,516 um2 (signoff's goals pass at every level) | slice-11, walker-14, top-16 |
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +26.3 ps, walker +39.6 ps (signoff); top -20.8 ps on two partition scan inputs from the middle channel (signoff, a miss; TT +100.5 ps) | slice-11, walker-14, top-16 |
-| hold at every corner, 5 ps uncertainty | >= 0 | slice +3.0 ps, walker +5.2 ps, top +2.8 ps at FF (signoff; top-14: -6.0 ps) | slice-11, walker-14, top-16 |
+| outline (die area) | slice 15,900, walker 9,600, top 148,000 um2 | slice 15,753, walker 9,490, top 147,518 um2 (signoff's goals pass at every level) | slice-11, walker-14, top-18 |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +26.3 ps, walker +39.6 ps, top +0.6 ps at the `scan_out[8]` output (+18.1 ps inside; top-16: -20.8 ps) (signoff) | slice-11, walker-14, top-18 |
+| hold at every corner, 5 ps uncertainty | >= 0 | slice +3.0 ps, walker +5.2 ps, top +3.2 ps at FF (signoff) | slice-11, walker-14, top-18 |
 | port budgets | locked limits | in the SDC; `signoff --early` passes on the placed slice and walker and on the synthesized top | CI |
 | hit latency, west to east, no contention | at most 10 cycles | 8 cycles, every hit alike | bench test=workload |
 | lookups a cycle to different slices | at least 1.95 | 2.00 | bench test=workload |
 | bench, coverage, mutants | pass | pass at every level; the top's mutants pass with one survivor that no test can tell apart (in `signoff/pending`) | function checks |
 | utilization | 52% slice, 54% walker | 52.0%, 53.3% (routed, own cell-mix check) | slice-11, walker-14 |
-| max transition | 90 ps data, 60 ps clock | slice and walker pass signoff's electrical and clocks checks (own clock slew 55.7 and 52.9 ps); top: 34 data pins over 90 ps at SS, worst scan_out[15] 227 ps (signoff, a miss; top-14: 90 pins), clock pins pass signoff, own clock slew 68.2 ps at SS on one slew-repair buffer on a clock net (a miss) | slice-11, walker-14, top-16 |
-| port-register skew | 50 ps window | slice 11.5 ps (signoff, slice-10); walker passes signoff's clock check; top 47.2 ps at SS (signoff) | slice-10, walker-14, top-16 |
-| SLVT share of cells | at most 25% | slice 8.7%, walker 8.5%, top 5.3% | slice-11, walker-14, top-16 |
-| hold buffers | under 10% slice, 8% elsewhere | slice 2.13%, walker 5.05%, top 4.60% of cell area | slice-11, walker-14, top-16 |
-| static IR drop | top 2%, 3% a rail over the levels | slice 0.64%, walker 0.43%, top 1.41% VDD and 1.45% VSS (signoff; top-14: 4.16%); over the levels 2.00% and 2.09% (own check) | slice-11, walker-14, top-16 |
-| power at TT, workload | no limit | slice 54.6 mW, walker 20.2 mW; top 275.4 mW with every partition's own power | slice-11, walker-14, top-16 |
-| placed cells, all levels | about 145,000 (corrected plan) | 145,546: slice 16,151 (x4), walker 23,154, top's own 57,788 | slice-11, walker-14, top-16 |
-| top channels | at most 12 um, plain | widest 11.90 um (own channel check) | top-16 |
-| flat timing | met | setup -43.8 ps (the slice scan inputs of the top's setup miss), hold -2.2 ps inside the walker, top's own hold +2.8 ps, on one SPEF joined across the partition edges (a miss) | flat-4 |
-| DRC, LVS, antennas | clean | pass in signoff at every level (A0) and for the slice's and walker's B0; the kit has no antenna rules | slice-11, walker-14, top-16, b0-7, b0-8 |
-| B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, hold +1.3 ps at FF, worst data slew 67.7 ps, 0.82% changed; walker: SIGNOFF PASS, hold +2.2 ps at FF, setup +37.1 ps, worst data slew 69.73 ps, 0.75% changed; top not run | b0-8, b0-7 |
+| max transition | 90 ps data, 60 ps clock | slice and walker pass signoff's electrical and clocks checks (own clock slew 55.7 and 52.9 ps); top: no data pin over 90 ps, worst 87.2 ps at SS (signoff; top-16: 34 pins up to 227 ps), clock pins pass signoff (TT), own clock slew 64.5 ps at SS at the clock port's buffer (a miss) | slice-11, walker-14, top-18 |
+| port-register skew | 50 ps window | slice 11.5 ps (signoff, slice-10); walker passes signoff's clock check; top 46.9 ps at SS (signoff) | slice-10, walker-14, top-18 |
+| SLVT share of cells | at most 25% | slice 8.7%, walker 8.5%, top 5.2% | slice-11, walker-14, top-18 |
+| hold buffers | under 10% slice, 8% elsewhere | slice 2.13%, walker 5.05%, top 4.60% of cell area | slice-11, walker-14, top-18 |
+| static IR drop | top 2%, 3% a rail over the levels | slice 0.64%, walker 0.43%, top 1.41% VDD and 1.45% VSS (signoff); over the levels 2.01% and 2.09% (own check) | slice-11, walker-14, top-18 |
+| power at TT, workload | no limit | slice 54.6 mW, walker 20.2 mW; top 275.4 mW with every partition's own power | slice-11, walker-14, top-18 |
+| placed cells, all levels | about 145,000 (corrected plan) | 145,553: slice 16,151 (x4), walker 23,154, top's own 57,795 | slice-11, walker-14, top-18 |
+| top channels | at most 12 um, plain | widest 11.90 um (own channel check) | top-18 |
+| flat timing | met | setup +0.5 ps, hold -3.2 ps at FF inside the walker (a miss; +5.2 ps alone), top's own hold +3.2 ps, on one SPEF joined across the partition edges (flat-4: setup -43.8 ps) | flat-5 |
+| DRC, LVS, antennas | clean | pass in signoff at every level (A0) and for the slice's and walker's B0; the kit has no antenna rules | slice-11, walker-14, top-18, b0-7, b0-8 |
+| B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, hold +1.3 ps at FF, worst data slew 67.7 ps, 0.82% changed; walker: SIGNOFF PASS, hold +2.2 ps at FF, setup +37.1 ps, worst data slew 69.73 ps, 0.75% changed; top: no database (first start 1,905 changed cells, over 3%; second, 423 cells, killed for memory in routing) | b0-8, b0-7, b0-9 |
 
 ## Building and testing
 
@@ -114,7 +109,7 @@ also needs Debian's `rumur`.
 | `make -f scripts/targets/targets.mk check-gate-sim` | the bench on the top's final netlist in the project's own Verilator build, for investigations of the gate simulation |
 | `make -f scripts/targets/targets.mk port-skew LEVEL=...` | clock arrival at a level's port registers by mode and corner, for the run records (signoff's clock check judges it) |
 | `make -f scripts/targets/targets.mk margins LEVEL=...` | the ECO margin counts of a final layout (endpoints under 5 ps of hold slack, data nets at 70 to 90 ps), for the run records |
-| `make flow-rmu_top-eco` | the closure ECO on the routed top (`flow/rmu_top/eco/closure_eco.tcl`): repeaters inside the channels on the scan nets that run through them, repeaters on data nets over the slew target, clock buffers upsized, setup and hold repaired; the top's final stage starts from it (run top-17) |
+| `make flow-rmu_top-eco` | the closure ECO on the routed top (`flow/rmu_top/eco/closure_eco.tcl`): repeaters inside the channels on the scan nets that run through them, repeaters on data nets over the slew target and on the other port nets in the channels, clock buffers upsized, setup and hold repaired, every net routed again; the top's final stage starts from it (run top-18); `RMU_CLOSURE_TRIAL=1` on the ORFS `run` command stops it after global routing |
 | `make flow FLOW_ROUTE_ECO='...'` | the levels whose routing ends with the ECO in the router's session (`flow/scripts/post_routing_eco.tcl`): every level by default (the top from run top-15) |
 
 `build/` holds every result and is rebuilt from the committed files.

@@ -129,8 +129,16 @@ The setup WNS is the scan output ``scan_out[8]``, whose budget is the
 south edge's 500 ps (+0.6 ps); it read +14.8 ps in top-17, where the
 scan output nets of chains 8 to 15 had the same repeaters, so the 14 ps
 come from the rerouting of every net (or from the other nets' new
-repeaters near it); the path was not read further. Internal setup is
-+18.1 ps.
+repeaters near it). A probe in the flow's session (the project's func.sdc,
+which sets the output delay against a register's clock pin, on signoff's
+SS extraction) reads the same path at +13.7 ps: 453.4 ps from the clock
+pin to ``u_slice2/scan_out[0]`` in the slice's view, four ``BUFx4``
+repeaters at 41 to 52 ps each and the ``BUFx12f`` beside the port at
+31 ps, against a capture clock of 588.0 ps at
+``u_staging.g_entry[0].data[105]``. Why signoff's reading is 13 ps lower
+on this layout and not on top-17's was not read; the clock port's
+buffer, whose net was routed again (see below), is the one clock change
+that reaches every register. Internal setup is +18.1 ps.
 
 Own checks on this layout, with signoff's parasitics:
 

@@ -36,9 +36,10 @@ project's own checks still miss on the top, both listed in
 port's buffer, which stands at the channel's north end so that the port
 drives the channel itself (signoff's clocks check, at TT, passes); and
 flat timing, which meets setup (+0.5 ps) and misses hold by 3.2 ps at FF
-inside the walker (run flat-5), where the walker alone has +5.2 ps. The
-other own checks pass on top-18 (scan shift 32 of 32 chains, cell mix,
-channels, cell count, IR split 2.01%/2.09%). B0: the slice (run b0-8) and
+inside the walker (run flat-5), where the walker alone has +5.2 ps. Run
+on top-18 and passing: scan shift (32 of 32 chains), cell mix, channels,
+cell count and IR split (2.01%/2.09%); the four-state simulation check was
+not run again on it. B0: the slice (run b0-8) and
 the walker (run b0-7) are signed off (SIGNOFF PASS; hold +1.3 and
 +2.2 ps at 10 ps uncertainty, worst data slew 67.7 and 69.7 ps, 0.82% and
 0.75% of instances changed). The top's B0 round has no database yet: its

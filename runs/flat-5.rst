@@ -31,11 +31,24 @@ top's own hold, FF   +2.8 ps                  +3.2 ps
 
 Flat setup is met: the slices' scan inputs, -43.8 ps in flat-4, now pass
 with the closure ECO's repeaters; the worst setup endpoint is the scan
-output port ``scan_out[8]`` at +0.5 ps. Flat hold still misses inside the
-walker only (53 endpoints at FF in the functional mode, 31 in shift),
--3.2 ps against +5.2 ps for the walker alone, 1.0 ps worse than in
-flat-4. The walker's layout is the same in both; what changed is the top
-around it, whose clock trunk buffer ``clock_trunk_buffer_BW`` the closure
-ECO upsized. Which part of the top's clock path into the walker's pin
-makes the difference was not read. A walker change would rebuild the top,
-so it stays listed.
+output port ``scan_out[8]`` at +0.5 ps. Flat hold still misses at the
+walker's registers only (53 endpoints at FF in the functional mode, 31 in
+shift), -3.2 ps against +5.2 ps for the walker alone, 1.0 ps worse than
+in flat-4.
+
+Read afterwards in the check's own reports (``slack_hold.rpt`` and
+``slack_hold_ends.rpt`` of func at FF): every listed endpoint (20 of the
+53) is a walker response register ``u_walker/u_response.line_data[N]``,
+and the worst paths start at the top's input ports ``ptw_rsp_data[N]``:
+the port's input delay counts from the clock of a top register
+(``u_staging.g_entry[8].data[74]``, 310.4 ps at FF), the data passes the
+top's input buffer and three of the walker's hold buffers (67 ps), and
+the walker's register is clocked at 370.5 ps through the top's trunk and
+the walker's own tree. So the miss is on the top's port budget into the
+walker, not inside the walker: with the walker's timing view the top's
+signoff reads this path +6.0 ps (the hand-off's comparison, run
+handoff-4), since the view's hold arc at the pin does not carry the 60 ps
+by which the walker's registers are clocked after the budget's reference.
+The fix is on the top (hold delay on those port nets at the top, or a
+budget reference that the walker's tree follows), not in the walker; it
+was not made in this run.

@@ -66,6 +66,6 @@ handoff-3,rmu_top,"hand-off A0 and partition views against flat timing (slice-11
 channel-probe-1,rmu_top,design probe on the final layout of top-16 (placement parasitics),"-106.7 before, +49.6 after at the u_slice2/3 scan inputs (estimates)",,,n/a,,,,,,,,,124 stacked chain buffers of the middle channel scan nets removed and the nets rebuffered with 40; scan_out port slew still 249 ps with no buffer in the channel
 top-17,rmu_top,"closure ECO on the routed database of top-16 (flow-rmu_top-eco), 127.4 min; final stage; signoff --only slack,electrical","+14.8 (signoff slack check alone, SS; -20.8 in top-16)",,"+4.2 (signoff slack check alone, FF)",n/a,"router: 25318, 4752, 3891, 153, 24, 12, 12, then 0 after one stubborn-tile pass (every net routed again from its guides)",,,,,,,,"partial signoff: slack met (only the stale pending row failed, removed), 10 slew pins over 90 ps at SS (worst scan_out[23] 190.3 ps, top chain ports in the middle channel); 124 stacked chain buffers of 16 channel scan nets replaced by repeaters every 50 um (34 new cells in the channels), 100 repeaters in all, 2 clock buffers upsized and one added; eight earlier starts stopped (segfault, GRT-0703, EST-0104, channel halo, DRT-1231 three times); full signoff not run"
 top-18,rmu_top,"closure ECO again on the routed database of top-16 (repeaters in order, every channel port net, strip paths), 126.0 min; final stage 7.9 min; full signoff","+0.6 (signoff, SS, output scan_out[8]; +18.1 internal)",,"+3.2 (signoff, FF)",n/a,"router: 24908, 4772, 3892, 184, 12, 7, 7, 0 (every net routed again from its guides); signoff drc pass",9367.3,57795,56.5,7,303,5.2,,"SIGNOFF PASS (29 passed); worst data slew 87.2 ps at SS, IR 1.41%/1.45%, port skew 46.9 ps at SS, 275.4 mW; 124 repeaters (56 new cells in the channels, none moved over 5 um by legalisation); own checks: cell mix, channels (11.90 um), cell count (145,553), scan 32/32 and IR split (2.006%/2.091%) pass; clock slew fails (64.5 ps at SS at the clock port buffer at the channel north end)"
-flat-5,rmu_top,"flat timing on one joined SPEF (slice-11, walker-14, top-18)","+0.5 (func SS, scan_out[8])",,"-3.2 (FF, inside the walker; top own +3.2)",n/a,,,,,,,,,"FAIL on hold only: 53 endpoints in func and 31 in shift at FF inside the walker (u_response.line_data), against +5.2 ps alone; setup met (flat-4: -43.8 ps)"
+flat-5,rmu_top,"flat timing on one joined SPEF (slice-11, walker-14, top-18)","+0.5 (func SS, scan_out[8])",,"-3.2 (FF, walker registers behind ptw_rsp_data; top own +3.2)",n/a,,,,,,,,,"FAIL on hold only: 53 endpoints in func and 31 in shift at FF at the walker's response registers (u_response.line_data) on paths from the top's ptw_rsp_data ports, whose budget counts from a top register clocked 60 ps earlier; setup met (flat-4: -43.8 ps)"
 b0-9,rmu_top,"B0 round on top-18, two starts, no database","+2.0 (round estimate after repair, second start)",,"+1.0 (round estimate after repair, second start)",n/a,"not routed (second start killed by the OOM killer 7.6 min into the first pass, 27.7 GB, beside the A0 signoff run)",,,,,,,,"first start at 5% slew and 5 ps hold margins: 620 slew buffers and 1267 hold buffers, 1905 changed cells, over 3% (about 1,730), stopped; second at 2% and 1 ps: 377 slew and 32 hold buffers, 16 resized, 423 changed (0.7%)"
 handoff-4,rmu_top,"hand-off A0 and partition views against flat timing (slice-11, walker-14, top-18)",,,,n/a,,,,,,,,,"36 files present; 24 comparisons, largest difference 40.9 ps (walker input setup at SS), view better in 23"

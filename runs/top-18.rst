@@ -153,8 +153,8 @@ Own checks on this layout, with signoff's parasitics:
    MARGIN rmu_top fast: 7 endpoints under 5 ps of hold slack
    MARGIN rmu_top slow: 303 data nets between 70 and 90 ps of slew
 
-Flat timing on this layout is run flat-5 (setup met, hold -3.2 ps inside
-the walker).
+Flat timing on this layout is run flat-5 (setup met, hold -3.2 ps at the
+walker's response registers behind the top's ``ptw_rsp_data`` ports).
 
 The clock-slew miss is a finding of this run: the clock port's buffer
 has stood at the middle channel's north end (280.3, 102.6 um) since the

@@ -36,7 +36,10 @@ project's own checks still miss on the top, both listed in
 port's buffer, which stands at the channel's north end so that the port
 drives the channel itself (signoff's clocks check, at TT, passes); and
 flat timing, which meets setup (+0.5 ps) and misses hold by 3.2 ps at FF
-inside the walker (run flat-5), where the walker alone has +5.2 ps. Run
+at the walker's response registers behind the top's `ptw_rsp_data` input
+ports (run flat-5): the ports' input budget counts from a top register
+clocked 60 ps before the walker's registers, which the walker's timing
+view does not show the top's signoff. Run
 on top-18 and passing: scan shift (32 of 32 chains), cell mix, channels,
 cell count and IR split (2.01%/2.09%); the four-state simulation check was
 not run again on it. B0: the slice (run b0-8) and
@@ -85,7 +88,7 @@ signoff read those partitions.
 | power at TT, workload | no limit | slice 54.6 mW, walker 20.2 mW; top 275.4 mW with every partition's own power | slice-11, walker-14, top-18 |
 | placed cells, all levels | about 145,000 (corrected plan) | 145,553: slice 16,151 (x4), walker 23,154, top's own 57,795 | slice-11, walker-14, top-18 |
 | top channels | at most 12 um, plain | widest 11.90 um (own channel check) | top-18 |
-| flat timing | met | setup +0.5 ps, hold -3.2 ps at FF inside the walker (a miss; +5.2 ps alone), top's own hold +3.2 ps, on one SPEF joined across the partition edges (flat-4: setup -43.8 ps) | flat-5 |
+| flat timing | met | setup +0.5 ps, hold -3.2 ps at FF at the walker's response registers from the top's `ptw_rsp_data` ports (a miss), top's own registers +3.2 ps, on one SPEF joined across the partition edges (flat-4: setup -43.8 ps) | flat-5 |
 | DRC, LVS, antennas | clean | pass in signoff at every level (A0) and for the slice's and walker's B0; the kit has no antenna rules | slice-11, walker-14, top-18, b0-7, b0-8 |
 | B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, hold +1.3 ps at FF, worst data slew 67.7 ps, 0.82% changed; walker: SIGNOFF PASS, hold +2.2 ps at FF, setup +37.1 ps, worst data slew 69.73 ps, 0.75% changed; top: no database (first start 1,905 changed cells, over 3%; second, 423 cells, killed for memory in routing) | b0-8, b0-7, b0-9 |
 

@@ -330,7 +330,10 @@ for the slice at SS (differences of each partition's worst figures; run
 handoff-3 on the layouts of slice-11, walker-14 and top-16: the view
 better in 20, by up to 41.7, 10.4 and 12.5 ps; run handoff-2 on top-14:
 better in all 24). The walker's input hold at FF reads -3.2 ps flat
-against +6.0 ps in its view: the walker's flat hold miss of run flat-5. The causes below were
+against +6.0 ps in its view: the walker's flat hold miss of run flat-5,
+on the paths from the top's ``ptw_rsp_data`` ports, whose input budget
+counts from a top register clocked 60 ps before the walker's response
+registers. The causes below were
 found in run handoff-1, each shown by a path of that run, and were not
 traced again on the new layouts:
 

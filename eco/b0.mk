@@ -49,10 +49,13 @@ B0_REPAIR_DESIGN_rmu_top := 0
 # the top's instances (about 1,730), before its routing was stopped (run
 # b0-9). The hold margin is the partitions' allowance for flat timing,
 # which the top's own hold does not need (runs flat-4 and flat-5: the top's
-# hold passes flat as alone); 1 ps
-# covers the difference between the round's extraction and signoff's
-# (run top-17: +5.1 against +4.2 ps). The slew step aims 2% under 70 ps, and
-# the touch-up stage mends what routing leaves over 69 ps.
+# registers' hold passes flat as alone). The closure ECO's reading after
+# its hold repair and signoff's on the routed layout differed by 0.9 ps in
+# run top-17 (+5.1 against +4.2 ps) and by 1.9 ps in run top-18 (+5.1
+# against +3.2 ps), so the 1 ps margin may leave the top a little under
+# zero at signoff; the round has not yet routed to show it. The slew step
+# aims 2% under 70 ps, and the touch-up stage mends what routing leaves
+# over 69 ps.
 B0_HOLD_MARGIN_rmu_top := 1
 B0_SLEW_MARGIN_rmu_top := 2
 B0_SLEW_MARGIN_rmu_walker := 0

@@ -69,3 +69,5 @@ top-18,rmu_top,"closure ECO again on the routed database of top-16 (repeaters in
 flat-5,rmu_top,"flat timing on one joined SPEF (slice-11, walker-14, top-18)","+0.5 (func SS, scan_out[8])",,"-3.2 (FF, walker registers behind ptw_rsp_data; top own +3.2)",n/a,,,,,,,,,"FAIL on hold only: 53 endpoints in func and 31 in shift at FF at the walker's response registers (u_response.line_data) on paths from the top's ptw_rsp_data ports, whose budget counts from a top register clocked 60 ps earlier; setup met (flat-4: -43.8 ps)"
 b0-9,rmu_top,"B0 round on top-18, two starts, no database","+2.0 (round estimate after repair, second start)",,"+1.0 (round estimate after repair, second start)",n/a,"not routed (second start killed by the OOM killer 7.6 min into the first pass, 27.7 GB, beside the A0 signoff run)",,,,,,,,"first start at 5% slew and 5 ps hold margins: 620 slew buffers and 1267 hold buffers, 1905 changed cells, over 3% (about 1,730), stopped; second at 2% and 1 ps: 377 slew and 32 hold buffers, 16 resized, 423 changed (0.7%)"
 handoff-4,rmu_top,"hand-off A0 and partition views against flat timing (slice-11, walker-14, top-18)",,,,n/a,,,,,,,,,"36 files present; 24 comparisons, largest difference 40.9 ps (walker input setup at SS), view better in 23"
+closure-trial-1,rmu_top,"closure ECO with RMU_CLOSURE_TRIAL=1 in its own work folder, stopped after global routing (record: top-18)","-73.3 (global-route estimates, every net; not a layout figure)",,-34.4 (global-route estimates with the clock nets estimated; not a layout figure),n/a,,,,,,,,,"0 of 147 repeaters moved over 5 um by legalisation, 0 data nets over 81 ps on global-route estimates; showed the east-channel chain ports routed 220 um through the spine, hence the mouth rule of top-18"
+slew-probe-1,rmu_top,"design probe on the final layout of top-17 with signoff SS parasitics (record: top-17, The ten pins)",,,,n/a,,,,,,,,,"the ten pins over 90 ps read with net, driver and places; traced to reversed repeaters on port-driven nets, the halo rule on scan_out[22] to [25], and repeaters moved off partitions"

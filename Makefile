@@ -43,9 +43,9 @@ model:
 # SIGN-OFF
 # Every level from its RTL to GDS, the partitions first, then the signoff
 # command on each and the project's own target scripts; then the B0 ECO on
-# A0's routed databases and the signoff command on each B0 level, and the
-# hand-off views of both. A failure of one level's run does not stop the
-# others, so that every miss is seen.
+# A0's routed databases, the signoff command on each B0 level and the own
+# target scripts on B0, and the hand-off views of both. A failure of one
+# level's run does not stop the others, so that every miss is seen.
 SIGNOFF_B0_OUT := build/signoff_b0
 signoff: flow-rmu_top-final
 	@status=0; \
@@ -57,6 +57,7 @@ signoff: flow-rmu_top-final
 	  for level in $(LEVELS); do \
 	    signoff run signoff/$${level}_b0.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_B0_OUT)/$$level || status=1; \
 	  done; \
+	  $(MAKE) --no-print-directory check-targets-b0 || status=1; \
 	else status=1; fi; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

@@ -148,10 +148,11 @@ handoff-check-fails:
 
 # PARTITION VIEWS AGAINST FLAT TIMING
 # The top timed with the partitions as their hand-off Liberty and flat, at
-# every corner, on the hand-off's own netlists and parasitics
+# every corner, on the hand-off's own netlists and parasitics, under the
+# revision's own constraints
 HANDOFF_COMPARE_WORK := build/targets/model_vs_flat
 model-vs-flat-a0 model-vs-flat-b0: model-vs-flat-%:
-	$(PYTHON) scripts/targets/model_vs_flat.py --work $(HANDOFF_COMPARE_WORK)/$(call handoff_upper,$*) \
+	TARGETS_CONSTRAINTS=$(HANDOFF_$(call handoff_upper,$*)_SDC_DIR) $(PYTHON) scripts/targets/model_vs_flat.py --work $(HANDOFF_COMPARE_WORK)/$(call handoff_upper,$*) \
 	  --netlist '$(HANDOFF)/$(call handoff_upper,$*)/{level}/{level}.v' \
 	  --spef '$(HANDOFF)/$(call handoff_upper,$*)/{level}/{level}_{corner}.spef' \
 	  --view '$(HANDOFF)/$(call handoff_upper,$*)/{level}/{level}_{corner}.lib'

@@ -14,11 +14,11 @@ MODES = ("func", "shift")
 # Corner names and the file names of their parasitics, as the signoff run writes them
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 PARTITIONS = ("rmu_slice", "rmu_walker")
-FLOW = "build/flow"
 
 
-def block_libs(corner):
-    return [f"{ROOT}/{FLOW}/{name}/results/asap7/{name}/base/{name}_{corner}.lib" for name in PARTITIONS]
+def block_libs(arguments, corner):
+    return [os.path.abspath(f"{arguments.flow}/{name}/results/asap7/{name}/{arguments.variant}/{name}_{corner}.lib")
+            for name in PARTITIONS]
 
 
 def session(arguments, mode, corner):
@@ -35,7 +35,7 @@ def session(arguments, mode, corner):
                TARGETS_ROOT=ROOT, TARGETS_WORK=arguments.work, TARGETS_LEVEL=arguments.level,
                TARGETS_MODE=mode, TARGETS_CORNER=corner, TARGETS_DB=os.path.abspath(arguments.db),
                TARGETS_SPEF=os.path.abspath(spef) if spef else "", TARGETS_LIMIT_PS=str(LIMIT_PS),
-               TARGETS_BLOCK_LIBS=" ".join(block_libs(corner)) if arguments.level == "rmu_top" else "",
+               TARGETS_BLOCK_LIBS=" ".join(block_libs(arguments, corner)) if arguments.level == "rmu_top" else "",
                TARGETS_REPORT=report)
     with open(os.path.join(work, "slew.log"), "w") as log:
         result = subprocess.run(["openroad", "-no_init", "-threads", "1", "-exit", SCRIPT],
@@ -57,6 +57,8 @@ def main():
     parser.add_argument("--spef-dir", help="folder with SS.spef, TT.spef and FF.spef")
     parser.add_argument("--estimate", action="store_true",
                         help="parasitics estimated from placement, for a smoke test before routing")
+    parser.add_argument("--flow", default="build/flow", help="flow folder with the partitions' Liberty, for the top")
+    parser.add_argument("--variant", default="base", help="the flow variant of the partitions' Liberty (b0 for B0)")
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=list(CORNERS))
     parser.add_argument("--work", default=None)
@@ -66,7 +68,7 @@ def main():
     arguments.work = os.path.abspath(arguments.work or f"build/targets/clock_slew/{arguments.level}")
     label = f"clock slew of {arguments.level}"
 
-    missing = [path for path in [arguments.db] + (block_libs("slow") if arguments.level == "rmu_top" else [])
+    missing = [path for path in [arguments.db] + (block_libs(arguments, "slow") if arguments.level == "rmu_top" else [])
                if not os.path.isfile(path)]
     if not arguments.estimate and not arguments.spef_dir:
         missing.append("--spef-dir")

@@ -64,11 +64,18 @@ proc targets_read_spef {spef args} {
 }
 
 # CONSTRAINTS
+# TARGETS_CONSTRAINTS names the folder of each level's constraints, relative
+# to the checkout: constraints for A0 (the default), eco/constraints for B0.
 proc targets_constrain {level mode} {
   set ::clock_tree_built 1
   set here [pwd]
   cd $::env(TARGETS_ROOT)
-  foreach sdc [list constraints/$level/$mode.sdc] {
+  set folder constraints
+  if {[info exists ::env(TARGETS_CONSTRAINTS)] && $::env(TARGETS_CONSTRAINTS) ne ""} {
+    set folder $::env(TARGETS_CONSTRAINTS)
+  }
+  puts "targets: constraints $folder/$level/$mode.sdc"
+  foreach sdc [list $folder/$level/$mode.sdc] {
     if {![file exists $sdc]} {
       error "no constraints $sdc"
     }

@@ -20,7 +20,7 @@ PARTITIONS = ("rmu_slice", "rmu_walker")
 
 
 def block_libs(arguments, corner):
-    return [os.path.abspath(f"{arguments.flow}/{name}/results/asap7/{name}/base/{name}_{corner}.lib")
+    return [os.path.abspath(f"{arguments.flow}/{name}/results/asap7/{name}/{arguments.variant}/{name}_{corner}.lib")
             for name in PARTITIONS]
 
 
@@ -73,6 +73,7 @@ def main():
     parser.add_argument("db")
     parser.add_argument("--spef-dir", required=True, help="folder with SS.spef, TT.spef and FF.spef")
     parser.add_argument("--flow", default="build/flow", help="flow folder with the partitions' Liberty, for the top")
+    parser.add_argument("--variant", default="base", help="the flow variant of the partitions' Liberty (b0 for B0)")
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=list(CORNERS))
     parser.add_argument("--work", default=None)

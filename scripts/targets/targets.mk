@@ -7,9 +7,14 @@ TARGETS_WORK := build/targets
 TARGETS_FLOW := build/flow
 TARGETS_SIGNOFF := build/signoff
 TARGETS_LEVELS := rmu_slice rmu_walker rmu_top
+# The flow variant of the final databases and the folder of the constraints
+# (B0: b0 and eco/constraints, see check-targets-b0)
+TARGETS_VARIANT := base
+TARGETS_CONSTRAINTS := constraints
+export TARGETS_CONSTRAINTS
 PYTHON ?= python3
 
-targets_results = $(TARGETS_FLOW)/$(1)/results/asap7/$(1)/base
+targets_results = $(TARGETS_FLOW)/$(1)/results/asap7/$(1)/$(TARGETS_VARIANT)
 targets_openroad = TARGETS_ROOT=$(CURDIR) TARGETS_WORK=$(CURDIR)/$(TARGETS_WORK) openroad -no_init -threads 1 -exit
 
 LEVEL ?= rmu_slice
@@ -45,6 +50,25 @@ check-targets-all:
 	done; \
 	exit $$status
 
+# B0: the checks that the B0 stepping names on B0's final databases, with
+# the B0 constraints and the parasitics of the B0 signoff runs: cell mix
+# (SLVT and hold-buffer shares), clock slew and scan shift of each level, the
+# top's channels, flat timing across the levels, the IR split, and the
+# port-register skew listed for the records.
+TARGETS_B0 := TARGETS_FLOW=build/b0 TARGETS_VARIANT=b0 TARGETS_SIGNOFF=build/signoff_b0 \
+  TARGETS_CONSTRAINTS=eco/constraints TARGETS_WORK=build/targets/b0
+.PHONY: check-targets-b0
+check-targets-b0:
+	@status=0; \
+	for level in $(TARGETS_LEVELS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets LEVEL=$$level $(TARGETS_B0) || status=1; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-skew LEVEL=$$level $(TARGETS_B0) || status=1; \
+	done; \
+	for check in check-flat-timing check-ir-split; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check $(TARGETS_B0) || status=1; \
+	done; \
+	exit $$status
+
 check-cell-mix:
 	$(PYTHON) scripts/targets/cell_mix.py $(LEVEL) $(ODB)
 
@@ -55,7 +79,8 @@ check-channels:
 	$(PYTHON) scripts/targets/channels.py $(if $(filter rmu_top,$(LEVEL)),$(ODB),$(call targets_results,rmu_top)/6_final.odb)
 
 check-clock-slew:
-	$(PYTHON) scripts/targets/clock_slew.py $(LEVEL) $(ODB) $(targets_slew_parasitics) --work $(TARGETS_WORK)/clock_slew/$(LEVEL)
+	$(PYTHON) scripts/targets/clock_slew.py $(LEVEL) $(ODB) $(targets_slew_parasitics) --flow $(TARGETS_FLOW) \
+	  --variant $(TARGETS_VARIANT) --work $(TARGETS_WORK)/clock_slew/$(LEVEL)
 
 check-ir-split:
 	$(PYTHON) scripts/targets/ir_split.py --reports $(TARGETS_SIGNOFF)
@@ -87,7 +112,7 @@ check-flat-timing:
 # the earliest and latest, for the run records. Signoff's clock check judges
 # the skew there; this only lists it.
 port-skew:
-	$(PYTHON) scripts/targets/port_skew.py $(LEVEL) $(ODB) --spef-dir $(SPEF_DIR) --flow $(TARGETS_FLOW) \
+	$(PYTHON) scripts/targets/port_skew.py $(LEVEL) $(ODB) --spef-dir $(SPEF_DIR) --flow $(TARGETS_FLOW) --variant $(TARGETS_VARIANT) \
 	  --work $(TARGETS_WORK)/port_skew/$(LEVEL)
 
 # ECO margin counts of a final layout, for the run records (not a check)

@@ -58,6 +58,14 @@ B0_REPAIR_DESIGN_rmu_top := 0
 # over 69 ps.
 B0_HOLD_MARGIN_rmu_top := 1
 B0_SLEW_MARGIN_rmu_top := 2
+# The top's round routes every signal net again from its guides, keeping
+# the clock nets' wires (eco/rmu_top/route_setup.tcl, its global routing
+# set-up): with A0's wires kept on the untouched nets its router stopped on
+# DRT-1231 three times in a row (run b0-10). The round also times the
+# walker's input ports' hold budget 10 ps earlier, for the walker's timing
+# view's 9.2 ps of optimism on input hold at FF (B0_PORT_HOLD_MARGIN in
+# eco/constraints/rmu_top/timing.sdc).
+b0_eco_extra_rmu_top := FASTROUTE_TCL=$(CURDIR)/eco/rmu_top/route_setup.tcl B0_PORT_HOLD_MARGIN=10
 B0_SLEW_MARGIN_rmu_walker := 0
 B0_HOLD_MARGIN_rmu_walker := 2
 
@@ -111,13 +119,13 @@ b0-$(1)-start: $(foreach block,$(b0_blocks_$(1)),b0-$(block)-views)
 b0-$(1)-eco: b0-$(1)-start
 	$(call b0_stage,$(1),eco) --results $(call b0_results,$(1))/b0_route.odb \
 	  --inputs $(B0_WORK)/$(1)/start.stamp $(filter-out eco/b0_touchup.tcl,$(wildcard eco/*.tcl)) flow/scripts/eco_extract.tcl flow/scripts/slew_extracted.tcl $(wildcard eco/constraints/$(1)/*.sdc) \
-	    $(wildcard constraints/$(1)/*.sdc) $(call flow_common,$(1)) $(call b0_views,$(1)) \
+	    $(wildcard constraints/$(1)/*.sdc) $(call flow_common,$(1)) $(call b0_views,$(1)) $(wildcard eco/$(1)/*.tcl) \
 	  -- sh -c "$(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=b0_extract \
 	      RMU_ECO_DB=$(CURDIR)/$(B0_WORK)/$(1)/a0_start.odb RMU_ECO_SPEF=$(CURDIR)/$(call b0_results,$(1))/a0_start.spef \
 	    && $(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/b0_eco.tcl RUN_LOG_NAME_STEM=b0_eco B0_ROOT=$(CURDIR) \
 	      B0_DB=$(CURDIR)/$(B0_WORK)/$(1)/a0_start.odb B0_SPEF=$(CURDIR)/$(call b0_results,$(1))/a0_start.spef \
 	      B0_SDC=$(CURDIR)/eco/constraints/$(1)/timing.sdc \
-	      B0_SLEW_MARGIN=$(or $(B0_SLEW_MARGIN_$(1)),$(B0_SLEW_MARGIN)) B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) B0_HOLD_MARGIN=$(or $(B0_HOLD_MARGIN_$(1)),$(B0_HOLD_MARGIN))$(if $(B0_REPAIR_DESIGN_$(1)), B0_REPAIR_DESIGN=$(B0_REPAIR_DESIGN_$(1)))"
+	      B0_SLEW_MARGIN=$(or $(B0_SLEW_MARGIN_$(1)),$(B0_SLEW_MARGIN)) B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) B0_HOLD_MARGIN=$(or $(B0_HOLD_MARGIN_$(1)),$(B0_HOLD_MARGIN))$(if $(B0_REPAIR_DESIGN_$(1)), B0_REPAIR_DESIGN=$(B0_REPAIR_DESIGN_$(1)))$(if $(b0_eco_extra_$(1)), $(b0_eco_extra_$(1)))"
 
 # Data slew on the routed layout's own extraction, by threshold voltage
 # swaps that change no placement or wire

@@ -93,6 +93,14 @@ b0_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(C
   WORK_HOME=$(CURDIR)/$(B0_WORK)/$(1) FLOW_VARIANT=b0 NUM_CORES=$(or $(B0_THREADS_$(1)),$(B0_THREADS)) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   RMU_SDC=$(CURDIR)/eco/constraints/$(1)/timing.sdc $(call b0_top_files,$(1))
 
+# The GDS step of a level that merges partitions reads the other threshold
+# voltages' cell LEFs too, which the platform adds to ADDITIONAL_LEFS with +=
+# and the setting above replaces: without them KLayout made empty stand-ins
+# of the R and SL cells, and placed every mirrored one a row off (signoff's
+# LVS of the top's B0, run b0-10: 67,092 cells not at their place).
+b0_gds_lefs = $(if $(b0_blocks_$(1)), ADDITIONAL_LEFS='$(b0_platform)/lef/fakeregfile_64x64.lef $(call b0_block_files,$(1),.lef) \
+  $(foreach vt,R SL,$(b0_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)')
+
 # The GDS repair of a level that merges partitions, on the B0 partitions
 b0_gds_sources = $(foreach vt,L R SL,$(b0_platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(foreach block,$(b0_blocks_$(1)),$(call b0_results,$(block))/6_final.gds)
@@ -143,7 +151,7 @@ b0-$(1)-final: b0-$(1)-touchup
 	$(call b0_stage,$(1),final) \
 	  --results $(foreach file,6_final.odb 6_final.v 6_final.def 6_final.spef 6_final.gds,$(call b0_results,$(1))/$(file)) \
 	  --inputs $(B0_WORK)/$(1)/touchup.stamp $(call flow_common,$(1)) $(wildcard flow/$(1)/gds_unique.py) $(wildcard flow/$(1)/pre_final_report.tcl) \
-	  -- sh -c "$(call b0_run,$(1)) do-6_report && $(call b0_run,$(1)) do-gds$(call b0_gds_unique,$(1))"
+	  -- sh -c "$(call b0_run,$(1)) do-6_report && $(call b0_run,$(1)) do-gds$(call b0_gds_lefs,$(1))$(call b0_gds_unique,$(1))"
 
 # Timing views, one corner a session, and the abstract, for the top
 b0-$(1)-views: b0-$(1)-final

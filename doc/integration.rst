@@ -209,13 +209,24 @@ power grid, clock tree   as built                     frozen
 instances changed        no limit                     at most 3% of each level's
                                                       (added, resized or moved)
 constraints              ``constraints/LEVEL``        ``eco/constraints/LEVEL``
+signal wires             as built                     partitions: the changed nets
+                                                      routed again; top: every
+                                                      signal net routed again from
+                                                      A0's guides, the clock nets
+                                                      keep their wires
 =======================  ===========================  ===========================
 
 B0 keeps A0's outline, pins and supply pins, since they are frozen, so the
 chip's floorplan and grid need no change between the revisions (not yet
 compared on a B0 build). Its GDS, netlist, parasitics and Liberty change. The
 B0 SDC sources A0's and then raises the hold uncertainty and lowers the data
-transition limit. The clock paths keep their 60 ps limit.
+transition limit. The clock paths keep their 60 ps limit. The top's B0 SDC
+also holds a block that only the B0 round's own sessions apply
+(``B0_PORT_HOLD_MARGIN``): it times the walker's input ports' hold budget
+10 ps earlier, for the walker view's optimism on input hold; signoff, the
+hand-off and the chip read the file without it. The top's detailed router
+stopped on pins of untouched nets when only the changed nets lost their
+wires (run b0-10), so the top's round routes every signal net again.
 
 Hand-off views
 --------------

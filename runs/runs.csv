@@ -71,3 +71,6 @@ b0-9,rmu_top,"B0 round on top-18, two starts, no database","+2.0 (round estimate
 handoff-4,rmu_top,"hand-off A0 and partition views against flat timing (slice-11, walker-14, top-18)",,,,n/a,,,,,,,,,"36 files present; 24 comparisons, largest difference 40.9 ps (walker input setup at SS), view better in 23"
 closure-trial-1,rmu_top,"closure ECO with RMU_CLOSURE_TRIAL=1 in its own work folder, stopped after global routing (record: top-18)","-73.3 (global-route estimates, every net; not a layout figure)",,-34.4 (global-route estimates with the clock nets estimated; not a layout figure),n/a,,,,,,,,,"0 of 147 repeaters moved over 5 um by legalisation, 0 data nets over 81 ps on global-route estimates; showed the east-channel chain ports routed 220 um through the spine, hence the mouth rule of top-18"
 slew-probe-1,rmu_top,"design probe on the final layout of top-17 with signoff SS parasitics (record: top-17, The ten pins)",,,,n/a,,,,,,,,,"the ten pins over 90 ps read with net, driver and places; traced to reversed repeaters on port-driven nets, the halo rule on scan_out[22] to [25], and repeaters moved off partitions"
+b0-10,rmu_top,"B0 round to GDS and signoff (top-18, B0 partitions of b0-8 and b0-7), every signal net routed again","-2.9 (signoff, SS, output scan_out[11]; +3.2 inside on the round extraction)",,"-1.0 (signoff, FF, 10 ps uncertainty, 4 endpoints)",n/a,"0 (router, 9 passes, 130.8 min); signoff drc pass",,57802,,,,,,"522 of 57,802 instances changed (0.90%: 437 added, 85 resized); first start (only changed nets routed again) stopped after DRT-1231 three times; SIGNOFF FAIL rmu_top_b0 on slack and electrical (74 pins over 70 ps at SS, worst 89.5 ps); own B0 checks: clock slew 64.4 ps and flat timing (hold -7.5 ps, setup -3.1 ps) miss, the rest pass"
+handoff-5,rmu_top,"hand-off B0 and partition views against flat timing under the B0 constraints (b0-8, b0-7, b0-10; record: b0-10)",,,,n/a,,,,,,,,,"42 files present; 24 comparisons, largest difference 40.9 ps (walker input setup at SS), view better in 23; walker input hold at FF +2.0 ps in the view, -7.5 ps flat"
+xcheck-1,rmu_top,"four-state simulation of the RTL after reset (make -f scripts/targets/targets.mk check-x, Icarus, at commit 9e16109)",,,,n/a,,,,,,,,,"PASS: 0 unknown samples of the control outputs in 1200 cycles; 8 headers translated, 8 table lines read"

@@ -13,7 +13,9 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 ![routed top](doc/images/rmu_top_final.png)
 
 **Status: A0 signed off at every level (SIGNOFF PASS); two own checks
-of the top miss; B0 signed off for the slice and walker only; RTL frozen.**
+of the top miss. B0 signed off for the slice and walker; the top's B0 is
+routed and signed off as SIGNOFF FAIL (slack and electrical). RTL frozen;
+release 1.0 not made.**
 The slice (run slice-11: 52.0%, die 15,753 um2, setup +26.3 ps, hold
 +3.0 ps), the walker (run walker-14: 53.3%, die 9,490 um2, setup
 +39.6 ps, hold +5.2 ps) and the top (run top-18: 56.5%, die 147,518 um2,
@@ -27,29 +29,36 @@ through the blocked channels are replaced by repeaters every 50 um along
 the channels and the spine, every other port net in a channel and every
 data net over 81 ps on the extraction gets repeaters, clock buffers over
 56 ps are upsized, setup and hold are repaired, and every net is routed
-again (126 minutes on twelve cores). Run top-16 before it missed setup
-(-20.8 ps) and slew (34 pins up to 227 ps); run top-17, the stage's first
-version, left ten slew pins, from repeaters inserted in reverse order on
-port-driven nets and port buffers placed outside the channels. Two of the
-project's own checks still miss on the top, both listed in
-`signoff/pending`: clock slew, 64.5 ps at SS against 60 ps at the clock
-port's buffer, which stands at the channel's north end so that the port
-drives the channel itself (signoff's clocks check, at TT, passes); and
-flat timing, which meets setup (+0.5 ps) and misses hold by 3.2 ps at FF
-at the walker's response registers behind the top's `ptw_rsp_data` input
-ports (run flat-5): the ports' input budget counts from a top register
-clocked 60 ps before the walker's registers, which the walker's timing
-view does not show the top's signoff. Run
-on top-18 and passing: scan shift (32 of 32 chains), cell mix, channels,
-cell count and IR split (2.01%/2.09%); the four-state simulation check was
-not run again on it. B0: the slice (run b0-8) and
-the walker (run b0-7) are signed off (SIGNOFF PASS; hold +1.3 and
-+2.2 ps at 10 ps uncertainty, worst data slew 67.7 and 69.7 ps, 0.82% and
-0.75% of instances changed). The top's B0 round has no database yet: its
-first start changed 1,905 cells, over the 3% limit, and its second (423
-cells, 0.7%) was killed for memory in routing beside the A0 signoff run
-(run b0-9). Release 1.0 has not been made. Every miss is in
-`signoff/pending` and `runs/`.
+again (126 minutes on twelve cores). Two of the project's own checks
+still miss on the top, both listed in `signoff/pending`: clock slew,
+64.5 ps at SS against 60 ps at the clock port's buffer, which stands at
+the channel's north end so that the port drives the channel itself
+(signoff's clocks check, at TT, passes); and flat timing, which meets
+setup (+0.5 ps) and misses hold by 3.2 ps at FF at the walker's response
+registers behind the top's `ptw_rsp_data` input ports (run flat-5): the
+ports' input budget counts from a top register clocked 60 ps before the
+walker's registers, and the walker's timing view, built without the
+derates, shows the top's signoff this path 9 ps better than flat timing.
+Run on top-18 and passing: scan shift (32 of 32 chains), cell mix,
+channels, cell count and IR split (2.01%/2.09%); the four-state
+simulation check, which reads the RTL, passes (run xcheck-1).
+
+B0: the slice (run b0-8) and the walker (run b0-7) are signed off
+(SIGNOFF PASS; hold +1.3 and +2.2 ps at 10 ps uncertainty, worst data
+slew 67.7 and 69.7 ps, 0.82% and 0.75% of instances changed). The top's
+B0 (run b0-10) changed 522 of 57,802 instances (0.90%), routed every
+signal net again from A0's guides to 0 violations (the router stopped on
+DRT-1231 at untouched nets' pins when only the changed nets were routed
+again), and passes DRC, LVS, IR (1.72%/1.46%), the frozen check and 24
+other checks, but misses slack (hold -1.0 ps at FF on four endpoints,
+output setup -2.9 ps at `scan_out[11]`) and electrical (74 pins over
+70 ps at SS, worst 89.5 ps, most behind the round's own slew buffers,
+which its sessions sized on wire-load models). The own checks on B0
+(`make check-targets-b0`) pass at the partitions and miss at the top in
+clock slew (A0's clock port buffer, 64.4 ps) and flat timing (hold
+-7.5 ps at the walker's response registers, setup -3.1 ps). The B0
+hand-off views are built (42 files). Every miss is in `signoff/pending`
+and `runs/`.
 
 ## RTL freeze
 
@@ -64,7 +73,8 @@ test, and its commit names it.
 Figures come from the runs named in `runs/runs.csv`, each with its record,
 and were taken at commits cf82bc9 to 823f8e5 (partitions) and 0411d4b (the
 top, run top-18, whose closure ECO starts from run top-16's routed
-database at commit f12b86c). SRAM and register-file timing rests on
+database at commit f12b86c); the top's B0 at commits 060c02c (its round)
+and d1b9e1d (its GDS and signoff, run b0-10). SRAM and register-file timing rests on
 typical-only views with a 10% derate, so those figures are estimates. The
 partitions' figures come from their routed layouts of runs slice-11 (the
 same layout as slice-10) and walker-14; the top's from run top-18, whose
@@ -89,8 +99,9 @@ signoff read those partitions.
 | placed cells, all levels | about 145,000 (corrected plan) | 145,553: slice 16,151 (x4), walker 23,154, top's own 57,795 | slice-11, walker-14, top-18 |
 | top channels | at most 12 um, plain | widest 11.90 um (own channel check) | top-18 |
 | flat timing | met | setup +0.5 ps, hold -3.2 ps at FF at the walker's response registers from the top's `ptw_rsp_data` ports (a miss), top's own registers +3.2 ps, on one SPEF joined across the partition edges (flat-4: setup -43.8 ps) | flat-5 |
-| DRC, LVS, antennas | clean | pass in signoff at every level (A0) and for the slice's and walker's B0; the kit has no antenna rules | slice-11, walker-14, top-18, b0-7, b0-8 |
-| B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, hold +1.3 ps at FF, worst data slew 67.7 ps, 0.82% changed; walker: SIGNOFF PASS, hold +2.2 ps at FF, setup +37.1 ps, worst data slew 69.73 ps, 0.75% changed; top: no database (first start 1,905 changed cells, over 3%; second, 423 cells, killed for memory in routing) | b0-8, b0-7, b0-9 |
+| DRC, LVS, antennas | clean | pass in signoff at every level, A0 and B0; the kit has no antenna rules | slice-11, walker-14, top-18, b0-7, b0-8, b0-10 |
+| B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, hold +1.3 ps at FF, worst data slew 67.7 ps, 0.82% changed; walker: SIGNOFF PASS, hold +2.2 ps at FF, setup +37.1 ps, worst data slew 69.73 ps, 0.75% changed; top: SIGNOFF FAIL, hold -1.0 ps at FF (4 endpoints), setup -2.9 ps at the `scan_out[11]` output (+3.2 ps inside on the round's extraction), 74 pins over 70 ps at SS (worst 89.5 ps), 0.90% changed (a miss) | b0-8, b0-7, b0-10 |
+| B0 own checks | pass | slice and walker: cell mix, clock slew (55.9, 52.8 ps), scan shift, port skew pass; top: cell mix (SLVT 5.3%, hold buffers 4.62%), scan shift 32/32, channels, port skew 47.5 ps pass, clock slew 64.4 ps and flat timing (hold -7.5 ps at FF, setup -3.1 ps) miss; IR over the levels 2.32%/2.09% pass | b0-10 |
 
 ## Building and testing
 
@@ -106,6 +117,7 @@ also needs Debian's `rumur`.
 | `make signoff` | every level from its RTL to GDS, `signoff run` on each, the own target scripts, then the B0 ECO and `signoff run` on each B0 level, and the hand-off views |
 | `make b0` | the B0 hold and transition ECO of every level on A0's routed databases (`eco/`), into `build/b0/`; `make b0-rmu_slice` for one level |
 | `make handoff` | GDS, LEF, netlist, SDC by mode, Liberty and SPEF per corner of each level, for A0 and B0, in `build/handoff/A0` and `build/handoff/B0`, each with a MANIFEST that the target checks (`handoff-a0`, `handoff-b0` for one revision) |
+| `make check-targets-b0` | the own target scripts on the B0 layouts, with the B0 constraints and the B0 signoff runs' parasitics (run b0-10); part of `make signoff` |
 | `make model-vs-flat-a0` | the top timed with the partitions as their hand-off views and flat, at every corner (run handoff-1) |
 | `make model` | the Murphi protocol models (outside CI, about 11 minutes) |
 | `make check-targets-fails` | shows that each own check refuses its bad input; `make check-eco-changes-fails` and `make handoff-check-fails` do the same for the ECO's change count and the hand-off check |

@@ -139,15 +139,23 @@ endpoints in the functional mode: the top's own four (-1.0 ps, as
 signoff) and the walker's response registers behind ``ptw_rsp_data``
 (worst -7.5 ps at ``u_walker/u_response.line_data[295]``; A0 flat-5: -3.2 ps
 at 5 ps of uncertainty). The slices pass (+5.0 ps). The round's 10 ps port
-margin was too small: the worst path, from ``ptw_rsp_data[295]`` through
-the top's input buffer and the walker's three hold buffers, got no top
-buffer, so the round's sessions read it, through the walker's view and
-before routing, 11 ps or more over the B0 hold budget, where flat timing
-reads -7.5 ps on the routed layout: a gap of about 18 ps on that path
-(routing moved hold by a few ps as well), twice the 9.2 ps between the
-worst figures of the hand-off comparison below. The capture clock of the
-walker's register runs 183 ps inside the walker at FF, which the view's
-hold arc holds without the 5% late derate. The hold-buffer share of each
+margin did not reach them: the worst path, from ``ptw_rsp_data[295]``
+through the top's input buffer and the walker's three hold buffers, got no
+top buffer, so the round's sessions read it at +1 ps or more with the
+margin, 11 ps or more without it.
+
+A design probe afterwards (OpenSTA, A0 layouts, FF, A0 constraints, one
+path from each of the 504 timed ``ptw_rsp_data`` bits) read the same paths
+with the walker's A0 view on top-18's signoff netlist and SPEF, and flat on
+flat-5's joined SPEF: the view reads 6.7 to 11.0 ps better than flat on
+every bit (median 8.8 ps), and bit 295 reads +7.85 ps with the view and
+-1.66 ps flat. Under B0's 5 ps more uncertainty and the 10 ps margin the
+round should have read bit 295 near -7 ps and buffered it, so its sessions
+time these port paths otherwise than the probe and signoff do. A likely
+cause, not checked: ``eco/b0_load.tcl`` reads the SDC before the
+extraction, so the budgets' reference register (``at_mean_arrival``, the
+register nearest the mean clock arrival) is picked on clock arrivals
+without parasitics. The hold-buffer share of each
 level stays under its target.
 
 Hand-off B0

@@ -1,15 +1,16 @@
-b0-10: the top's B0 round on top-18, routed, SIGNOFF OPEN
+b0-10: the top's B0 round on top-18, routed, SIGNOFF FAIL
 =========================================================
 
 ``make b0-rmu_top``, twelve cores, alone on the machine, on the final
 layout of run top-18, with the B0 partitions of runs b0-8 (slice) and b0-7
-(walker), whose stages stayed up to date. Three starts; the third gave the
-top's first B0 database, GDS and signoff run.
+(walker), whose stages stayed up to date. Two starts of the round; the
+second gave the top's first B0 database, and its GDS and signoff run
+followed a fix of the GDS step.
 
 First start: only the changed nets re-routed
 --------------------------------------------
 
-The scripts of run b0-9's second start (commit 2c2bfab). The round read
+The scripts of run b0-9's second start (commit 9e16109). The round read
 and changed the layout as in b0-9 (423 cells, 845 nets to route again),
 and then the detailed router stopped three times on pins of nets that the
 round had not touched, each about 16 minutes into its first pass:
@@ -22,11 +23,11 @@ round had not touched, each about 16 minutes into its first pass:
    Completing 90% with 9880 violations.
    [ERROR DRT-1231] Pin u_staging.g_entry\[2\].data\[48\]$_DFF_P_/SE does not have access point
    B0: net46681 loses its wires after DRT-1231 on u_staging.g_entry\[2\].data\[48\]$_DFF_P_/SE
-   Completing 20% with 10705 violations.   (third pass, stopped here)
+   Completing 20% with 10705 violations.   (the router's third start, stopped here)
 
-Each start carried the violations of the one before (4,942, then 9,880,
+Each restart of the router carried the violations of the one before (4,942, then 9,880,
 then 10,482 at 10% of the third), so the handler's four restarts would not
-have converged within the session. The start was stopped. The A0 closure
+have converged within the session. The round was stopped. The A0 closure
 ECO met the same stops with the wires of its changed nets alone taken off
 (run top-17) and none once every wire was (run top-18).
 
@@ -138,11 +139,12 @@ middle channel's north end, run top-18). Flat timing: setup misses at
 endpoints in the functional mode: the top's own four (-1.0 ps, as
 signoff) and the walker's response registers behind ``ptw_rsp_data``
 (worst -7.5 ps at ``u_walker/u_response.line_data[295]``; A0 flat-5: -3.2 ps
-at 5 ps of uncertainty). The slices pass (+5.0 ps). The round's 10 ps port
-margin did not reach them: the worst path, from ``ptw_rsp_data[295]``
+at 5 ps of uncertainty). The slices pass (+5.0 ps). The hold-buffer share
+of each level stays under its target. The round's 10 ps port margin did
+not reach the walker's paths: the worst, from ``ptw_rsp_data[295]``
 through the top's input buffer and the walker's three hold buffers, got no
-top buffer, so the round's sessions read it at +1 ps or more with the
-margin, 11 ps or more without it.
+top buffer, although the round's hold repair ended at +1.0 ps with the
+margin in force.
 
 A design probe afterwards (OpenSTA, A0 layouts, FF, A0 constraints, one
 path from each of the 504 timed ``ptw_rsp_data`` bits) read the same paths
@@ -155,8 +157,7 @@ time these port paths otherwise than the probe and signoff do. A likely
 cause, not checked: ``eco/b0_load.tcl`` reads the SDC before the
 extraction, so the budgets' reference register (``at_mean_arrival``, the
 register nearest the mean clock arrival) is picked on clock arrivals
-without parasitics. The hold-buffer share of each
-level stays under its target.
+without parasitics.
 
 Hand-off B0
 -----------
@@ -170,15 +171,16 @@ under the B0 constraints, commit 2c2bfab), on the layouts above:
    rmu_walker  fast     in   hold         2.0      -7.5       -9.5
    DONE  partition views against flat timing (func): 24 comparisons, largest difference 40.9 ps, 23 where the model reads better than flat
 
-The comparison's largest differences are as in A0 (run handoff-4): walker
-input setup at SS 40.9 ps, input hold 11.0 ps (slice, SS), output hold
-12.5 ps (slice, SS).
+The largest differences: input setup 40.9 ps (walker, SS; A0 run
+handoff-4: 40.9 ps), input hold 11.0 ps (slice, SS; A0: 11.6 ps, walker),
+output hold 12.5 ps (slice, SS; A0: 12.5 ps).
 
 Why the layout misses
 ---------------------
 
-Read in a design probe on the final layout with the signoff run's SS
-extraction and the B0 constraints (15 nets over 70 ps): the worst nets
+Read in a design probe (``scripts/probes/b0_slew_nets.tcl``) on the final
+layout with the signoff run's SS extraction and the B0 constraints (15 nets
+over 70 ps): the worst nets
 are driven by the round's own half-way buffers, ``eco_slew_buffer_*``
 (BUFx4, swapped to SL by the touch-up), with 8 to 32 loads, for example
 ``net42891`` at 89.5 ps with 32 loads in a 16 um box. The round sized

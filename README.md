@@ -14,7 +14,7 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 
 **Status: A0 signed off at every level (SIGNOFF PASS); two own checks
 of the top miss. B0 signed off for the slice and walker; the top's B0 is
-routed and signed off as SIGNOFF FAIL (slack and electrical). RTL frozen;
+routed, and its signoff run gives SIGNOFF FAIL (slack and electrical). RTL frozen;
 release 1.0 not made.**
 The slice (run slice-11: 52.0%, die 15,753 um2, setup +26.3 ps, hold
 +3.0 ps), the walker (run walker-14: 53.3%, die 9,490 um2, setup
@@ -57,7 +57,7 @@ which its sessions sized on wire-load models). The own checks on B0
 (`make check-targets-b0`) pass at the partitions and miss at the top in
 clock slew (A0's clock port buffer, 64.4 ps) and flat timing (hold
 -7.5 ps at the walker's response registers, setup -3.1 ps). The B0
-hand-off views are built (42 files). Every miss is in `signoff/pending`
+hand-off views are built (42 files, run handoff-5). Every miss is in `signoff/pending`
 and `runs/`.
 
 ## RTL freeze

@@ -82,8 +82,9 @@ b0_blocks_rmu_top := rmu_slice rmu_walker
 b0_views = $(foreach block,$(b0_blocks_$(1)),$(B0_WORK)/$(block)/views.stamp)
 b0_block_files = $(foreach block,$(b0_blocks_$(1)),$(abspath $(call b0_results,$(block)))/$(block)$(2))
 b0_platform = $(FLOW_HOME)/platforms/asap7
+b0_lefs = $(b0_platform)/lef/fakeregfile_64x64.lef $(call b0_block_files,$(1),.lef)
 b0_top_files = $(if $(b0_blocks_$(1)), \
-  ADDITIONAL_LEFS='$(b0_platform)/lef/fakeregfile_64x64.lef $(call b0_block_files,$(1),.lef)' \
+  ADDITIONAL_LEFS='$(call b0_lefs,$(1))' \
   ADDITIONAL_SLOW_LIBS='$(b0_platform)/lib/NLDM/fakeregfile_64x64.lib $(call b0_block_files,$(1),_slow.lib)' \
   ADDITIONAL_TYPICAL_LIBS='$(b0_platform)/lib/NLDM/fakeregfile_64x64.lib $(call b0_block_files,$(1),_typical.lib)' \
   ADDITIONAL_FAST_LIBS='$(b0_platform)/lib/NLDM/fakeregfile_64x64.lib $(call b0_block_files,$(1),_fast.lib)' \
@@ -98,7 +99,7 @@ b0_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(C
 # and the setting above replaces: without them KLayout made empty stand-ins
 # of the R and SL cells, and placed every mirrored one a row off (signoff's
 # LVS of the top's B0, run b0-10: 67,092 cells not at their place).
-b0_gds_lefs = $(if $(b0_blocks_$(1)), ADDITIONAL_LEFS='$(b0_platform)/lef/fakeregfile_64x64.lef $(call b0_block_files,$(1),.lef) \
+b0_gds_lefs = $(if $(b0_blocks_$(1)), ADDITIONAL_LEFS='$(call b0_lefs,$(1)) \
   $(foreach vt,R SL,$(b0_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)')
 
 # The GDS repair of a level that merges partitions, on the B0 partitions

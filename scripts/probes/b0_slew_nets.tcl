@@ -1,7 +1,6 @@
 # Design probe: data nets over 70 ps at SS on the top's B0 layout with the B0 signoff run's SS extraction
 # Run from the checkout: TARGETS_ROOT=$PWD TARGETS_WORK=build/probes TARGETS_CONSTRAINTS=eco/constraints openroad -no_init -threads 1 -exit scripts/probes/b0_slew_nets.tcl (run b0-10)
 source $::env(TARGETS_ROOT)/scripts/targets/load.tcl
-set ::env(TARGETS_BLOCK_LIBS) ""
 set libs [targets_kit_libs slow]
 foreach b {rmu_slice rmu_walker} { lappend libs $::env(TARGETS_ROOT)/build/b0/$b/results/asap7/$b/b0/${b}_slow.lib }
 targets_read_libs $libs

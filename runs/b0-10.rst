@@ -78,6 +78,12 @@ LEFs (commit d1b9e1d); only the final stage ran again (7.4 minutes, no
 warning), with the change count after it, and the first signoff start
 was stopped.
 
+The final layout (``flow/scripts/image.tcl`` on the B0 database, run from
+the checkout after the run; A0's outline, partitions and channels, the
+spine routed again):
+
+.. image:: ../doc/images/rmu_top_b0_final.png
+
 Signoff
 -------
 

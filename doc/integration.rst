@@ -220,11 +220,12 @@ B0 keeps A0's outline, pins and supply pins, since they are frozen, so the
 chip's floorplan and grid need no change between the revisions (not yet
 compared on a B0 build). Its GDS, netlist, parasitics and Liberty change. The
 B0 SDC sources A0's and then raises the hold uncertainty and lowers the data
-transition limit. The clock paths keep their 60 ps limit. The top's B0 SDC
-also holds a block that only the B0 round's own sessions apply
-(``B0_PORT_HOLD_MARGIN``): it times the walker's input ports' hold budget
-10 ps earlier, for the walker view's optimism on input hold; signoff, the
-hand-off and the chip read the file without it. The top's detailed router
+transition limit. The clock paths keep their 60 ps limit. The top's B0
+round repairs hold at the walker's inputs with more uncertainty on the
+walker's clock pin than the SDC's, for the walker view's optimism on input
+hold; that setting is the round's own (``eco/b0_eco.tcl``), and the B0 SDC
+that signoff, the hand-off and the chip read holds no ECO-only block. The
+top's A0 closure ECO does the same with the A0 uncertainty. The top's detailed router
 stopped on pins of untouched nets when only the changed nets lost their
 wires (run b0-10), so the top's round routes every signal net again.
 

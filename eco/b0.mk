@@ -53,24 +53,41 @@ B0_REPAIR_DESIGN_rmu_top := 0
 # its hold repair and signoff's on the routed layout differed by 0.9 ps in
 # run top-17 (+5.1 against +4.2 ps) and by 1.9 ps in run top-18 (+5.1
 # against +3.2 ps), so the 1 ps margin may leave the top a little under
-# zero at signoff; the round has not yet routed to show it. The slew step
-# aims 2% under 70 ps, and the touch-up stage mends what routing leaves
-# over 69 ps.
-B0_HOLD_MARGIN_rmu_top := 1
-B0_SLEW_MARGIN_rmu_top := 2
+# zero at signoff. Run b0-10 (slew step 2% under 70 ps) routed to a hold
+# miss of 1.0 ps at FF on 4 endpoints at signoff, so 1 ps was short by
+# about that much; it is now 2 ps. Routing every net again moved data slew
+# too: 69 nets over 70 ps after routing where the round's estimates read
+# none, 74 pins over 70 ps at signoff (worst 89.5 ps, at loads of the
+# round's own slew buffers, which were then sized on wire-load models).
+# The slew step now aims 5% under 70 ps, its buffers are sized on
+# placement estimates (eco/b0_eco.tcl), and the touch-up stage mends what
+# routing leaves over 69 ps. (At 5% on run top-18's layout, with the
+# partitions' 5 ps hold margin, the first start of run b0-9 found 620 nets;
+# with 2 ps of hold margin the change stays far under 3%.)
+B0_HOLD_MARGIN_rmu_top := 2
+B0_SLEW_MARGIN_rmu_top := 5
 # The top's round routes every signal net again from its guides, keeping
 # the clock nets' wires (eco/rmu_top/route_setup.tcl, its global routing
 # set-up): with A0's wires kept on the untouched nets its router stopped on
-# DRT-1231 three times in a row (run b0-10). The round also times the
-# walker's input ports' hold budget 10 ps earlier, for the walker's timing
-# view's 9.2 ps of optimism on input hold at FF (B0_PORT_HOLD_MARGIN in
-# eco/constraints/rmu_top/timing.sdc).
-b0_eco_extra_rmu_top := FASTROUTE_TCL=$(CURDIR)/eco/rmu_top/route_setup.tcl B0_PORT_HOLD_MARGIN=10
+# DRT-1231 three times in a row (run b0-10). Its hold repair at the walker's
+# inputs takes 22 ps of uncertainty on the walker's clock pin in place of
+# the B0 constraints' 10 ps (B0_WALKER_HOLD_UNCERTAINTY, eco/b0_eco.tcl):
+# the walker's timing view reads input hold 6.7 to 11.0 ps better than flat
+# timing on each of the 504 ptw_rsp_data paths (run b0-10's probe on run
+# top-18), and the round's reading differed from signoff's by 1.0 ps more.
+# Run b0-10 tried 10 ps earlier input budgets on the ptw_rsp ports instead,
+# read with the constraints before the extraction, and added 28 hold
+# buffers; flat timing then missed by 7.5 ps on 234 endpoints.
+b0_eco_extra_rmu_top := FASTROUTE_TCL=$(CURDIR)/eco/rmu_top/route_setup.tcl B0_WALKER_HOLD_UNCERTAINTY=22 B0_WALKER=u_walker
 B0_SLEW_MARGIN_rmu_walker := 0
 B0_HOLD_MARGIN_rmu_walker := 2
 
 # Data nets over this slew in ps on the routed layout get a faster driver.
 B0_TOUCHUP_SLEW ?= 69
+# Input port nets, whose driver the touch-up cannot change, get a buffer
+# from this slew in ps on the A0 extraction (eco/b0_eco.tcl): on A0's
+# layouts the slice has 3 such nets over 60 ps, the walker none.
+B0_PORT_SLEW ?= 60
 
 b0_a0 = $(A0_FLOW)/$(1)/results/asap7/$(1)/base
 b0_results = $(B0_WORK)/$(1)/results/asap7/$(1)/b0
@@ -82,7 +99,14 @@ b0_blocks_rmu_top := rmu_slice rmu_walker
 b0_views = $(foreach block,$(b0_blocks_$(1)),$(B0_WORK)/$(block)/views.stamp)
 b0_block_files = $(foreach block,$(b0_blocks_$(1)),$(abspath $(call b0_results,$(block)))/$(block)$(2))
 b0_platform = $(FLOW_HOME)/platforms/asap7
-b0_lefs = $(b0_platform)/lef/fakeregfile_64x64.lef $(call b0_block_files,$(1),.lef)
+# The top's LEFs: the platform adds the other threshold voltages' cell LEFs
+# to ADDITIONAL_LEFS with +=, which this setting replaces, so they are
+# named here too. Without them the GDS step's KLayout merge made empty
+# stand-ins of the R and SL cells and placed every mirrored one a row off
+# (signoff's LVS of the top's B0, run b0-10: 67,092 cells not at their
+# place); run b0-10 gave them to the GDS step alone.
+b0_lefs = $(b0_platform)/lef/fakeregfile_64x64.lef $(call b0_block_files,$(1),.lef) \
+  $(foreach vt,R SL,$(b0_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 b0_top_files = $(if $(b0_blocks_$(1)), \
   ADDITIONAL_LEFS='$(call b0_lefs,$(1))' \
   ADDITIONAL_SLOW_LIBS='$(b0_platform)/lib/NLDM/fakeregfile_64x64.lib $(call b0_block_files,$(1),_slow.lib)' \
@@ -93,14 +117,6 @@ b0_top_files = $(if $(b0_blocks_$(1)), \
 b0_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$(B0_WORK)/$(1) FLOW_VARIANT=b0 NUM_CORES=$(or $(B0_THREADS_$(1)),$(B0_THREADS)) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   RMU_SDC=$(CURDIR)/eco/constraints/$(1)/timing.sdc $(call b0_top_files,$(1))
-
-# The GDS step of a level that merges partitions reads the other threshold
-# voltages' cell LEFs too, which the platform adds to ADDITIONAL_LEFS with +=
-# and the setting above replaces: without them KLayout made empty stand-ins
-# of the R and SL cells, and placed every mirrored one a row off (signoff's
-# LVS of the top's B0, run b0-10: 67,092 cells not at their place).
-b0_gds_lefs = $(if $(b0_blocks_$(1)), ADDITIONAL_LEFS='$(call b0_lefs,$(1)) \
-  $(foreach vt,R SL,$(b0_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)')
 
 # The GDS repair of a level that merges partitions, on the B0 partitions
 b0_gds_sources = $(foreach vt,L R SL,$(b0_platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
@@ -134,7 +150,7 @@ b0-$(1)-eco: b0-$(1)-start
 	    && $(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/b0_eco.tcl RUN_LOG_NAME_STEM=b0_eco B0_ROOT=$(CURDIR) \
 	      B0_DB=$(CURDIR)/$(B0_WORK)/$(1)/a0_start.odb B0_SPEF=$(CURDIR)/$(call b0_results,$(1))/a0_start.spef \
 	      B0_SDC=$(CURDIR)/eco/constraints/$(1)/timing.sdc \
-	      B0_SLEW_MARGIN=$(or $(B0_SLEW_MARGIN_$(1)),$(B0_SLEW_MARGIN)) B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) B0_HOLD_MARGIN=$(or $(B0_HOLD_MARGIN_$(1)),$(B0_HOLD_MARGIN))$(if $(B0_REPAIR_DESIGN_$(1)), B0_REPAIR_DESIGN=$(B0_REPAIR_DESIGN_$(1)))$(if $(b0_eco_extra_$(1)), $(b0_eco_extra_$(1)))"
+	      B0_SLEW_MARGIN=$(or $(B0_SLEW_MARGIN_$(1)),$(B0_SLEW_MARGIN)) B0_PORT_SLEW=$(B0_PORT_SLEW) B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) B0_HOLD_MARGIN=$(or $(B0_HOLD_MARGIN_$(1)),$(B0_HOLD_MARGIN))$(if $(B0_REPAIR_DESIGN_$(1)), B0_REPAIR_DESIGN=$(B0_REPAIR_DESIGN_$(1)))$(if $(b0_eco_extra_$(1)), $(b0_eco_extra_$(1)))"
 
 # Data slew on the routed layout's own extraction, by threshold voltage
 # swaps that change no placement or wire
@@ -152,7 +168,7 @@ b0-$(1)-final: b0-$(1)-touchup
 	$(call b0_stage,$(1),final) \
 	  --results $(foreach file,6_final.odb 6_final.v 6_final.def 6_final.spef 6_final.gds,$(call b0_results,$(1))/$(file)) \
 	  --inputs $(B0_WORK)/$(1)/touchup.stamp $(call flow_common,$(1)) $(wildcard flow/$(1)/gds_unique.py) $(wildcard flow/$(1)/pre_final_report.tcl) \
-	  -- sh -c "$(call b0_run,$(1)) do-6_report && $(call b0_run,$(1)) do-gds$(call b0_gds_lefs,$(1))$(call b0_gds_unique,$(1))"
+	  -- sh -c "$(call b0_run,$(1)) do-6_report && $(call b0_run,$(1)) do-gds$(call b0_gds_unique,$(1))"
 
 # Timing views, one corner a session, and the abstract, for the top
 b0-$(1)-views: b0-$(1)-final

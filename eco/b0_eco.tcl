@@ -34,6 +34,19 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# PARASITICS OF THE ROUND'S NETS
+# Placement estimates are made, and the extraction read again over them, so
+# that every net that the round adds or changes is estimated from placement
+# and every other net keeps its extraction, as in the top's closure ECO.
+# With the extraction alone, the nets that the round made had no parasitics
+# (EST-0027) and its slew buffers were sized on wire-load models: on run
+# b0-10's final layout the worst data slews were at the loads of its own
+# BUFx4 slew buffers with 8 to 32 loads (89.5 ps at SS).
+estimate_parasitics -placement
+foreach corner $::corners {
+  read_spef -corner $corner $::env(B0_SPEF)
+}
+
 # DATA SLEW
 # repair_design buffers against estimated wires, and reads more nets over
 # the target than the extraction does: 302 in the walker, where the
@@ -42,13 +55,113 @@ global_route -start_incremental
 if {![info exists ::env(B0_REPAIR_DESIGN)] || $::env(B0_REPAIR_DESIGN)} {
   repair_design -slew_margin $::env(B0_SLEW_MARGIN) -cap_margin $::env(B0_SLEW_MARGIN) -verbose
 }
+# INPUT PORT NETS
+# The touch-up stage mends routed slew by a faster driver, which a net
+# driven by an input port does not have, and routing again can lengthen
+# such a net: the slice's fill_entry[54] read under 60 ps on A0's
+# extraction and 72.0 ps after the round's routing (run b0-11's first
+# start; 9.9 fF before, 12.3 fF after). Each input port net that the
+# extraction reads over B0_PORT_SLEW ps gets a buffer half-way to its
+# loads; the nets are read here and buffered after the slew step below.
+# (This takes the nets nearest the limit; fill_entry[54] itself was under
+# it.)
+set port_target [sta::time_sta_ui [expr {$::env(B0_PORT_SLEW) * 1e-12}]]
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] ne "SIGNAL"} continue
+  set net [get_nets [[$bterm getNet] getName]]
+  set loads [sta::net_load_pins $net]
+  if {![llength $loads] || [sta::is_clock [lindex $loads 0]]} continue
+  set worst 0.0
+  foreach pin $loads {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+  }
+  if {$worst > $port_target} { lappend port_nets [list $bterm $worst] }
+}
+
 # Nets that the extraction still reads over the target, which repair_design
 # buffers against estimated wires, get a buffer half-way along.
 source $::env(RMU_FLOW_DIR)/scripts/slew_extracted.tcl
-eco_slew_by_extraction [expr {70.0 * (100 - $::env(B0_SLEW_MARGIN)) / 100}] BUFx4_ASAP7_75t_L
+set slew_target_ps [expr {70.0 * (100 - $::env(B0_SLEW_MARGIN)) / 100}]
+# (A0's routing ECO made buffers of the same names, which OpenROAD made
+# unique with a number; those keep their size.)
+set a0_slew_buffers [dict create]
+foreach cell [get_cells -quiet eco_slew_buffer_*] { dict set a0_slew_buffers [get_full_name $cell] 1 }
+set slew_buffers [eco_slew_by_extraction $slew_target_ps BUFx4_ASAP7_75t_L]
+# Each such buffer is upsized, within its threshold voltage, while a pin
+# that it drives reads over the target on the placement estimates; four
+# sizes at most.
+set slew_target [sta::time_sta_ui [expr {$slew_target_ps * 1e-12}]]
+set sizes {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
+set upsized 0
+foreach cell [get_cells -quiet eco_slew_buffer_*] {
+  if {[dict exists $a0_slew_buffers [get_full_name $cell]]} continue
+  for {set step 0} {$step < 4} {incr step} {
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set worst 0.0
+    foreach pin [sta::net_load_pins $net] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $slew_target} break
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size suffix]} break
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} break
+    set bigger [lindex $sizes [expr {$index + 1}]]$suffix
+    puts [format "B0 slew buffer: %s drives %d loads, worst %.1f ps, from %s to %s" [get_full_name $cell] \
+      [llength [sta::net_load_pins $net]] $worst $master $bigger]
+    replace_cell $cell $bigger
+    incr upsized
+  }
+}
+puts "B0: $slew_buffers slew buffers, $upsized upsizing steps"
+
+# The input port nets read above get their buffers now, after the slew
+# step has read every net on the extraction, so that both steps read the
+# extraction before any buffer goes in.
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach item $port_nets {
+  lassign $item bterm worst
+  # (a net that the slew step buffered already is left)
+  set taken 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match eco_slew_buffer_* [[$iterm getInst] getName]] && ![dict exists $a0_slew_buffers [[$iterm getInst] getName]]} { set taken 1 }
+  }
+  if {$taken} continue
+  set box [$bterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set sx 0.0
+  set sy 0.0
+  set sinks [[$bterm getNet] getITerms]
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { set ibox [[$iterm getInst] getBBox]; set x [expr {([$ibox xMin] + [$ibox xMax]) / 2}]; set y [expr {([$ibox yMin] + [$ibox yMax]) / 2}] }
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set x [expr {($px + $sx / [llength $sinks]) / 2.0 / $dbu}]
+  set y [expr {($py + $sy / [llength $sinks]) / 2.0 / $dbu}]
+  incr port_buffers
+  puts [format "B0 port net: %s at %.1f ps gets eco_port_buffer_%d at (%.1f, %.1f)" [$bterm getName] $worst $port_buffers $x $y]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
+    -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+}
+puts "B0: $port_buffers input port nets over $::env(B0_PORT_SLEW) ps buffered"
 
 # SETUP AND HOLD
 repair_timing -setup -setup_margin $::env(B0_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
+# A level with B0_WALKER_HOLD_UNCERTAINTY (the top) repairs hold at its
+# walker's inputs with that uncertainty on the walker's clock pin, in place
+# of the constraints' 10 ps (see eco/b0.mk); signoff reads the constraints
+# alone.
+if {[info exists ::env(B0_WALKER_HOLD_UNCERTAINTY)]} {
+  set_clock_uncertainty -hold $::env(B0_WALKER_HOLD_UNCERTAINTY) [get_pins $::env(B0_WALKER)/clk]
+  b0_report "with the walker's hold uncertainty"
+}
 repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN) -verbose
 
 # PLACEMENT

@@ -9,13 +9,10 @@ foreach corner $corners {
   }
 }
 
-# DATABASE AND B0 CONSTRAINTS
+# DATABASE
 read_db $::env(B0_DB)
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(B0_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
@@ -26,6 +23,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 # violations on the untouched slice (run b0-trial-1).
 foreach corner $corners {
   read_spef -corner $corner $::env(B0_SPEF)
+}
+
+# B0 CONSTRAINTS
+# Read after the extraction: the port budgets count from the register
+# whose clock arrives nearest the mean (at_mean_arrival), which the
+# constraints pick when they are read, so they are read on the same
+# parasitics as signoff reads them. Read before the extraction until run
+# b0-10, they picked the register on clock arrivals without parasitics.
+set ::clock_tree_built 1
+read_sdc $::env(B0_SDC)
+set_propagated_clock [all_clocks]
+foreach label [array names ::clock_arrival::chosen] {
+  puts "B0: budgets of [lindex [split $label ,] 0] count from [sta::get_full_name $::clock_arrival::chosen($label)]"
 }
 
 proc b0_report {when} {

@@ -3,25 +3,46 @@
 # buffers on the scan nets through them stacked at the channel's end. Here
 # the channel blockages are lifted for one legalisation, and those nets get
 # repeaters placed inside the channels.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set_dont_use $::env(DONT_USE_CELLS)
-
 # EXTRACTION
-# What is over its limit is read on the extraction; the nets that the stage
-# changes are then estimated from placement (see PARASITICS).
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+# What is over its limit is read on the extraction, made in a session of
+# its own; the nets that the stage changes are then estimated from
+# placement (see PARASITICS).
 set ::env(RMU_ECO_DB) $::env(RESULTS_DIR)/5_route.odb
 set ::env(RMU_ECO_SPEF) $::env(RESULTS_DIR)/5_4_closure_before.spef
 exec openroad -no_init -exit -threads 1 $::env(RMU_FLOW_DIR)/scripts/eco_extract.tcl >& $::env(LOG_DIR)/5_4_closure_extract.log
+
+# DATABASE, EXTRACTION AND CONSTRAINTS
+# The libraries and the routed database as the flow's load_design reads
+# them, the extraction at each corner, and then the level's constraints
+# themselves, as signoff reads them: the port budgets count from the
+# register whose clock arrives nearest the mean (at_mean_arrival), picked
+# when the constraints are read. The routing stage's written SDC kept the
+# register picked at the tree step; on run top-18's layout a probe with
+# signoff's netlist and extraction read the walker's input hold from
+# ptw_rsp_data[295] at +7.9 ps, where this stage's hold repair, on that
+# SDC, read no path under its 5 ps margin there.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
 foreach scene [sta::scenes] {
   read_spef -corner $scene $::env(RMU_ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(RMU_SDC)
+# (after the constraints, which set a variable core of their own)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set_propagated_clock [all_clocks]
+foreach label [array names ::clock_arrival::chosen] {
+  puts "CLOSURE: budgets of [lindex [split $label ,] 0] count from [sta::get_full_name $::clock_arrival::chosen($label)]"
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 proc closure_report {when} {
@@ -276,13 +297,33 @@ proc crosses_partition {path} {
   return 0
 }
 
+# Whether a path of points (dbu) runs through a channel blockage (its
+# inside; a segment along a blockage's edge does not)
+proc crosses_blockage {path} {
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set sx0 [expr {min([lindex $a 0], [lindex $b 0])}]
+    set sx1 [expr {max([lindex $a 0], [lindex $b 0])}]
+    set sy0 [expr {min([lindex $a 1], [lindex $b 1])}]
+    set sy1 [expr {max([lindex $a 1], [lindex $b 1])}]
+    foreach item $::channels {
+      lassign $item x0 y0 x1 y1
+      if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Path from a port to another point (dbu): from a port in a channel along
-# the channel and the spine, unless the other point lies outside the
-# channel and is reached along the channel's mouth without crossing a
-# partition (in a first trial of this stage, the first buffers of the
-# top's own scan chains in the east channel, 12 um east of its mouth, got
-# paths 220 um long by way of the spine); from any other port along a
-# strip and the spine where the straight line crosses a partition.
+# the channel and the spine, unless the other point is reached along the
+# channel's mouth without crossing a partition or a channel blockage (in a
+# first trial of this stage, the first buffers of the top's own scan chains
+# in the east channel, 12 um east of its mouth, got paths 220 um long by way
+# of the spine; in run top-18, scan_in[28]'s first buffer, at the east
+# channel's edge and so inside its x range, got four repeaters up the
+# channel and back for about 12 um); from any other port along a strip and
+# the spine where the straight line crosses a partition.
 proc port_path {port other} {
   lassign $port px py
   lassign $other ox oy
@@ -291,7 +332,7 @@ proc port_path {port other} {
     return [strip_path $port $other]
   }
   set direct [list $port [list $ox $py] $other]
-  if {[channel_of $ox] ne $channel && ![crosses_partition $direct]} {
+  if {![crosses_partition $direct] && ![crosses_blockage $direct]} {
     return $direct
   }
   return [channel_path $port $other]
@@ -335,8 +376,10 @@ foreach net [get_nets *] {
     dict set chain_nets $name 1
   }
 }
-# The other nets of ports in the channels (the top's own scan chains, whose
-# chains keep their buffers, and test_mode) run the blocked channel from the
+# The other one-pin nets of ports in the channels (the top's own scan
+# chains, whose chains keep their buffers, and any such net that step 2 did
+# not take; in run top-18 test_mode was over the target and went there, its
+# path to the centre of its sinks) run the blocked channel from the
 # port to their one pin, whatever the extraction reads now: run top-17 read
 # scan_out[23] at 190 ps after the rerouting. Each that runs further than
 # the spacing gets repeaters.
@@ -518,8 +561,90 @@ foreach item $over {
 }
 puts "CLOSURE: [expr {[llength $over] - $port_nets}] data nets over [format %.1f $target_ps] ps on the extraction and $port_nets other port nets in the channels, $repeaters repeaters in all"
 
+# 3. (continued) CLOCK PORT BUFFER IN THE MOUTH
+# The clock port's buffer stood at the north end of the middle channel,
+# beside the trunk's relay, since the tree step of run top-16, so the port
+# drove the channel's length itself: 64.5 ps at the buffer's input at SS
+# on run top-18's layout, over the clock path limit of 60 ps. It moves into
+# the channel's mouth, between the die's edge and the channel blockage, on
+# the channel's middle line (a cell within 2 um of a partition is moved out
+# to its north or south by channels.tcl: in a trial at the port's x, it went
+# back 101.7 um), and drives the channel itself. Legalisation places it (it
+# is left unlocked below). Its input then reads about 19 ps at SS on
+# placement estimates, but the channel's length, about 100 um, is mostly
+# wire: driving it alone, the buffer left the relay's input at 113.0 ps on
+# placement estimates and 63.4 ps on global-route estimates in a trial
+# (109.2 ps as a BUFx24), so a repeater goes half-way along the channel's
+# middle line to the relay. (The session keeps the extraction of the nets
+# on the moved buffer's pins, since a moved cell's nets are not estimated
+# again over the extraction; the repeater's new net is estimated.) The
+# trial switch reads the clock pins on global-route estimates.
+set unlocked {}
+set clock_port [$block findBTerm $::env(RMU_CLOSURE_CLOCK_PORT)]
+if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL" || [llength [[$clock_port getNet] getITerms]] != 1} {
+  utl::error FLW 963 "Clock port $::env(RMU_CLOSURE_CLOCK_PORT) does not drive one buffer."
+}
+set clock_buffer [[lindex [[$clock_port getNet] getITerms] 0] getInst]
+lassign [bterm_xy $clock_port] px py
+set channel [channel_of $px]
+if {$channel eq ""} {
+  utl::error FLW 964 "Clock port $::env(RMU_CLOSURE_CLOCK_PORT) is not in a channel."
+}
+lassign $channel cx0 cx1
+# The mouth: from the core's edge at the port's side to the nearest
+# blockage of the channel
+set mouth_low [$core yMin]
+set mouth_high [$core yMax]
+foreach item $channels {
+  lassign $item x0 y0 x1 y1
+  if {$x0 != $cx0 || $x1 != $cx1} continue
+  if {$py < $middle} {
+    set mouth_high [expr {min($mouth_high, $y0)}]
+  } else {
+    set mouth_low [expr {max($mouth_low, $y1)}]
+  }
+}
+set box [$clock_buffer getBBox]
+set width [expr {[$box xMax] - [$box xMin]}]
+set height [expr {[$box yMax] - [$box yMin]}]
+set mx [expr {($cx0 + $cx1) / 2}]
+set my [expr {($mouth_low + $mouth_high) / 2}]
+puts [format "CLOCK PORT: %s (%s) from (%.2f, %.2f) to the mouth at (%.2f, %.2f) um, mouth y %.2f to %.2f um" \
+  [$clock_buffer getName] [[$clock_buffer getMaster] getName] \
+  [expr {([$box xMin] + $width / 2) / double($dbu)}] [expr {([$box yMin] + $height / 2) / double($dbu)}] \
+  [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}] [expr {$mouth_low / double($dbu)}] [expr {$mouth_high / double($dbu)}]]
+$clock_buffer setLocation [expr {round($mx - $width / 2)}] [expr {round($my - $height / 2)}]
+$clock_buffer setPlacementStatus PLACED
+dict set unlocked [$clock_buffer getName] 1
+dict set intended [$clock_buffer getName] [list $mx $my]
+set relay_pins [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells [$clock_buffer getName]] \
+  -filter "direction == output"]] -filter "direction == input"]
+set far_y 0
+foreach pin $relay_pins {
+  set far_y [expr {max($far_y, [lindex [iterm_xy [$block findITerm [get_full_name $pin]]] 1])}]
+}
+set ry [expr {($my + $far_y) / 2.0}]
+set repeater [insert_buffer -buffer_cell $::env(RMU_CLOSURE_CLOCK_REPEATER) -load_pins $relay_pins \
+  -buffer_name closure_clock_port_repeater -net_name closure_clock_port_net \
+  -location [list [expr {$mx / double($dbu)}] [expr {$ry / double($dbu)}]]]
+# (insert_buffer makes the name unique with a number)
+dict set intended [get_full_name $repeater] [list $mx $ry]
+puts [format "CLOCK PORT: %s (%s) at (%.2f, %.2f) um before %s" [get_full_name $repeater] $::env(RMU_CLOSURE_CLOCK_REPEATER) \
+  [expr {$mx / double($dbu)}] [expr {$ry / double($dbu)}] [get_full_name $relay_pins]]
+
 # 4. SETUP AND HOLD
+# Hold at the walker's inputs is repaired with RMU_ECO_WALKER_HOLD_UNCERTAINTY
+# in place of the constraints' hold uncertainty, set on the walker's clock
+# pin (OpenSTA's pin uncertainty takes the clock's place for every check
+# arc there; a probe on run top-18's signoff netlist read the path from
+# ptw_rsp_data[295] 5.0 ps tighter at a 10 ps pin uncertainty than at the
+# constraints' 5 ps). The walker's timing view reads its input hold 6.7 to
+# 11.0 ps better than flat timing on each of the 504 ptw_rsp_data paths
+# (run b0-10's probe on run top-18), and flat timing missed hold by 3.2 ps
+# at the walker's response registers behind those ports (run flat-5).
 repair_timing -setup -setup_margin $::env(RMU_ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
+set_clock_uncertainty -hold $::env(RMU_ECO_WALKER_HOLD_UNCERTAINTY) [get_pins $::env(RMU_CLOSURE_WALKER)/clk]
+closure_report "with the walker's hold uncertainty"
 repair_timing -hold -hold_margin $::env(RMU_ECO_HOLD_MARGIN) -verbose
 closure_report "after the repairs (changed nets estimated)"
 
@@ -531,7 +656,7 @@ set locked {}
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] && ![dict exists $unlocked $name]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -601,6 +726,18 @@ if {[env_var_equals RMU_CLOSURE_TRIAL 1]} {
     }
   }
   puts "CLOSURE trial: $trial data nets over [format %.1f $target_ps] ps"
+  set trial 0
+  foreach net [get_nets *] {
+    if {![is_clock_net $net]} continue
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $limit} {
+        incr trial
+        puts [format "CLOSURE trial: clock pin %s %.1f ps on global-route estimates" [get_full_name $pin] $slew]
+      }
+    }
+  }
+  puts "CLOSURE trial: $trial clock pins over $::env(RMU_ECO_CLOCK_SLEW) ps"
   closure_report "trial, global-route estimates"
   report_checks -path_delay min -format end -group_path_count 10
   report_checks -path_delay min -fields {slew cap} -digits 1

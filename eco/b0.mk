@@ -85,9 +85,15 @@ B0_HOLD_MARGIN_rmu_walker := 2
 # Data nets over this slew in ps on the routed layout get a faster driver.
 B0_TOUCHUP_SLEW ?= 69
 # Input port nets, whose driver the touch-up cannot change, get a buffer
-# from this slew in ps on the A0 extraction (eco/b0_eco.tcl): on A0's
-# layouts the slice has 3 such nets over 60 ps, the walker none.
-B0_PORT_SLEW ?= 60
+# from this slew in ps on the A0 extraction (eco/b0_eco.tcl). The slice's
+# fill_entry[54] read 59.3 ps on A0's extraction and 72.0 ps after the
+# round's routing, twice (run b0-11, at 60 ps: 9.9 fF grew to 12.3 fF), so
+# a port net can gain about 13 ps from routing again; from 56 ps the
+# slice's round buffers nine fill_entry nets (56.0 to 64.1 ps on its A0
+# layout). The walker's round ran at 60 ps;
+# it has no input port net over 50 ps, so both values read alike there.
+B0_PORT_SLEW ?= 56
+B0_PORT_SLEW_rmu_walker := 60
 
 b0_a0 = $(A0_FLOW)/$(1)/results/asap7/$(1)/base
 b0_results = $(B0_WORK)/$(1)/results/asap7/$(1)/b0
@@ -150,7 +156,7 @@ b0-$(1)-eco: b0-$(1)-start
 	    && $(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/b0_eco.tcl RUN_LOG_NAME_STEM=b0_eco B0_ROOT=$(CURDIR) \
 	      B0_DB=$(CURDIR)/$(B0_WORK)/$(1)/a0_start.odb B0_SPEF=$(CURDIR)/$(call b0_results,$(1))/a0_start.spef \
 	      B0_SDC=$(CURDIR)/eco/constraints/$(1)/timing.sdc \
-	      B0_SLEW_MARGIN=$(or $(B0_SLEW_MARGIN_$(1)),$(B0_SLEW_MARGIN)) B0_PORT_SLEW=$(B0_PORT_SLEW) B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) B0_HOLD_MARGIN=$(or $(B0_HOLD_MARGIN_$(1)),$(B0_HOLD_MARGIN))$(if $(B0_REPAIR_DESIGN_$(1)), B0_REPAIR_DESIGN=$(B0_REPAIR_DESIGN_$(1)))$(if $(b0_eco_extra_$(1)), $(b0_eco_extra_$(1)))"
+	      B0_SLEW_MARGIN=$(or $(B0_SLEW_MARGIN_$(1)),$(B0_SLEW_MARGIN)) B0_PORT_SLEW=$(or $(B0_PORT_SLEW_$(1)),$(B0_PORT_SLEW)) B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) B0_HOLD_MARGIN=$(or $(B0_HOLD_MARGIN_$(1)),$(B0_HOLD_MARGIN))$(if $(B0_REPAIR_DESIGN_$(1)), B0_REPAIR_DESIGN=$(B0_REPAIR_DESIGN_$(1)))$(if $(b0_eco_extra_$(1)), $(b0_eco_extra_$(1)))"
 
 # Data slew on the routed layout's own extraction, by threshold voltage
 # swaps that change no placement or wire

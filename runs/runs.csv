@@ -74,3 +74,5 @@ slew-probe-1,rmu_top,"design probe on the final layout of top-17 with signoff SS
 b0-10,rmu_top,"B0 round to GDS and signoff (top-18, B0 partitions of b0-8 and b0-7), every signal net routed again","-2.9 (signoff, SS, output scan_out[11]; +3.2 inside on the round extraction)",,"-1.0 (signoff, FF, 10 ps uncertainty, 4 endpoints)",n/a,"0 (router, 9 passes, 130.8 min); signoff drc pass",,57802,,,,,,"522 of 57,802 instances changed (0.90%: 437 added, 85 resized); first start (only changed nets routed again) stopped after DRT-1231 three times; SIGNOFF FAIL rmu_top_b0 on slack and electrical (74 pins over 70 ps at SS, worst 89.5 ps); own B0 checks: clock slew 64.4 ps and flat timing (hold -7.5 ps, setup -3.1 ps) miss, the rest pass"
 handoff-5,rmu_top,"hand-off B0 and partition views against flat timing under the B0 constraints (b0-8, b0-7, b0-10; record: b0-10)",,,,n/a,,,,,,,,,"42 files present; 24 comparisons, largest difference 40.9 ps (walker input setup at SS), view better in 23; walker input hold at FF +2.0 ps in the view, -7.5 ps flat"
 xcheck-1,rmu_top,"four-state simulation of the RTL after reset (make -f scripts/targets/targets.mk check-x, Icarus, at commit 9e16109)",,,,n/a,,,,,,,,,"PASS: 0 unknown samples of the control outputs in 1200 cycles; 8 headers translated, 8 table lines read"
+b0-11,rmu_slice,"B0 round to GDS and signoff on slice-11 (constraints after the extraction, new nets estimated, input port nets over 56 ps buffered; commit 1c141d2)","+27.4 (signoff, SS)",,"+5.0 (signoff, FF, 10 ps uncertainty)",n/a,signoff drc pass,,16336,,,,8.6,,"SIGNOFF PASS rmu_slice_b0; 188 of 16,155 instances changed (1.16%: 185 added, 3 resized); worst data slew 68.4 ps at SS; earlier starts routed fill_entry[54] to 72.0 ps; own B0 checks pass (clock slew 55.9 ps, port skew 11.4 ps)"
+b0-11,rmu_walker,"B0 round to GDS and signoff on walker-14 (constraints after the extraction, new nets estimated; commit ed3637b)","+25.5 (signoff, SS)",,"+1.9 (signoff, FF, 10 ps uncertainty)",n/a,"0 (router, 13 passes); signoff drc pass",,23251,,,,8.6,,"SIGNOFF PASS rmu_walker_b0; 128 of 23,156 instances changed (0.55%: 97 added, 31 resized); worst data slew 69.27 ps at SS; own B0 checks pass (clock slew 52.8 ps, port skew 12.5 ps)"

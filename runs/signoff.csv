@@ -15,18 +15,18 @@ rmu_slice,timed_endpoints,10758
 rmu_slice,wire_length_um,118073
 rmu_slice_b0,bench_hit_latency_cycles,8
 rmu_slice_b0,bench_lookups_per_cycle,2
-rmu_slice_b0,cell_area_um2,2302.31
+rmu_slice_b0,cell_area_um2,2308.32
 rmu_slice_b0,core_area_um2,15337.8
 rmu_slice_b0,die_area_um2,15752.7
 rmu_slice_b0,excepted_endpoints,0
 rmu_slice_b0,exceptions,4
-rmu_slice_b0,hold_slack_ns,0.001324
+rmu_slice_b0,hold_slack_ns,0.005007
 rmu_slice_b0,period_ns,1
-rmu_slice_b0,power_mw,54.6188
-rmu_slice_b0,setup_slack_ns,0.026399
+rmu_slice_b0,power_mw,54.6206
+rmu_slice_b0,setup_slack_ns,0.027442
 rmu_slice_b0,synth_cells,13317
 rmu_slice_b0,timed_endpoints,10758
-rmu_slice_b0,wire_length_um,118312
+rmu_slice_b0,wire_length_um,118369
 rmu_top,bench_hit_latency_cycles,8
 rmu_top,bench_lookups_per_cycle,2
 rmu_top,cell_area_um2,9367.31
@@ -73,15 +73,15 @@ rmu_walker,timed_endpoints,15298
 rmu_walker,wire_length_um,186203
 rmu_walker_b0,bench_hit_latency_cycles,8
 rmu_walker_b0,bench_lookups_per_cycle,2
-rmu_walker_b0,cell_area_um2,3471.19
+rmu_walker_b0,cell_area_um2,3468.35
 rmu_walker_b0,core_area_um2,9177.26
 rmu_walker_b0,die_area_um2,9490.36
 rmu_walker_b0,excepted_endpoints,0
 rmu_walker_b0,exceptions,4
-rmu_walker_b0,hold_slack_ns,0.002196
+rmu_walker_b0,hold_slack_ns,0.001892
 rmu_walker_b0,period_ns,1
-rmu_walker_b0,power_mw,20.2289
-rmu_walker_b0,setup_slack_ns,0.037102
+rmu_walker_b0,power_mw,20.2273
+rmu_walker_b0,setup_slack_ns,0.025492
 rmu_walker_b0,synth_cells,16509
 rmu_walker_b0,timed_endpoints,15298
-rmu_walker_b0,wire_length_um,186803
+rmu_walker_b0,wire_length_um,186505

@@ -43,10 +43,15 @@ Run on top-18 and passing: scan shift (32 of 32 chains), cell mix,
 channels, cell count and IR split (2.01%/2.09%); the four-state
 simulation check, which reads the RTL, passes (run xcheck-1).
 
-B0: the slice (run b0-8) and the walker (run b0-7) are signed off
-(SIGNOFF PASS; hold +1.3 and +2.2 ps at 10 ps uncertainty, worst data
-slew 67.7 and 69.7 ps, 0.82% and 0.75% of instances changed). The top's
-B0 (run b0-10) changed 522 of 57,802 instances (0.90%), routed every
+B0: the slice and the walker are signed off again on the round's
+corrected scripts (run b0-11: SIGNOFF PASS; setup +27.4 and +25.5 ps,
+hold +5.0 and +1.9 ps at 10 ps uncertainty, worst data slew 68.4 and
+69.27 ps, 1.16% and 0.55% of instances changed; their own B0 checks
+pass). The round now reads the extraction before the SDC, estimates its
+own new nets from placement, sizes its slew buffers on those estimates and
+buffers long input port nets. The top's B0 below (run b0-10) was made on
+the earlier scripts, with the partitions of runs b0-8 and b0-7 and the
+A0 top of run top-18, and is to be made again. It changed 522 of 57,802 instances (0.90%), routed every
 signal net again from A0's guides to 0 violations (the router stopped on
 DRT-1231 at untouched nets' pins when only the changed nets were routed
 again), and passes DRC, LVS, IR (1.72%/1.46%), the frozen check and 24
@@ -99,9 +104,9 @@ signoff read those partitions.
 | placed cells, all levels | about 145,000 (corrected plan) | 145,553: slice 16,151 (x4), walker 23,154, top's own 57,795 | slice-11, walker-14, top-18 |
 | top channels | at most 12 um, plain | widest 11.90 um (own channel check) | top-18 |
 | flat timing | met | setup +0.5 ps, hold -3.2 ps at FF at the walker's response registers from the top's `ptw_rsp_data` ports (a miss), top's own registers +3.2 ps, on one SPEF joined across the partition edges (flat-4: setup -43.8 ps) | flat-5 |
-| DRC, LVS, antennas | clean | pass in signoff at every level, A0 and B0; the kit has no antenna rules | slice-11, walker-14, top-18, b0-7, b0-8, b0-10 |
-| B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, hold +1.3 ps at FF, worst data slew 67.7 ps, 0.82% changed; walker: SIGNOFF PASS, hold +2.2 ps at FF, setup +37.1 ps, worst data slew 69.73 ps, 0.75% changed; top: SIGNOFF FAIL, hold -1.0 ps at FF (4 endpoints), setup -2.9 ps at the `scan_out[11]` output (+3.2 ps inside on the round's extraction), 74 pins over 70 ps at SS (worst 89.5 ps), 0.90% changed (a miss) | b0-8, b0-7, b0-10 |
-| B0 own checks | pass | slice and walker: cell mix, clock slew (55.9, 52.8 ps), scan shift, port skew pass; top: cell mix (SLVT 5.3%, hold buffers 4.62%), scan shift 32/32, channels, port skew 47.5 ps pass, clock slew 64.4 ps and flat timing (hold -7.5 ps at FF, setup -3.1 ps) miss; IR over the levels 2.32%/2.09% pass | b0-10 |
+| DRC, LVS, antennas | clean | pass in signoff at every level, A0 and B0; the kit has no antenna rules | slice-11, walker-14, top-18, b0-11, b0-10 |
+| B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, setup +27.4 ps, hold +5.0 ps at FF, worst data slew 68.4 ps, 1.16% changed; walker: SIGNOFF PASS, setup +25.5 ps, hold +1.9 ps at FF, worst data slew 69.27 ps, 0.55% changed; top (earlier scripts, on b0-8 and b0-7): SIGNOFF FAIL, hold -1.0 ps at FF (4 endpoints), setup -2.9 ps at the `scan_out[11]` output (+3.2 ps inside on the round's extraction), 74 pins over 70 ps at SS (worst 89.5 ps), 0.90% changed (a miss) | b0-11 (slice, walker), b0-10 (top) |
+| B0 own checks | pass | slice and walker: cell mix, clock slew (55.9, 52.8 ps), scan shift, port skew (11.4, 12.5 ps) pass; top: cell mix (SLVT 5.3%, hold buffers 4.62%), scan shift 32/32, channels, port skew 47.5 ps pass, clock slew 64.4 ps and flat timing (hold -7.5 ps at FF, setup -3.1 ps) miss; IR over the levels 2.32%/2.09% pass | b0-11 (slice, walker), b0-10 (top) |
 
 ## Building and testing
 

@@ -10,9 +10,9 @@ headers, registers and order rules are in the interface description.
 Every figure below names its source. Layout figures come from the A0 layouts
 of runs slice-8, walker-9 and top-12 unless they name a later run; the
 comparison of the partitions' views with flat timing is from run
-handoff-4, on the layouts of runs slice-11, walker-14 and top-18 (the
+handoff-6, on the layouts of runs slice-11, walker-14 and top-19 (the
 top's outline there is 573.91 x 257.04 um, as in top-16, whose floorplan
-and pins top-18 keeps). SRAM and register-file timing rests on typical-only views with a 10%
+and pins top-19 keeps). SRAM and register-file timing rests on typical-only views with a 10%
 derate, so every timing figure is an estimate in that respect.
 
 Outline and pins
@@ -301,51 +301,52 @@ input side ends at the partition's input pins in the view and at its edge
 registers when flat, and the output side starts at its output pins. A
 partition's figure is the worst of its copies.
 
-The figures are from run handoff-4 (``make handoff-a0`` and
+The figures are from run handoff-6 (``make handoff-a0`` and
 ``make model-vs-flat-a0``), on the A0 layouts of runs slice-11, walker-14
-and top-18. The difference is flat minus view, so a negative one means that
+and top-19. The difference is flat minus view, so a negative one means that
 the view reads better than the layout.
 
 ===========  =======  ====  =====  =========  =========  ==========
 partition    corner   side  check  view (ps)  flat (ps)  difference
 ===========  =======  ====  =====  =========  =========  ==========
-rmu_slice    SS       in    setup  67.9       43.4       -24.5
-rmu_slice    SS       in    hold   65.5       54.8       -10.7
-rmu_slice    SS       out   setup  0.5        0.6        +0.1
-rmu_slice    SS       out   hold   43.3       30.8       -12.5
-rmu_walker   SS       in    setup  55.2       14.3       -40.9
-rmu_walker   SS       in    hold   43.1       31.5       -11.6
-rmu_walker   SS       out   setup  126.3      126.1      -0.2
-rmu_walker   SS       out   hold   53.3       40.9       -12.4
-rmu_slice    TT       in    setup  177.7      159.7      -18.0
-rmu_slice    TT       in    hold   40.5       32.6       -7.9
-rmu_slice    TT       out   setup  127.0      126.3      -0.7
-rmu_slice    TT       out   hold   23.7       15.2       -8.5
-rmu_walker   TT       in    setup  193.9      165.6      -28.3
-rmu_walker   TT       in    hold   21.4       11.0       -10.4
-rmu_walker   TT       out   setup  225.5      224.8      -0.7
-rmu_walker   TT       out   hold   34.2       25.3       -8.9
-rmu_slice    FF       in    setup  239.9      225.8      -14.1
-rmu_slice    FF       in    hold   25.6       19.0       -6.6
-rmu_slice    FF       out   setup  200.4      199.2      -1.2
-rmu_slice    FF       out   hold   15.2       9.3        -5.9
-rmu_walker   FF       in    setup  271.0      250.0      -21.0
-rmu_walker   FF       in    hold   6.0        -3.2       -9.2
-rmu_walker   FF       out   setup  278.4      277.3      -1.1
-rmu_walker   FF       out   hold   22.4       15.9       -6.5
+rmu_slice    SS       in    setup  60.2       35.8       -24.4
+rmu_slice    SS       in    hold   66.1       55.5       -10.6
+rmu_slice    SS       out   setup  13.3       13.2       -0.1
+rmu_slice    SS       out   hold   42.8       30.3       -12.5
+rmu_walker   SS       in    setup  28.9       -11.9      -40.8
+rmu_walker   SS       in    hold   65.6       50.3       -15.3
+rmu_walker   SS       out   setup  126.0      125.7      -0.3
+rmu_walker   SS       out   hold   54.8       42.4       -12.4
+rmu_slice    TT       in    setup  171.3      153.3      -18.0
+rmu_slice    TT       in    hold   40.8       33.1       -7.7
+rmu_slice    TT       out   setup  143.9      143.3      -0.6
+rmu_slice    TT       out   hold   23.2       14.7       -8.5
+rmu_walker   TT       in    setup  175.7      147.4      -28.3
+rmu_walker   TT       in    hold   34.5       22.8       -11.7
+rmu_walker   TT       out   setup  225.1      224.5      -0.6
+rmu_walker   TT       out   hold   34.8       25.6       -9.2
+rmu_slice    FF       in    setup  234.5      221.2      -13.3
+rmu_slice    FF       in    hold   25.9       19.4       -6.5
+rmu_slice    FF       out   setup  215.4      213.4      -2.0
+rmu_slice    FF       out   hold   14.8       8.9        -5.9
+rmu_walker   FF       in    setup  257.9      237.6      -20.3
+rmu_walker   FF       in    hold   15.1       6.6        -8.5
+rmu_walker   FF       out   setup  278.6      276.8      -1.8
+rmu_walker   FF       out   hold   22.2       15.7       -6.5
 ===========  =======  ====  =====  =========  =========  ==========
 
-The view reads better than the layout in 23 of the 24 cases, by up to
-40.9 ps of input setup (walker at SS), 11.6 ps of input hold and 12.5 ps
-of output hold; output setup reads 0.1 ps better flat than in the view
-for the slice at SS (differences of each partition's worst figures; run
-handoff-3 on the layouts of slice-11, walker-14 and top-16: the view
-better in 20, by up to 41.7, 10.4 and 12.5 ps; run handoff-2 on top-14:
-better in all 24). The walker's input hold at FF reads -3.2 ps flat
-against +6.0 ps in its view: the walker's flat hold miss of run flat-5,
-on the paths from the top's ``ptw_rsp_data`` ports, whose input budget
-counts from a top register clocked 60 ps before the walker's response
-registers. The causes below were
+The view reads better than the layout in all 24 cases, by up to
+40.8 ps of input setup (walker at SS), 15.3 ps of input hold (walker at
+SS) and 12.5 ps of output hold (differences of each partition's worst
+figures; run handoff-4 on the layouts of slice-11, walker-14 and top-18:
+better in 23, by up to 40.9, 11.6 and 12.5 ps; run handoff-3 on top-16:
+better in 20). The walker's input hold at FF reads +6.6 ps flat against
++15.1 ps in its view: top-19's closure ECO repaired hold at the walker's
+inputs with 10 ps more uncertainty on its clock pin for that gap (run
+handoff-4: -3.2 ps flat, +6.0 ps in the view). Its input setup at SS reads
+-11.9 ps flat against +28.9 ps in the view: the flat setup miss of run
+flat-6, behind a hold buffer that repair put on ``ptw_req_ready``. The
+causes below were
 found in run handoff-1, each shown by a path of that run, and were not
 traced again on the new layouts:
 

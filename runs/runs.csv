@@ -78,3 +78,4 @@ b0-11,rmu_slice,"B0 round to GDS and signoff on slice-11 (constraints after the 
 b0-11,rmu_walker,"B0 round to GDS and signoff on walker-14 (constraints after the extraction, new nets estimated; commit ed3637b)","+25.5 (signoff, SS)",,"+1.9 (signoff, FF, 10 ps uncertainty)",n/a,"0 (router, 13 passes); signoff drc pass",,23251,,,,8.6,,"SIGNOFF PASS rmu_walker_b0; 128 of 23,156 instances changed (0.55%: 97 added, 31 resized); worst data slew 69.27 ps at SS; own B0 checks pass (clock slew 52.8 ps, port skew 12.5 ps)"
 top-19,rmu_top,"closure ECO again (commit ed3637b): clock port buffer in the mouth with a repeater, walker input hold with 15 ps pin uncertainty, constraints read after the extraction; final; signoff","+13.4 (signoff, SS, output scan_out[9]; +19.8 inside)",,"+3.8 (signoff, FF)",n/a,"0 (router, 8 passes, 107.1 min); signoff drc pass",9393.8,58169,56.6,5,304,5.2,,"SIGNOFF PASS rmu_top; worst data slew 87.2 ps, IR 1.41/1.45%, port skew 47.6 ps, 275.4 mW; 381 hold buffers at the walker inputs; own checks pass (clock slew 55.6 ps, IR split 2.001/2.091%, scan 32/32, channels, cell count 145,927); flat timing fails on setup (flat-6)"
 flat-6,rmu_top,"flat timing on the layouts of slice-11, walker-14 and top-19 (record: top-19)","-11.9 (func SS, u_walker/u_read.ptw_req_line[26] from ptw_req_ready; 3 endpoints)",,"+3.8 (FF, both modes)",n/a,,,,,,,,,FAIL: hold now met (flat-5: -3.2 ps); setup misses behind a hold buffer that the closure ECO put on ptw_req_ready under the walker pin uncertainty
+handoff-6,rmu_top,"hand-off A0 and partition views against flat timing (slice-11, walker-14, top-19)",,,,n/a,,,,,,,,,"36 files present; 24 comparisons, largest difference 40.8 ps (walker input setup at SS), view better in all 24; walker input hold at FF +15.1 ps in the view, +6.6 ps flat"

@@ -42,9 +42,9 @@ timing view, optimistic on input setup, let pass: the margin should have
 gone on the `ptw_rsp` ports alone (in `signoff/pending`). Run on top-19
 and passing: scan shift (32 of 32 chains), cell mix, channels, cell count
 (145,927) and IR split (2.00%/2.09%); the four-state simulation check,
-which reads the RTL, passes (run xcheck-1). The A0 hand-off views in
-`build/handoff/A0` (run handoff-4) were built from top-18 and are to be
-built again.
+which reads the RTL, passes (run xcheck-1). The A0 hand-off views are built
+again on top-19 (36 files, run handoff-6; the partitions' views read
+better than flat timing in all 24 comparisons, by up to 40.8 ps).
 
 B0: the slice and the walker are signed off again on the round's
 corrected scripts (run b0-11: SIGNOFF PASS; setup +27.4 and +25.5 ps,

@@ -63,7 +63,7 @@ B0_REPAIR_DESIGN_rmu_top := 0
 # placement estimates (eco/b0_eco.tcl), and the touch-up stage mends what
 # routing leaves over 69 ps. (At 5% on run top-18's layout, with the
 # partitions' 5 ps hold margin, the first start of run b0-9 found 620 nets;
-# with 2 ps of hold margin the change stays far under 3%.)
+# with 2 ps of hold margin the change should stay under 3%, not yet run.)
 B0_HOLD_MARGIN_rmu_top := 2
 B0_SLEW_MARGIN_rmu_top := 5
 # The top's round routes every signal net again from its guides, keeping
@@ -77,7 +77,11 @@ B0_SLEW_MARGIN_rmu_top := 5
 # top-18), and the round's reading differed from signoff's by 1.0 ps more.
 # Run b0-10 tried 10 ps earlier input budgets on the ptw_rsp ports instead,
 # read with the constraints before the extraction, and added 28 hold
-# buffers; flat timing then missed by 7.5 ps on 234 endpoints.
+# buffers; flat timing then missed by 7.5 ps on 234 endpoints. The pin
+# uncertainty reaches every walker input: in the A0 closure ECO (run
+# top-19, 15 ps) it put a hold buffer on ptw_req_ready, whose path then
+# missed setup by 11.9 ps in flat timing (run flat-6), so the margin is to
+# be narrowed to the ptw_rsp ports before the top's round runs again.
 b0_eco_extra_rmu_top := FASTROUTE_TCL=$(CURDIR)/eco/rmu_top/route_setup.tcl B0_WALKER_HOLD_UNCERTAINTY=22 B0_WALKER=u_walker
 B0_SLEW_MARGIN_rmu_walker := 0
 B0_HOLD_MARGIN_rmu_walker := 2

@@ -54,8 +54,8 @@ pass). The round now reads the extraction before the SDC, estimates its
 own new nets from placement, sizes its slew buffers on those estimates and
 buffers long input port nets. The top's B0 below (run b0-10) was made on
 the earlier scripts, with the partitions of runs b0-8 and b0-7 and the
-A0 top of run top-18, and is to be made again. It changed 522 of 57,802 instances (0.90%), routed every
-signal net again from A0's guides to 0 violations (the router stopped on
+A0 top of run top-18, and is to be made again. It changed 522 of 57,802
+instances (0.90%), routed every signal net again from A0's guides to 0 violations (the router stopped on
 DRT-1231 at untouched nets' pins when only the changed nets were routed
 again), and passes DRC, LVS, IR (1.72%/1.46%), the frozen check and 24
 other checks, but misses slack (hold -1.0 ps at FF on four endpoints,
@@ -65,8 +65,9 @@ which its sessions sized on wire-load models). The own checks on B0
 (`make check-targets-b0`) pass at the partitions and miss at the top in
 clock slew (A0's clock port buffer, 64.4 ps) and flat timing (hold
 -7.5 ps at the walker's response registers, setup -3.1 ps). The B0
-hand-off views are built (42 files, run handoff-5). Every miss is in `signoff/pending`
-and `runs/`.
+hand-off views (42 files, run handoff-5) come from that run and the
+earlier partitions, and are to be built again with it. Every miss is in
+`signoff/pending` and `runs/`.
 
 ## RTL freeze
 

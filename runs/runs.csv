@@ -79,3 +79,9 @@ b0-11,rmu_walker,"B0 round to GDS and signoff on walker-14 (constraints after th
 top-19,rmu_top,"closure ECO again (commit ed3637b): clock port buffer in the mouth with a repeater, walker input hold with 15 ps pin uncertainty, constraints read after the extraction; final; signoff","+13.4 (signoff, SS, output scan_out[9]; +19.8 inside)",,"+3.8 (signoff, FF)",n/a,"0 (router, 8 passes, 107.1 min); signoff drc pass",9393.8,58169,56.6,5,304,5.2,,"SIGNOFF PASS rmu_top; worst data slew 87.2 ps, IR 1.41/1.45%, port skew 47.6 ps, 275.4 mW; 381 hold buffers at the walker inputs; own checks pass (clock slew 55.6 ps, IR split 2.001/2.091%, scan 32/32, channels, cell count 145,927); flat timing fails on setup (flat-6)"
 flat-6,rmu_top,"flat timing on the layouts of slice-11, walker-14 and top-19 (record: top-19)","-11.9 (func SS, u_walker/u_read.ptw_req_line[26] from ptw_req_ready; 3 endpoints)",,"+3.8 (FF, both modes)",n/a,,,,,,,,,FAIL: hold now met (flat-5: -3.2 ps); setup misses behind a hold buffer that the closure ECO put on ptw_req_ready under the walker pin uncertainty
 handoff-6,rmu_top,"hand-off A0 and partition views against flat timing (slice-11, walker-14, top-19)",,,,n/a,,,,,,,,,"36 files present; 24 comparisons, largest difference 40.8 ps (walker input setup at SS), view better in all 24; walker input hold at FF +15.1 ps in the view, +6.6 ps flat"
+closure-trial-2,rmu_top,"closure ECO trial (RMU_CLOSURE_TRIAL=1, own work folder) with the clock port buffer at the port x (record: top-19)",,,,n/a,,,,,,,,,legalisation moved the clock port buffer back 101.7 um (inside a partition halo); clock port buffer input 109.7 ps on global-route estimates; not a layout figure
+closure-trial-3,rmu_top,closure ECO trial with the constraints read after the extraction and the buffer on the channel middle line (record: top-19),,,,n/a,,,,,,,,,"a first start stopped on the SDC overwriting the script variable core; then 0 of 121 repeaters moved over 5 um, relay input 63.4 ps on global-route estimates (hence the half-way repeater); not a layout figure"
+top-19-start-1,rmu_top,closure ECO full start at commit ed3637b before its last fix (record: top-19),,,,n/a,,,,,,,,,stopped after legalisation: insert_buffer made the repeater name unique and the script looked it up by the requested name; no database
+top-19-start-2,rmu_top,closure ECO full start (record: top-19),,,,n/a,,,,,,,,,"killed by the kernel OOM killer 49.6 min in, router pass 2, 28.7 GB, with the partitions B0 rounds and probes beside it; no database"
+b0-11-slice-start-1,rmu_slice,B0 round on slice-11 before the port-net step (record: b0-11),,,,n/a,,,,,,,,,"149 cells changed; fill_entry[54] routed to 72.0 ps (59.3 ps on the A0 extraction), which the touch-up cannot mend; not signed off"
+b0-11-slice-start-3,rmu_slice,B0 round on slice-11 with input port nets buffered from 60 ps (record: b0-11),,,,n/a,,,,,,,,,186 cells changed; fill_entry[54] at 72.0 ps again; hence 56 ps; not signed off

@@ -69,20 +69,19 @@ B0_SLEW_MARGIN_rmu_top := 5
 # The top's round routes every signal net again from its guides, keeping
 # the clock nets' wires (eco/rmu_top/route_setup.tcl, its global routing
 # set-up): with A0's wires kept on the untouched nets its router stopped on
-# DRT-1231 three times in a row (run b0-10). Its hold repair at the walker's
-# inputs takes 22 ps of uncertainty on the walker's clock pin in place of
-# the B0 constraints' 10 ps (B0_WALKER_HOLD_UNCERTAINTY, eco/b0_eco.tcl):
-# the walker's timing view reads input hold 6.7 to 11.0 ps better than flat
-# timing on each of the 504 ptw_rsp_data paths (run b0-10's probe on run
-# top-18), and the round's reading differed from signoff's by 1.0 ps more.
-# Run b0-10 tried 10 ps earlier input budgets on the ptw_rsp ports instead,
-# read with the constraints before the extraction, and added 28 hold
-# buffers; flat timing then missed by 7.5 ps on 234 endpoints. The pin
-# uncertainty reaches every walker input: in the A0 closure ECO (run
-# top-19, 15 ps) it put a hold buffer on ptw_req_ready, whose path then
-# missed setup by 11.9 ps in flat timing (run flat-6), so the margin is to
-# be narrowed to the ptw_rsp ports before the top's round runs again.
-b0_eco_extra_rmu_top := FASTROUTE_TCL=$(CURDIR)/eco/rmu_top/route_setup.tcl B0_WALKER_HOLD_UNCERTAINTY=22 B0_WALKER=u_walker
+# DRT-1231 three times in a row (run b0-10). Its hold repair times the
+# ptw_rsp ports' minimum input delay 12 ps earlier than the B0 constraints
+# (B0_HOLD_PORT_PREFIX, B0_PORT_HOLD_MARGIN, eco/b0_eco.tcl): the walker's
+# timing view reads input hold 6.7 to 11.0 ps better than flat timing on
+# each of the 504 ptw_rsp_data paths (run b0-10's probe on run top-18), and
+# the round's reading differed from signoff's by 1.0 ps more. Run b0-10
+# tried 10 ps on those ports with the constraints read before the
+# extraction, and added 28 hold buffers; flat timing then missed by 7.5 ps
+# on 234 endpoints. A pin uncertainty on the walker's clock pin, used in
+# between, reaches every walker input: in the A0 closure ECO (run top-19,
+# 15 ps) it put a hold buffer on ptw_req_ready, whose path then missed
+# setup by 11.9 ps in flat timing (run flat-6).
+b0_eco_extra_rmu_top := FASTROUTE_TCL=$(CURDIR)/eco/rmu_top/route_setup.tcl B0_HOLD_PORT_PREFIX=ptw_rsp_ B0_PORT_HOLD_MARGIN=12
 B0_SLEW_MARGIN_rmu_walker := 0
 B0_HOLD_MARGIN_rmu_walker := 2
 
@@ -94,10 +93,8 @@ B0_TOUCHUP_SLEW ?= 69
 # round's routing, twice (run b0-11, at 60 ps: 9.9 fF grew to 12.3 fF), so
 # a port net can gain about 13 ps from routing again; from 56 ps the
 # slice's round buffers nine fill_entry nets (56.0 to 64.1 ps on its A0
-# layout). The walker's round ran at 60 ps;
-# it has no input port net over 50 ps, so both values read alike there.
+# layout). The walker has no input port net over 50 ps.
 B0_PORT_SLEW ?= 56
-B0_PORT_SLEW_rmu_walker := 60
 
 b0_a0 = $(A0_FLOW)/$(1)/results/asap7/$(1)/base
 b0_results = $(B0_WORK)/$(1)/results/asap7/$(1)/b0

@@ -154,13 +154,15 @@ puts "B0: $port_buffers input port nets over $::env(B0_PORT_SLEW) ps buffered"
 
 # SETUP AND HOLD
 repair_timing -setup -setup_margin $::env(B0_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
-# A level with B0_WALKER_HOLD_UNCERTAINTY (the top) repairs hold at its
-# walker's inputs with that uncertainty on the walker's clock pin, in place
-# of the constraints' 10 ps (see eco/b0.mk); signoff reads the constraints
-# alone.
-if {[info exists ::env(B0_WALKER_HOLD_UNCERTAINTY)]} {
-  set_clock_uncertainty -hold $::env(B0_WALKER_HOLD_UNCERTAINTY) [get_pins $::env(B0_WALKER)/clk]
-  b0_report "with the walker's hold uncertainty"
+# A level with B0_HOLD_PORT_PREFIX (the top) repairs hold from those input
+# ports (its walker's ptw_rsp ports) with their minimum input delay
+# B0_PORT_HOLD_MARGIN ps earlier than the constraints' (same clock and
+# reference register; see eco/b0.mk); signoff reads the constraints alone.
+if {[info exists ::env(B0_HOLD_PORT_PREFIX)]} {
+  set margin_ports [get_ports -filter "direction == input" $::env(B0_HOLD_PORT_PREFIX)*]
+  set_input_delay {*}$::core -min [expr {-$::env(B0_PORT_HOLD_MARGIN)}] $margin_ports
+  puts "B0: hold margin of $::env(B0_PORT_HOLD_MARGIN) ps on [llength $margin_ports] input ports $::env(B0_HOLD_PORT_PREFIX)*"
+  b0_report "with the ports' hold margin"
 }
 repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN) -verbose
 

@@ -63,13 +63,16 @@ flow_closure = $(filter $(1),$(FLOW_CLOSURE_ECO))
 flow_closure_args := RMU_CLOSURE_SPACING=50 RMU_CLOSURE_BUFFER=BUFx4_ASAP7_75t_L RMU_CLOSURE_PORT_BUFFER=BUFx12f_ASAP7_75t_L \
   RMU_ECO_SLEW_MARGIN=10 \
   RMU_ECO_CLOCK_SLEW=56 RMU_ECO_SETUP_MARGIN=10 RMU_ECO_HOLD_MARGIN=5 NUM_CORES=12 \
-  RMU_CLOSURE_CLOCK_PORT=clk RMU_CLOSURE_CLOCK_REPEATER=BUFx12_ASAP7_75t_L RMU_CLOSURE_WALKER=u_walker RMU_ECO_WALKER_HOLD_UNCERTAINTY=15
-# The walker's inputs are repaired for hold with 15 ps of uncertainty at
-# its clock pin, the constraints' 5 ps and 10 ps for its timing view's
-# optimism against flat timing (6.7 to 11.0 ps on the ptw_rsp_data paths,
-# run b0-10's probe), so that with the 5 ps hold margin flat timing keeps
-# about 4 ps. (The stage now reads the constraints after the extraction, as
-# signoff does; in run top-18 it read hold 1.9 ps better than signoff.)
+  RMU_CLOSURE_CLOCK_PORT=clk RMU_CLOSURE_CLOCK_REPEATER=BUFx12_ASAP7_75t_L RMU_ECO_HOLD_PORT_PREFIX=ptw_rsp_ RMU_ECO_PORT_HOLD_MARGIN=10
+# Hold from the walker's ptw_rsp ports is repaired with their minimum
+# input delay 10 ps earlier than the constraints', for the walker timing
+# view's optimism against flat timing (6.7 to 11.0 ps on the ptw_rsp_data
+# paths, run b0-10's probe), so that with the 5 ps hold margin flat timing
+# keeps about 4 ps. Run top-19 gave that margin as 15 ps of uncertainty on
+# the walker's clock pin, which reached every walker input (run flat-6:
+# setup -11.9 ps behind a hold buffer on ptw_req_ready). (The stage reads
+# the constraints after the extraction, as signoff does; in run top-18 it
+# read hold 1.9 ps better than signoff.)
 # The clock port's buffer moves into its channel's mouth, with a repeater
 # of the tree's own largest buffer half-way to the relay.
 # The final stage of such a level starts from the ECO's database in place

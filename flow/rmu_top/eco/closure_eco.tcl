@@ -17,10 +17,9 @@ exec openroad -no_init -exit -threads 1 $::env(RMU_FLOW_DIR)/scripts/eco_extract
 # themselves, as signoff reads them: the port budgets count from the
 # register whose clock arrives nearest the mean (at_mean_arrival), picked
 # when the constraints are read. The routing stage's written SDC kept the
-# register picked at the tree step; on run top-18's layout a probe with
-# signoff's netlist and extraction read the walker's input hold from
-# ptw_rsp_data[295] at +7.9 ps, where this stage's hold repair, on that
-# SDC, read no path under its 5 ps margin there.
+# register picked at the tree step: on run top-18's layout this stage read
+# setup at SS before any change at -36.3 ps with it and -19.5 ps with the
+# constraints read afresh (run top-19).
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -30,7 +29,9 @@ foreach scene [sta::scenes] {
 }
 set ::clock_tree_built 1
 read_sdc $::env(RMU_SDC)
-# (after the constraints, which set a variable core of their own)
+# (the constraints set a variable core of their own: the budgets' words
+# -clock and -reference_pin, kept for the hold margin below)
+set budget_reference $core
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -279,17 +280,17 @@ proc strip_path {port other} {
   return [list $port $other]
 }
 
-# Whether a path of points (dbu) runs over a partition or macro
-proc crosses_partition {path} {
+# Whether a path of points (dbu) runs through one of the boxes, each
+# shrunk by inset on every side
+proc crosses_box {path boxes inset} {
   foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
     set sx0 [expr {min([lindex $a 0], [lindex $b 0])}]
     set sx1 [expr {max([lindex $a 0], [lindex $b 0])}]
     set sy0 [expr {min([lindex $a 1], [lindex $b 1])}]
     set sy1 [expr {max([lindex $a 1], [lindex $b 1])}]
-    foreach box $::partitions {
+    foreach box $boxes {
       lassign $box x0 y0 x1 y1
-      # (the boxes without legalisation's halo)
-      if {$sx1 > $x0 + 2 * $::dbu && $sx0 < $x1 - 2 * $::dbu && $sy1 > $y0 + 2 * $::dbu && $sy0 < $y1 - 2 * $::dbu} {
+      if {$sx1 > $x0 + $inset && $sx0 < $x1 - $inset && $sy1 > $y0 + $inset && $sy0 < $y1 - $inset} {
         return 1
       }
     }
@@ -297,22 +298,16 @@ proc crosses_partition {path} {
   return 0
 }
 
-# Whether a path of points (dbu) runs through a channel blockage (its
-# inside; a segment along a blockage's edge does not)
+# Whether a path runs over a partition or macro (the boxes without
+# legalisation's halo)
+proc crosses_partition {path} {
+  return [crosses_box $path $::partitions [expr {2 * $::dbu}]]
+}
+
+# Whether a path runs through a channel blockage (its inside; a segment
+# along a blockage's edge does not)
 proc crosses_blockage {path} {
-  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
-    set sx0 [expr {min([lindex $a 0], [lindex $b 0])}]
-    set sx1 [expr {max([lindex $a 0], [lindex $b 0])}]
-    set sy0 [expr {min([lindex $a 1], [lindex $b 1])}]
-    set sy1 [expr {max([lindex $a 1], [lindex $b 1])}]
-    foreach item $::channels {
-      lassign $item x0 y0 x1 y1
-      if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
-        return 1
-      }
-    }
-  }
-  return 0
+  return [crosses_box $path $::channels 0]
 }
 
 # Path from a port to another point (dbu): from a port in a channel along
@@ -633,18 +628,22 @@ puts [format "CLOCK PORT: %s (%s) at (%.2f, %.2f) um before %s" [get_full_name $
   [expr {$mx / double($dbu)}] [expr {$ry / double($dbu)}] [get_full_name $relay_pins]]
 
 # 4. SETUP AND HOLD
-# Hold at the walker's inputs is repaired with RMU_ECO_WALKER_HOLD_UNCERTAINTY
-# in place of the constraints' hold uncertainty, set on the walker's clock
-# pin (OpenSTA's pin uncertainty takes the clock's place for every check
-# arc there; a probe on run top-18's signoff netlist read the path from
-# ptw_rsp_data[295] 5.0 ps tighter at a 10 ps pin uncertainty than at the
-# constraints' 5 ps). The walker's timing view reads its input hold 6.7 to
-# 11.0 ps better than flat timing on each of the 504 ptw_rsp_data paths
-# (run b0-10's probe on run top-18), and flat timing missed hold by 3.2 ps
-# at the walker's response registers behind those ports (run flat-5).
+# Hold from the input ports named by RMU_ECO_HOLD_PORT_PREFIX (the
+# walker's ptw_rsp ports) is repaired with their minimum input delay
+# RMU_ECO_PORT_HOLD_MARGIN earlier than the constraints' (same clock and
+# reference register); signoff reads the constraints alone. The walker's
+# timing view reads its input hold 6.7 to 11.0 ps better than flat timing
+# on each of the 504 ptw_rsp_data paths (run b0-10's probe on run top-18),
+# and flat timing missed hold by 3.2 ps at the walker's response registers
+# behind those ports (run flat-5). In run top-19 the margin was a pin
+# uncertainty on the walker's clock pin, which reached every walker input:
+# it put a hold buffer on ptw_req_ready, whose path then missed setup by
+# 11.9 ps in flat timing (run flat-6).
 repair_timing -setup -setup_margin $::env(RMU_ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
-set_clock_uncertainty -hold $::env(RMU_ECO_WALKER_HOLD_UNCERTAINTY) [get_pins $::env(RMU_CLOSURE_WALKER)/clk]
-closure_report "with the walker's hold uncertainty"
+set margin_ports [get_ports -filter "direction == input" $::env(RMU_ECO_HOLD_PORT_PREFIX)*]
+set_input_delay {*}$budget_reference -min [expr {-$::env(RMU_ECO_PORT_HOLD_MARGIN)}] $margin_ports
+puts "CLOSURE: hold margin of $::env(RMU_ECO_PORT_HOLD_MARGIN) ps on [llength $margin_ports] input ports $::env(RMU_ECO_HOLD_PORT_PREFIX)*"
+closure_report "with the ports' hold margin"
 repair_timing -hold -hold_margin $::env(RMU_ECO_HOLD_MARGIN) -verbose
 closure_report "after the repairs (changed nets estimated)"
 

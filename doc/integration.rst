@@ -10,9 +10,9 @@ headers, registers and order rules are in the interface description.
 Every figure below names its source. Layout figures come from the A0 layouts
 of runs slice-8, walker-9 and top-12 unless they name a later run; the
 comparison of the partitions' views with flat timing is from run
-handoff-6, on the layouts of runs slice-11, walker-14 and top-19 (the
+handoff-7, on the layouts of runs slice-11, walker-14 and top-20 (the
 top's outline there is 573.91 x 257.04 um, as in top-16, whose floorplan
-and pins top-19 keeps). SRAM and register-file timing rests on typical-only views with a 10%
+and pins top-20 keeps). SRAM and register-file timing rests on typical-only views with a 10%
 derate, so every timing figure is an estimate in that respect.
 
 Outline and pins
@@ -163,7 +163,7 @@ chains             ports        logic
 =================  ===========  ===============
 
 The project's own scan shift simulation passed through all 32 chains on the
-final netlist of run top-18 (and of run top-16).
+final netlist of run top-20 (and of runs top-18 and top-16).
 
 Power
 -----
@@ -221,11 +221,12 @@ chip's floorplan and grid need no change between the revisions (not yet
 compared on a B0 build). Its GDS, netlist, parasitics and Liberty change. The
 B0 SDC sources A0's and then raises the hold uncertainty and lowers the data
 transition limit. The clock paths keep their 60 ps limit. The top's B0
-round repairs hold at the walker's inputs with more uncertainty on the
-walker's clock pin than the SDC's, for the walker view's optimism on input
-hold; that setting is the round's own (``eco/b0_eco.tcl``), and the B0 SDC
-that signoff, the hand-off and the chip read holds no ECO-only block. The
-top's A0 closure ECO does the same with the A0 uncertainty. The top's detailed router
+round repairs hold from the walker's ``ptw_rsp`` input ports with their
+minimum input delay 12 ps earlier than the SDC's, for the walker view's
+optimism on input hold; that setting is the round's own
+(``eco/b0_eco.tcl``), and the B0 SDC that signoff, the hand-off and the
+chip read holds no ECO-only block. The top's A0 closure ECO does the same
+with 10 ps. The top's detailed router
 stopped on pins of untouched nets when only the changed nets lost their
 wires (run b0-10), so the top's round routes every signal net again.
 
@@ -301,51 +302,53 @@ input side ends at the partition's input pins in the view and at its edge
 registers when flat, and the output side starts at its output pins. A
 partition's figure is the worst of its copies.
 
-The figures are from run handoff-6 (``make handoff-a0`` and
+The figures are from run handoff-7 (``make handoff-a0`` and
 ``make model-vs-flat-a0``), on the A0 layouts of runs slice-11, walker-14
-and top-19. The difference is flat minus view, so a negative one means that
+and top-20. The difference is flat minus view, so a negative one means that
 the view reads better than the layout.
 
 ===========  =======  ====  =====  =========  =========  ==========
 partition    corner   side  check  view (ps)  flat (ps)  difference
 ===========  =======  ====  =====  =========  =========  ==========
-rmu_slice    SS       in    setup  60.2       35.8       -24.4
-rmu_slice    SS       in    hold   66.1       55.5       -10.6
-rmu_slice    SS       out   setup  13.3       13.2       -0.1
-rmu_slice    SS       out   hold   42.8       30.3       -12.5
-rmu_walker   SS       in    setup  28.9       -11.9      -40.8
-rmu_walker   SS       in    hold   65.6       50.3       -15.3
-rmu_walker   SS       out   setup  126.0      125.7      -0.3
-rmu_walker   SS       out   hold   54.8       42.4       -12.4
-rmu_slice    TT       in    setup  171.3      153.3      -18.0
-rmu_slice    TT       in    hold   40.8       33.1       -7.7
-rmu_slice    TT       out   setup  143.9      143.3      -0.6
-rmu_slice    TT       out   hold   23.2       14.7       -8.5
-rmu_walker   TT       in    setup  175.7      147.4      -28.3
-rmu_walker   TT       in    hold   34.5       22.8       -11.7
-rmu_walker   TT       out   setup  225.1      224.5      -0.6
-rmu_walker   TT       out   hold   34.8       25.6       -9.2
-rmu_slice    FF       in    setup  234.5      221.2      -13.3
-rmu_slice    FF       in    hold   25.9       19.4       -6.5
-rmu_slice    FF       out   setup  215.4      213.4      -2.0
-rmu_slice    FF       out   hold   14.8       8.9        -5.9
-rmu_walker   FF       in    setup  257.9      237.6      -20.3
-rmu_walker   FF       in    hold   15.1       6.6        -8.5
-rmu_walker   FF       out   setup  278.6      276.8      -1.8
-rmu_walker   FF       out   hold   22.2       15.7       -6.5
+rmu_slice    SS       in    setup  60.3       35.8       -24.5
+rmu_slice    SS       in    hold   66.3       55.8       -10.5
+rmu_slice    SS       out   setup  13.2       13.1       -0.1
+rmu_slice    SS       out   hold   42.7       30.1       -12.6
+rmu_walker   SS       in    setup  55.2       14.5       -40.7
+rmu_walker   SS       in    hold   54.6       42.2       -12.4
+rmu_walker   SS       out   setup  125.1      124.9      -0.2
+rmu_walker   SS       out   hold   55.0       42.7       -12.3
+rmu_slice    TT       in    setup  171.6      153.5      -18.1
+rmu_slice    TT       in    hold   41.1       33.3       -7.8
+rmu_slice    TT       out   setup  143.6      143.1      -0.5
+rmu_slice    TT       out   hold   23.2       14.6       -8.6
+rmu_walker   TT       in    setup  193.8      165.6      -28.2
+rmu_walker   TT       in    hold   27.0       17.1       -9.9
+rmu_walker   TT       out   setup  224.2      223.6      -0.6
+rmu_walker   TT       out   hold   35.2       26.3       -8.9
+rmu_slice    FF       in    setup  234.7      220.5      -14.2
+rmu_slice    FF       in    hold   26.0       19.6       -6.4
+rmu_slice    FF       out   setup  215.3      214.2      -1.1
+rmu_slice    FF       out   hold   14.7       8.8        -5.9
+rmu_walker   FF       in    setup  270.9      249.9      -21.0
+rmu_walker   FF       in    hold   10.4       2.2        -8.2
+rmu_walker   FF       out   setup  277.3      276.3      -1.0
+rmu_walker   FF       out   hold   22.8       16.4       -6.4
 ===========  =======  ====  =====  =========  =========  ==========
 
 The view reads better than the layout in all 24 cases, by up to
-40.8 ps of input setup (walker at SS), 15.3 ps of input hold (walker at
-SS) and 12.5 ps of output hold (differences of each partition's worst
-figures; run handoff-4 on the layouts of slice-11, walker-14 and top-18:
-better in 23, by up to 40.9, 11.6 and 12.5 ps; run handoff-3 on top-16:
-better in 20). The walker's input hold at FF reads +6.6 ps flat against
-+15.1 ps in its view: top-19's closure ECO repaired hold at the walker's
-inputs with 10 ps more uncertainty on its clock pin for that gap (run
-handoff-4: -3.2 ps flat, +6.0 ps in the view). Its input setup at SS reads
--11.9 ps flat against +28.9 ps in the view: the flat setup miss of run
-flat-6, behind a hold buffer that repair put on ``ptw_req_ready``. The
+40.7 ps of input setup (walker at SS), 12.4 ps of input hold (walker at
+SS) and 12.6 ps of output hold (differences of each partition's worst
+figures; run handoff-6 on the layouts of slice-11, walker-14 and top-19:
+better in 24, by up to 40.8, 15.3 and 12.5 ps; run handoff-3 on top-16:
+better in 20). The walker's input hold at FF reads +2.2 ps flat against
++10.4 ps in its view: top-20's closure ECO repaired hold from the
+``ptw_rsp`` ports with their minimum input delay 10 ps earlier for that
+gap, and left the other walker inputs at the constraints' margin (run
+handoff-6, with 10 ps more uncertainty on every walker input: +6.6 ps
+flat, +15.1 ps in the view). Its input setup at SS reads +14.5 ps flat
+against +55.2 ps in the view (run handoff-6: -11.9 ps flat, the miss of
+run flat-6 behind a hold buffer on ``ptw_req_ready``). The
 causes below were
 found in run handoff-1, each shown by a path of that run, and were not
 traced again on the new layouts:

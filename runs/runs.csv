@@ -85,3 +85,6 @@ top-19-start-1,rmu_top,closure ECO full start at commit ed3637b before its last 
 top-19-start-2,rmu_top,closure ECO full start (record: top-19),,,,n/a,,,,,,,,,"killed by the kernel OOM killer 49.6 min in, router pass 2, 28.7 GB, with the partitions B0 rounds and probes beside it; no database"
 b0-11-slice-start-1,rmu_slice,B0 round on slice-11 before the port-net step (record: b0-11),,,,n/a,,,,,,,,,"149 cells changed; fill_entry[54] routed to 72.0 ps (59.3 ps on the A0 extraction), which the touch-up cannot mend; not signed off"
 b0-11-slice-start-3,rmu_slice,B0 round on slice-11 with input port nets buffered from 60 ps (record: b0-11),,,,n/a,,,,,,,,,186 cells changed; fill_entry[54] at 72.0 ps again; hence 56 ps; not signed off
+top-20,rmu_top,closure ECO again (commit 6382f6e): hold margin of 10 ps on the ptw_rsp input ports alone (minimum input delay) in place of the walker clock pin uncertainty; final; signoff,"+13.3 (signoff, SS, output scan_out[9]; +19.1 inside)",,"+4.5 (signoff, FF)",n/a,"0 (router, 8 passes, 115.8 min); signoff drc pass",9393.7,58168,56.6,3,302,5.2,,"SIGNOFF PASS rmu_top; worst data slew 87.2 ps, IR 1.41/1.45%, port skew 47.4 ps, 275.4 mW; 380 hold buffers from the closure repair, none added on ptw_req_ready; own checks pass (clock slew 55.7 ps, cell mix, scan 32/32, channels 11.90 um, IR split 2.001/2.091%, cell count 145,926); flat timing passes (flat-7)"
+flat-7,rmu_top,"flat timing on the layouts of slice-11, walker-14 and top-20 (record: top-20)","+13.1 (func SS, scan_out[9])",,"+2.2 (FF, func; u_walker/u_read.sent_valid)",n/a,,,,,,,,,"PASS in both modes at SS and FF; 2,733 nets joined, 0 loaded nets without parasitics; flat-6 missed setup by 11.9 ps at u_read.ptw_req_line[26], now +14.5 ps"
+handoff-7,rmu_top,"hand-off A0 and partition views against flat timing (slice-11, walker-14, top-20)",,,,n/a,,,,,,,,,"36 files present; 24 comparisons, largest difference 40.7 ps (walker input setup at SS), view better in all 24; walker input hold at FF +10.4 ps in the view, +2.2 ps flat; walker input setup at SS +55.2 view, +14.5 flat"

@@ -29,19 +29,19 @@ rmu_slice_b0,timed_endpoints,10758
 rmu_slice_b0,wire_length_um,118369
 rmu_top,bench_hit_latency_cycles,8
 rmu_top,bench_lookups_per_cycle,2
-rmu_top,cell_area_um2,9393.79
+rmu_top,cell_area_um2,9393.72
 rmu_top,core_area_um2,146175
 rmu_top,die_area_um2,147518
 rmu_top,excepted_endpoints,4
 rmu_top,exceptions,8
-rmu_top,hold_slack_ns,0.003815
+rmu_top,hold_slack_ns,0.004505
 rmu_top,max_delays_ns,1
 rmu_top,period_ns,1
-rmu_top,power_mw,275.442
-rmu_top,setup_slack_ns,0.013441
+rmu_top,power_mw,275.44
+rmu_top,setup_slack_ns,0.013267
 rmu_top,synth_cells,35926
 rmu_top,timed_endpoints,50691
-rmu_top,wire_length_um,679909
+rmu_top,wire_length_um,679870
 rmu_top_b0,bench_hit_latency_cycles,8
 rmu_top_b0,bench_lookups_per_cycle,2
 rmu_top_b0,cell_area_um2,9410.54

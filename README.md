@@ -12,39 +12,38 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 
 ![routed top](doc/images/rmu_top_final.png)
 
-**Status: A0 signed off at every level (SIGNOFF PASS); one own check
-of the top (flat timing) misses. B0 signed off for the slice and walker;
-the top's B0 is to be made again on the new A0 top (its last run, on the
+**Status: A0 signed off at every level (SIGNOFF PASS), and flat timing
+across the levels passes. B0 signed off for the slice and walker; the
+top's B0 is to be made again on the new A0 top (its last run, on the
 earlier A0 top, gave SIGNOFF FAIL). RTL frozen; release 1.0 not made.**
 The slice (run slice-11: 52.0%, die 15,753 um2, setup +26.3 ps, hold
 +3.0 ps), the walker (run walker-14: 53.3%, die 9,490 um2, setup
-+39.6 ps, hold +5.2 ps) and the top (run top-19: 56.6%, die 147,518 um2,
-setup +13.4 ps at the `scan_out[9]` output and +19.8 ps inside, hold
-+3.8 ps at FF, worst data slew 87.2 ps, IR 1.41% VDD and 1.45% VSS,
-port-register skew 47.6 ps) each give SIGNOFF PASS. The top's layout
++39.6 ps, hold +5.2 ps) and the top (run top-20: 56.6%, die 147,518 um2,
+setup +13.3 ps at the `scan_out[9]` output and +19.1 ps inside, hold
++4.5 ps at FF, worst data slew 87.2 ps, IR 1.41% VDD and 1.45% VSS,
+port-register skew 47.4 ps) each give SIGNOFF PASS. The top's layout
 comes from the closure ECO stage on its routed database
-(`make flow-rmu_top-eco`, `flow/rmu_top/eco/closure_eco.tcl`, run top-19
-at commit ed3637b): it reads the top's constraints after the extraction,
+(`make flow-rmu_top-eco`, `flow/rmu_top/eco/closure_eco.tcl`, run top-20
+at commit 6382f6e): it reads the top's constraints after the extraction,
 as signoff does; the stacked repair buffers of the scan nets that run
 through the blocked channels are replaced by repeaters every 50 um along
 the channels and the spine, every other port net in a channel and every
 data net over 81 ps on the extraction gets repeaters, clock buffers over
 56 ps are upsized, the clock port's buffer moves into its channel's mouth
 with a repeater half-way to the trunk, setup and hold are repaired (hold
-at the walker's inputs with 15 ps of uncertainty on its clock pin, for
-its timing view's optimism), and every net is routed again (118 minutes
-on twelve cores). The own clock-slew check now passes (55.6 ps; 64.5 ps
-at the clock port's buffer in top-18). Flat timing (run flat-6) now meets
-hold (+3.8 ps; -3.2 ps at the walker's response registers in flat-5) but
-misses setup by 11.9 ps on three walker registers behind the input port
-`ptw_req_ready`, on which that hold repair put a buffer that the walker's
-timing view, optimistic on input setup, let pass: the margin should have
-gone on the `ptw_rsp` ports alone (in `signoff/pending`). Run on top-19
-and passing: scan shift (32 of 32 chains), cell mix, channels, cell count
-(145,927) and IR split (2.00%/2.09%); the four-state simulation check,
-which reads the RTL, passes (run xcheck-1). The A0 hand-off views are built
-again on top-19 (36 files, run handoff-6; the partitions' views read
-better than flat timing in all 24 comparisons, by up to 40.8 ps).
+from the walker's `ptw_rsp` ports with their minimum input delay 10 ps
+earlier, for the walker timing view's optimism against flat timing), and
+every net is routed again (128 minutes on twelve cores). Flat timing
+(run flat-7, one SPEF a corner joined across the partition edges) passes
+in both modes at SS and FF: setup +13.1 ps, hold +2.2 ps at FF inside
+the walker (flat-6 on top-19, whose hold margin reached every walker
+input, missed setup by 11.9 ps behind a hold buffer on `ptw_req_ready`).
+Run on top-20 and passing: own clock slew (55.7 ps), cell mix,
+scan shift (32 of 32 chains), channels (11.90 um), cell count (145,926)
+and IR split (2.00%/2.09%); the four-state simulation check, which reads the RTL,
+passes (run xcheck-1). The A0 hand-off views are built again on top-20
+(36 files, run handoff-7; the partitions' views read better than flat
+timing in all 24 comparisons, by up to 40.7 ps).
 
 B0: the slice and the walker are signed off again on the round's
 corrected scripts (run b0-11: SIGNOFF PASS; setup +27.4 and +25.5 ps,
@@ -80,36 +79,36 @@ test, and its commit names it.
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv`, each with its record,
-and were taken at commits cf82bc9 to 823f8e5 (partitions) and ed3637b (the
-top, run top-19, whose closure ECO starts from run top-16's routed
+and were taken at commits cf82bc9 to 823f8e5 (partitions) and 6382f6e (the
+top, run top-20, whose closure ECO starts from run top-16's routed
 database at commit f12b86c); the partitions' B0 at commits ed3637b and
 1c141d2 (run b0-11); the top's B0 at commits 060c02c (its round) and
 d1b9e1d (its GDS and signoff, run b0-10, on run top-18). SRAM and register-file timing rests on
 typical-only views with a 10% derate, so those figures are estimates. The
 partitions' figures come from their routed layouts of runs slice-11 (the
-same layout as slice-10) and walker-14; the top's from run top-19, whose
+same layout as slice-10) and walker-14; the top's from run top-20, whose
 signoff read those partitions.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| outline (die area) | slice 15,900, walker 9,600, top 148,000 um2 | slice 15,753, walker 9,490, top 147,518 um2 (signoff's goals pass at every level) | slice-11, walker-14, top-19 |
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +26.3 ps, walker +39.6 ps, top +13.4 ps at the `scan_out[9]` output (+19.8 ps inside; top-18: +0.6 ps) (signoff) | slice-11, walker-14, top-19 |
-| hold at every corner, 5 ps uncertainty | >= 0 | slice +3.0 ps, walker +5.2 ps, top +3.8 ps at FF (signoff) | slice-11, walker-14, top-19 |
+| outline (die area) | slice 15,900, walker 9,600, top 148,000 um2 | slice 15,753, walker 9,490, top 147,518 um2 (signoff's goals pass at every level) | slice-11, walker-14, top-20 |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +26.3 ps, walker +39.6 ps, top +13.3 ps at the `scan_out[9]` output (+19.1 ps inside; top-18: +0.6 ps) (signoff) | slice-11, walker-14, top-20 |
+| hold at every corner, 5 ps uncertainty | >= 0 | slice +3.0 ps, walker +5.2 ps, top +4.5 ps at FF (signoff) | slice-11, walker-14, top-20 |
 | port budgets | locked limits | in the SDC; `signoff --early` passes on the placed slice and walker and on the synthesized top | CI |
 | hit latency, west to east, no contention | at most 10 cycles | 8 cycles, every hit alike | bench test=workload |
 | lookups a cycle to different slices | at least 1.95 | 2.00 | bench test=workload |
 | bench, coverage, mutants | pass | pass at every level; the top's mutants pass with one survivor that no test can tell apart (in `signoff/pending`) | function checks |
 | utilization | 52% slice, 54% walker | 52.0%, 53.3% (routed, own cell-mix check) | slice-11, walker-14 |
-| max transition | 90 ps data, 60 ps clock | slice and walker pass signoff's electrical and clocks checks (own clock slew 55.7 and 52.9 ps); top: no data pin over 90 ps, worst 87.2 ps at SS (signoff), clock pins pass signoff (TT), own clock slew 55.6 ps at SS (top-18: 64.5 ps at the clock port's buffer) | slice-11, walker-14, top-19 |
-| port-register skew | 50 ps window | slice 11.5 ps (signoff, slice-10); walker passes signoff's clock check; top 47.6 ps at SS (signoff) | slice-10, walker-14, top-19 |
-| SLVT share of cells | at most 25% | slice 8.7%, walker 8.5%, top 5.2% | slice-11, walker-14, top-19 |
-| hold buffers | under 10% slice, 8% elsewhere | slice 2.13%, walker 5.05%, top 4.88% of cell area | slice-11, walker-14, top-19 |
-| static IR drop | top 2%, 3% a rail over the levels | slice 0.64%, walker 0.43%, top 1.41% VDD and 1.45% VSS (signoff); over the levels 2.00% and 2.09% (own check) | slice-11, walker-14, top-19 |
-| power at TT, workload | no limit | slice 54.6 mW, walker 20.2 mW; top 275.4 mW with every partition's own power | slice-11, walker-14, top-19 |
-| placed cells, all levels | about 145,000 (corrected plan) | 145,927: slice 16,151 (x4), walker 23,154, top's own 58,169 | slice-11, walker-14, top-19 |
-| top channels | at most 12 um, plain | widest 11.90 um (own channel check) | top-19 |
-| flat timing | met | hold +3.8 ps at FF (flat-5: -3.2 ps at the walker's response registers), setup -11.9 ps at SS on three walker registers behind `ptw_req_ready` (a miss), on one SPEF joined across the partition edges | flat-6 |
-| DRC, LVS, antennas | clean | pass in signoff at every level, A0 and B0; the kit has no antenna rules | slice-11, walker-14, top-19, b0-11, b0-10 |
+| max transition | 90 ps data, 60 ps clock | slice and walker pass signoff's electrical and clocks checks (own clock slew 55.7 and 52.9 ps); top: no data pin over 90 ps, worst 87.2 ps at SS (signoff), clock pins pass signoff (TT), own clock slew 55.7 ps at SS (top-18: 64.5 ps at the clock port's buffer) | slice-11, walker-14, top-20 |
+| port-register skew | 50 ps window | slice 11.5 ps (signoff, slice-10); walker passes signoff's clock check; top 47.4 ps at SS (signoff) | slice-10, walker-14, top-20 |
+| SLVT share of cells | at most 25% | slice 8.7%, walker 8.5%, top 5.2% | slice-11, walker-14, top-20 |
+| hold buffers | under 10% slice, 8% elsewhere | slice 2.13%, walker 5.05%, top 4.88% of cell area | slice-11, walker-14, top-20 |
+| static IR drop | top 2%, 3% a rail over the levels | slice 0.64%, walker 0.43%, top 1.41% VDD and 1.45% VSS (signoff); over the levels 2.00% and 2.09% (own check) | slice-11, walker-14, top-20 |
+| power at TT, workload | no limit | slice 54.6 mW, walker 20.2 mW; top 275.4 mW with every partition's own power | slice-11, walker-14, top-20 |
+| placed cells, all levels | about 145,000 (corrected plan) | 145,926: slice 16,151 (x4), walker 23,154, top's own 58,168 | slice-11, walker-14, top-20 |
+| top channels | at most 12 um, plain | widest 11.90 um (own channel check) | top-20 |
+| flat timing | met | met in both modes at SS and FF: setup +13.1 ps at SS (flat-6: -11.9 ps behind `ptw_req_ready`), hold +2.2 ps at FF inside the walker, on one SPEF joined across the partition edges | flat-7 |
+| DRC, LVS, antennas | clean | pass in signoff at every level, A0 and B0; the kit has no antenna rules | slice-11, walker-14, top-20, b0-11, b0-10 |
 | B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, setup +27.4 ps, hold +5.0 ps at FF, worst data slew 68.4 ps, 1.16% changed; walker: SIGNOFF PASS, setup +25.5 ps, hold +1.9 ps at FF, worst data slew 69.27 ps, 0.55% changed; top (earlier scripts, on b0-8 and b0-7): SIGNOFF FAIL, hold -1.0 ps at FF (4 endpoints), setup -2.9 ps at the `scan_out[11]` output (+3.2 ps inside on the round's extraction), 74 pins over 70 ps at SS (worst 89.5 ps), 0.90% changed (a miss) | b0-11 (slice, walker), b0-10 (top) |
 | B0 own checks | pass | slice and walker: cell mix, clock slew (55.9, 52.8 ps), scan shift, port skew (11.4, 12.5 ps) pass; top: cell mix (SLVT 5.3%, hold buffers 4.62%), scan shift 32/32, channels, port skew 47.5 ps pass, clock slew 64.4 ps and flat timing (hold -7.5 ps at FF, setup -3.1 ps) miss; IR over the levels 2.32%/2.09% pass | b0-11 (slice, walker), b0-10 (top) |
 
@@ -135,7 +134,7 @@ also needs Debian's `rumur`.
 | `make -f scripts/targets/targets.mk check-gate-sim` | the bench on the top's final netlist in the project's own Verilator build, for investigations of the gate simulation |
 | `make -f scripts/targets/targets.mk port-skew LEVEL=...` | clock arrival at a level's port registers by mode and corner, for the run records (signoff's clock check judges it) |
 | `make -f scripts/targets/targets.mk margins LEVEL=...` | the ECO margin counts of a final layout (endpoints under 5 ps of hold slack, data nets at 70 to 90 ps), for the run records |
-| `make flow-rmu_top-eco` | the closure ECO on the routed top (`flow/rmu_top/eco/closure_eco.tcl`): repeaters inside the channels on the scan nets that run through them, repeaters on data nets over the slew target and on the other port nets in the channels, clock buffers upsized, the clock port's buffer moved into its channel's mouth, setup and hold repaired, every net routed again; the top's final stage starts from it (run top-19); `RMU_CLOSURE_TRIAL=1` on the ORFS `run` command stops it after global routing |
+| `make flow-rmu_top-eco` | the closure ECO on the routed top (`flow/rmu_top/eco/closure_eco.tcl`): repeaters inside the channels on the scan nets that run through them, repeaters on data nets over the slew target and on the other port nets in the channels, clock buffers upsized, the clock port's buffer moved into its channel's mouth, setup and hold repaired, every net routed again; the top's final stage starts from it (run top-20); `RMU_CLOSURE_TRIAL=1` on the ORFS `run` command stops it after global routing |
 | `make flow FLOW_ROUTE_ECO='...'` | the levels whose routing ends with the ECO in the router's session (`flow/scripts/post_routing_eco.tcl`): every level by default (the top from run top-15) |
 
 `build/` holds every result and is rebuilt from the committed files.

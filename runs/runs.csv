@@ -88,3 +88,6 @@ b0-11-slice-start-3,rmu_slice,B0 round on slice-11 with input port nets buffered
 top-20,rmu_top,closure ECO again (commit 6382f6e): hold margin of 10 ps on the ptw_rsp input ports alone (minimum input delay) in place of the walker clock pin uncertainty; final; signoff,"+13.3 (signoff, SS, output scan_out[9]; +19.1 inside)",,"+4.5 (signoff, FF)",n/a,"0 (router, 8 passes, 115.8 min); signoff drc pass",9393.7,58168,56.6,3,302,5.2,,"SIGNOFF PASS rmu_top; worst data slew 87.2 ps, IR 1.41/1.45%, port skew 47.4 ps, 275.4 mW; 380 hold buffers from the closure repair, none added on ptw_req_ready; own checks pass (clock slew 55.7 ps, cell mix, scan 32/32, channels 11.90 um, IR split 2.001/2.091%, cell count 145,926); flat timing passes (flat-7)"
 flat-7,rmu_top,"flat timing on the layouts of slice-11, walker-14 and top-20 (record: top-20)","+13.1 (func SS, scan_out[9])",,"+2.2 (FF, func; u_walker/u_read.sent_valid)",n/a,,,,,,,,,"PASS in both modes at SS and FF; 2,733 nets joined, 0 loaded nets without parasitics; flat-6 missed setup by 11.9 ps at u_read.ptw_req_line[26], now +14.5 ps"
 handoff-7,rmu_top,"hand-off A0 and partition views against flat timing (slice-11, walker-14, top-20)",,,,n/a,,,,,,,,,"36 files present; 24 comparisons, largest difference 40.7 ps (walker input setup at SS), view better in all 24; walker input hold at FF +10.4 ps in the view, +2.2 ps flat; walker input setup at SS +55.2 view, +14.5 flat"
+b0-12,rmu_slice,"B0 round again on slice-11 (commit 6382f6e, round script changed for the top only); signoff again","+27.4 (signoff, SS)",,"+5.0 (signoff, FF, 10 ps uncertainty)",n/a,signoff drc pass,,16336,,,,8.6,,"SIGNOFF PASS rmu_slice_b0; same 6_final.odb as b0-11 (SHA-256); 188 of 16,155 instances changed (1.16%); worst data slew 68.4 ps"
+b0-12,rmu_walker,"B0 round again on walker-14 (commit 6382f6e, B0_PORT_SLEW 56 ps); signoff again","+25.5 (signoff, SS)",,"+1.9 (signoff, FF, 10 ps uncertainty)",n/a,signoff drc pass,,23251,,,,8.6,,"SIGNOFF PASS rmu_walker_b0; same 6_final.odb as b0-11 (SHA-256); 128 of 23,156 instances changed (0.55%); worst data slew 69.27 ps"
+b0-12,rmu_top,"B0 round on top-20 (commit 6382f6e): hold margin of 12 ps on the ptw_rsp ports, every signal net routed again; touch-up; final; signoff","+3.4 (signoff, SS; outputs +14.1)",,"+0.5 (signoff, FF, 10 ps uncertainty)",n/a,"0 (router, 10 passes, 172.9 min); signoff drc pass",,58959,56.6,,,5.3,,"SIGNOFF FAIL rmu_top_b0: IR drop VDD 2.035% (at most 2), 11 pins over 70 ps at SS (worst place39633/A 74.6 ps, open), slack failed only on two stale pending rows of b0-10; 866 of 58,175 instances changed (1.49%); 175 hold buffers; own B0 checks: cell mix, channels, scan 32/32, clock slew 55.3 ps pass"

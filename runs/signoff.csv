@@ -44,19 +44,19 @@ rmu_top,timed_endpoints,50691
 rmu_top,wire_length_um,679870
 rmu_top_b0,bench_hit_latency_cycles,8
 rmu_top_b0,bench_lookups_per_cycle,2
-rmu_top_b0,cell_area_um2,9410.54
+rmu_top_b0,cell_area_um2,9469.77
 rmu_top_b0,core_area_um2,146175
 rmu_top_b0,die_area_um2,147518
 rmu_top_b0,excepted_endpoints,4
 rmu_top_b0,exceptions,8
-rmu_top_b0,hold_slack_ns,-0.000959
+rmu_top_b0,hold_slack_ns,0.000102
 rmu_top_b0,max_delays_ns,1
 rmu_top_b0,period_ns,1
-rmu_top_b0,power_mw,275.516
-rmu_top_b0,setup_slack_ns,-0.002945
+rmu_top_b0,power_mw,275.58
+rmu_top_b0,setup_slack_ns,0.003427
 rmu_top_b0,synth_cells,35926
 rmu_top_b0,timed_endpoints,50691
-rmu_top_b0,wire_length_um,678611
+rmu_top_b0,wire_length_um,679378
 rmu_walker,bench_hit_latency_cycles,8
 rmu_walker,bench_lookups_per_cycle,2
 rmu_walker,cell_area_um2,3458.59

@@ -14,8 +14,9 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 
 **Status: A0 signed off at every level (SIGNOFF PASS), and flat timing
 across the levels passes. B0 signed off for the slice and walker; the
-top's B0 is to be made again on the new A0 top (its last run, on the
-earlier A0 top, gave SIGNOFF FAIL). RTL frozen; release 1.0 not made.**
+top's B0, made on the new A0 top, gives SIGNOFF FAIL (IR drop on VDD
+2.035% against 2%, 11 pins over the 70 ps data slew). RTL frozen;
+release 1.0 not made.**
 The slice (run slice-11: 52.0%, die 15,753 um2, setup +26.3 ps, hold
 +3.0 ps), the walker (run walker-14: 53.3%, die 9,490 um2, setup
 +39.6 ps, hold +5.2 ps) and the top (run top-20: 56.6%, die 147,518 um2,
@@ -45,27 +46,31 @@ passes (run xcheck-1). The A0 hand-off views are built again on top-20
 (36 files, run handoff-7; the partitions' views read better than flat
 timing in all 24 comparisons, by up to 40.7 ps).
 
-B0: the slice and the walker are signed off again on the round's
-corrected scripts (run b0-11: SIGNOFF PASS; setup +27.4 and +25.5 ps,
-hold +5.0 and +1.9 ps at 10 ps uncertainty, worst data slew 68.4 and
-69.27 ps, 1.16% and 0.55% of instances changed; their own B0 checks
-pass). The round now reads the extraction before the SDC, estimates its
-own new nets from placement, sizes its slew buffers on those estimates and
-buffers long input port nets. The top's B0 below (run b0-10) was made on
-the earlier scripts, with the partitions of runs b0-8 and b0-7 and the
-A0 top of run top-18, and is to be made again. It changed 522 of 57,802
-instances (0.90%), routed every signal net again from A0's guides to 0 violations (the router stopped on
-DRT-1231 at untouched nets' pins when only the changed nets were routed
-again), and passes DRC, LVS, IR (1.72%/1.46%), the frozen check and 24
-other checks, but misses slack (hold -1.0 ps at FF on four endpoints,
-output setup -2.9 ps at `scan_out[11]`) and electrical (74 pins over
-70 ps at SS, worst 89.5 ps, most behind the round's own slew buffers,
-which its sessions sized on wire-load models). The own checks on B0
-(`make check-targets-b0`) pass at the partitions and miss at the top in
-clock slew (A0's clock port buffer, 64.4 ps) and flat timing (hold
--7.5 ps at the walker's response registers, setup -3.1 ps). The B0
-hand-off views (42 files, run handoff-5) come from that run and the
-earlier partitions, and are to be built again with it. Every miss is in
+B0: the slice and the walker are signed off (runs b0-11 and b0-12, the
+same final databases: SIGNOFF PASS; setup +27.4 and +25.5 ps, hold +5.0
+and +1.9 ps at 10 ps uncertainty, worst data slew 68.4 and 69.27 ps,
+1.16% and 0.55% of instances changed; their own B0 checks pass). The top's
+B0 round ran on top-20 (run b0-12, commit 6382f6e), with hold from the
+`ptw_rsp` ports repaired 12 ps earlier than the B0 constraints in its own
+session, and every signal net routed again from A0's guides to 0
+violations (the router stopped on DRT-1231 at untouched nets' pins when
+only the changed nets were routed again, run b0-10). It changed 866 of
+58,175 instances (1.49%) and gives SIGNOFF FAIL: setup +3.4 ps at SS
+(+14.1 ps at the outputs), hold +0.5 ps at FF, DRC, LVS, the frozen check
+and 24 others pass; it misses static IR drop on VDD (2.035% against 2%,
+in the spine where A0 read 1.41%), and data slew is open (11 pins over
+70 ps at SS, worst 74.6 ps, which the touch-up's threshold-voltage swaps
+do not mend); the slack check fails only on two pending rows of run
+b0-10 (hold and output setup) that nothing fails under any more, removed
+from `signoff/pending` after the run. The own checks on B0
+(`make check-targets-b0`) pass at the partitions (run b0-11) and at the
+top in cell mix, channels, scan shift (32 of 32), clock slew (55.3 ps),
+port skew (48.7 ps) and IR over the levels (2.63%/2.09%); flat timing
+misses hold by 2.1 ps at FF (2.8 ps in shift) at one walker register,
+`u_read.sent_valid`, whose input path has no margin in the round (A0 flat
+timing reads it at +2.2 ps). The B0 hand-off views are built again
+(42 files, run b0-12; views better than flat timing in 23 of 24
+comparisons, by up to 41.0 ps). Every miss is in
 `signoff/pending` and `runs/`.
 
 ## RTL freeze
@@ -82,8 +87,8 @@ Figures come from the runs named in `runs/runs.csv`, each with its record,
 and were taken at commits cf82bc9 to 823f8e5 (partitions) and 6382f6e (the
 top, run top-20, whose closure ECO starts from run top-16's routed
 database at commit f12b86c); the partitions' B0 at commits ed3637b and
-1c141d2 (run b0-11); the top's B0 at commits 060c02c (its round) and
-d1b9e1d (its GDS and signoff, run b0-10, on run top-18). SRAM and register-file timing rests on
+1c141d2 (run b0-11, made again with the same databases at 6382f6e, run
+b0-12); the top's B0 at commit 6382f6e (run b0-12, on run top-20). SRAM and register-file timing rests on
 typical-only views with a 10% derate, so those figures are estimates. The
 partitions' figures come from their routed layouts of runs slice-11 (the
 same layout as slice-10) and walker-14; the top's from run top-20, whose
@@ -108,9 +113,9 @@ signoff read those partitions.
 | placed cells, all levels | about 145,000 (corrected plan) | 145,926: slice 16,151 (x4), walker 23,154, top's own 58,168 | slice-11, walker-14, top-20 |
 | top channels | at most 12 um, plain | widest 11.90 um (own channel check) | top-20 |
 | flat timing | met | met in both modes at SS and FF: setup +13.1 ps at SS (flat-6: -11.9 ps behind `ptw_req_ready`), hold +2.2 ps at FF inside the walker, on one SPEF joined across the partition edges | flat-7 |
-| DRC, LVS, antennas | clean | pass in signoff at every level, A0 and B0; the kit has no antenna rules | slice-11, walker-14, top-20, b0-11, b0-10 |
-| B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, setup +27.4 ps, hold +5.0 ps at FF, worst data slew 68.4 ps, 1.16% changed; walker: SIGNOFF PASS, setup +25.5 ps, hold +1.9 ps at FF, worst data slew 69.27 ps, 0.55% changed; top (earlier scripts, on b0-8 and b0-7): SIGNOFF FAIL, hold -1.0 ps at FF (4 endpoints), setup -2.9 ps at the `scan_out[11]` output (+3.2 ps inside on the round's extraction), 74 pins over 70 ps at SS (worst 89.5 ps), 0.90% changed (a miss) | b0-11 (slice, walker), b0-10 (top) |
-| B0 own checks | pass | slice and walker: cell mix, clock slew (55.9, 52.8 ps), scan shift, port skew (11.4, 12.5 ps) pass; top: cell mix (SLVT 5.3%, hold buffers 4.62%), scan shift 32/32, channels, port skew 47.5 ps pass, clock slew 64.4 ps and flat timing (hold -7.5 ps at FF, setup -3.1 ps) miss; IR over the levels 2.32%/2.09% pass | b0-11 (slice, walker), b0-10 (top) |
+| DRC, LVS, antennas | clean | pass in signoff at every level, A0 and B0; the kit has no antenna rules | slice-11, walker-14, top-20, b0-11, b0-12 |
+| B0: hold at 10 ps uncertainty, data slew 70 ps, at most 3% changed | met | slice: SIGNOFF PASS, setup +27.4 ps, hold +5.0 ps at FF, worst data slew 68.4 ps, 1.16% changed; walker: SIGNOFF PASS, setup +25.5 ps, hold +1.9 ps at FF, worst data slew 69.27 ps, 0.55% changed; top: SIGNOFF FAIL, setup +3.4 ps at SS, hold +0.5 ps at FF, 11 pins over 70 ps at SS (worst 74.6 ps, a miss), IR drop VDD 2.035% (a miss), 1.49% changed | b0-12 (b0-11 for the partitions' same layouts) |
+| B0 own checks | pass | slice and walker: cell mix, clock slew (55.9, 52.8 ps), scan shift, port skew (11.4, 12.5 ps) pass; top: cell mix (SLVT 5.3%, hold buffers 4.97%), scan shift 32/32, channels, clock slew 55.3 ps, port skew 48.7 ps pass, flat timing misses hold by 2.1 ps at FF (2.8 ps in shift) at `u_walker/u_read.sent_valid`; IR over the levels 2.63%/2.09% pass | b0-11 (slice, walker), b0-12 (top) |
 
 ## Building and testing
 
@@ -126,7 +131,7 @@ also needs Debian's `rumur`.
 | `make signoff` | every level from its RTL to GDS, `signoff run` on each, the own target scripts, then the B0 ECO and `signoff run` on each B0 level, and the hand-off views |
 | `make b0` | the B0 hold and transition ECO of every level on A0's routed databases (`eco/`), into `build/b0/`; `make b0-rmu_slice` for one level |
 | `make handoff` | GDS, LEF, netlist, SDC by mode, Liberty and SPEF per corner of each level, for A0 and B0, in `build/handoff/A0` and `build/handoff/B0`, each with a MANIFEST that the target checks (`handoff-a0`, `handoff-b0` for one revision) |
-| `make check-targets-b0` | the own target scripts on the B0 layouts, with the B0 constraints and the B0 signoff runs' parasitics (run b0-10); part of `make signoff` |
+| `make check-targets-b0` | the own target scripts on the B0 layouts, with the B0 constraints and the B0 signoff runs' parasitics (run b0-12); part of `make signoff` |
 | `make model-vs-flat-a0` | the top timed with the partitions as their hand-off views and flat, at every corner (run handoff-1) |
 | `make model` | the Murphi protocol models (outside CI, about 11 minutes) |
 | `make check-targets-fails` | shows that each own check refuses its bad input; `make check-eco-changes-fails` and `make handoff-check-fails` do the same for the ECO's change count and the hand-off check |

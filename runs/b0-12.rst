@@ -149,7 +149,18 @@ the check with the rows gone, below). Two misses stand:
   or a repeater on those nets is the next step.
 
 Both are in ``signoff/pending`` (``rmu_top_b0:ir:drop/VDD``,
-``rmu_top_b0:electrical:slew/*``).
+``rmu_top_b0:electrical:slew/*``). With the two stale rows removed,
+``signoff run signoff/rmu_top_b0.toml --only slack,electrical -j 4 --out
+build/signoff_b0_check/rmu_top`` read:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 304 s
+   PASS  slack        36 of 36 items passed, 304 s
+   SIGNOFF PARTIAL rmu_top_b0 (not signed off): 1 passed; open: electrical; not run: ...
+
+A full run with the new pending list was not made; the verdict of record
+stays the FAIL above (with the IR miss it would not pass either).
 
 The final layout (``flow/scripts/image.tcl`` on the B0 database, run from
 the checkout after the run):

@@ -198,9 +198,9 @@ gone with top-20's layout; the row ``top_b0_clock_slew`` leaves
 ``signoff/pending``. Flat timing misses hold at one walker register,
 ``u_read.sent_valid``, the endpoint that A0's flat timing (run flat-7)
 read thinnest at +2.2 ps with 5 ps of uncertainty; B0's 10 ps takes it to
--2.1 ps. Its path enters the walker at an input that the round's margin
-on the ``ptw_rsp`` ports does not cover (which input was not traced). If
-that input is ``ptw_req_ready``, a margin there at the top can trade one
+-2.1 ps. Which walker input its path comes from was not traced; the
+round's margin covers the ``ptw_rsp`` ports alone. If that input is
+``ptw_req_ready``, a margin there at the top can trade one
 miss for the other: in top-19 a hold buffer on that port, put there by a
 margin on every walker input, broke flat setup at SS (run flat-6). A hold
 margin inside the walker at that register is the other way. Listed in

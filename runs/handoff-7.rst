@@ -16,7 +16,7 @@ input setup at SS reads +14.5 ps flat and +55.2 ps in its view (-11.9 and
 +28.9 ps before): top-20's closure ECO no longer put a hold buffer on
 ``ptw_req_ready``. The walker's input hold at FF reads +2.2 ps flat and
 +10.4 ps in its view (+6.6 and +15.1 ps before): the hold margin now
-covers the ``ptw_rsp`` ports alone, and the worst walker input hold, flat
-and in the view, is now at another input (flat: ``u_read.sent_valid``).
+covers the ``ptw_rsp`` ports alone; the worst walker hold flat is now at
+``u_read.sent_valid`` (which input its path comes from was not traced).
 The partitions' layouts are those of handoff-6; the top's layout is the
 change.

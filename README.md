@@ -67,8 +67,8 @@ from `signoff/pending` after the run. The own checks on B0
 top in cell mix, channels, scan shift (32 of 32), clock slew (55.3 ps),
 port skew (48.7 ps) and IR over the levels (2.63%/2.09%); flat timing
 misses hold by 2.1 ps at FF (2.8 ps in shift) at one walker register,
-`u_read.sent_valid`, whose input path has no margin in the round (A0 flat
-timing reads it at +2.2 ps). The B0 hand-off views are built again
+`u_read.sent_valid` (A0 flat timing reads it at +2.2 ps; which walker
+input its path comes from was not traced). The B0 hand-off views are built again
 (42 files, run b0-12; views better than flat timing in 23 of 24
 comparisons, by up to 41.0 ps). Every miss is in
 `signoff/pending` and `runs/`.

@@ -16,7 +16,7 @@ package rmu_pkg;
   localparam int STAGING     = 16;
   localparam int INGRESS     = 8;    // west FIFO entries a lane, and west credits a lane
   localparam int EAST_CREDITS = 16;  // east credits a lane after reset
-  localparam int SLICE_QUEUE = 4;    // lookup queue at each slice, and steering credits a slice
+  localparam int SLICE_QUEUE = 5;    // lookup queue at each slice, and steering credits a slice
   localparam int HDR_W       = 128;
   localparam int KEY_W       = 42;   // cluster key, GA[56:15]
   localparam int TAG_W       = 34;   // key[41:8]

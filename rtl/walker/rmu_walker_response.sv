@@ -222,7 +222,7 @@ module rmu_walker_response
   assign result = step_valid ? WALKS'(1) << step_walk : '0;
   assign result_read = usable & directory & ~above_range;
   assign result_fill = usable & ~directory;
-  assign result_walk_error = step_error | (directory & above_range);
+  assign result_walk_error = step_error | (step_present & directory & above_range);
 
   // GA bits of the next level: [47:39], [38:30], [29:21] and [20:12]
   always_comb begin

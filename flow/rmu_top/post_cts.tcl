@@ -2,12 +2,11 @@
 # The partitions' clock pins and the clock port, as in the partitions
 source $::env(RMU_FLOW_DIR)/scripts/clock_repair.tcl
 
-# The clock port stands in the middle channel's south mouth, where its
-# buffer now sits (RMU_PORT_POCKET, macros.tcl): a second buffer at the
-# channel's north end drives the trunk, so that neither drives the 100 um
-# of channel and the spine on its own (72.7 ps at the port's buffer in run
-# top-14, which stood at the channel's north end, so that the port drove the
-# channel).
+# The clock port's buffer stands in the middle channel's south pocket
+# (RMU_PORT_POCKET, channels.tcl). A second buffer at the channel's north end
+# drives the trunk, so that neither drives the 100 um of channel and the
+# spine alone (72.7 ps at the port's buffer in run top-14). The closure ECO
+# later moves the port's buffer into the channel's mouth.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]

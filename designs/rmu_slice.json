@@ -78,9 +78,9 @@
       "+test=workload",
       "+test=walks",
       "+test=table_full",
-      "+test=backpressure",
+      "+test=backpressure,release_credits",
       "+test=miss_burst",
-      "+test=shootdown",
+      "+test=shootdown,fill_withdraw",
       "+test=axi",
       "+test=flush",
       "+test=reset",

@@ -106,6 +106,15 @@ def test_unmapped_at_every_level(level):
     assert m.translate(memory, ROOT, True, load(ga)).cause == m.CAUSE_UNMAPPED
 
 
+@pytest.mark.parametrize('level', range(4))
+def test_invalid_directory_entry_with_high_address(level):
+    key = 0x1_0000_0040
+    memory, builder = fresh([key])
+    ga = cluster_ga(key, 3)
+    memory.write_entry(builder.directory_address(ga, level), 0x0002_0000_0012_3000)
+    assert m.translate(memory, ROOT, True, load(ga)).cause == m.CAUSE_UNMAPPED
+
+
 @pytest.mark.parametrize('level', range(5))
 def test_read_error_at_every_level(level):
     key = 0x1_0000_0080

@@ -68,28 +68,16 @@ on the core edges on which the chip's AXI clock rises (edges 1, 2 and 5 of
 asynchronous clock inside the macro and no crossing to constrain at the chip
 level except ``rst_n``.
 
-Latency from ``clk`` to the registers in functional mode, from signoff
-(run top-12) and from the ``clock_tree_path`` arcs of the top's view:
-
-=======  ====================  ===================  ==========================
-corner   mean arrival, core    mean arrival, AXI    top's Liberty, clk pin
-         (top-12)              (top-12)             (handoff-1)
-=======  ====================  ===================  ==========================
-SS       459.7 ps              490.4 ps             113.3 to 255.7 ps (rise)
-TT       353.5 ps              379.1 ps             89.5 to 205.0 ps (rise)
-FF       293.1 ps              315.7 ps             75.5 to 175.9 ps (rise)
-=======  ====================  ===================  ==========================
-
-The skew over the top's own registers is 182.5 ps, and the port registers
-stand up to 126.9 ps from the mean (signoff, run top-12), which misses the
-sign-off limit and is on the pending list. The chip's tree should balance the
-macro's ``clk`` pin against the mean arrivals in this table. The
-``clock_tree_path`` arcs that ``write_timing_model`` puts on the pin of the
-top's Liberty are not fit for that. At SS they span 113.3 to 255.7 ps, about
-the range of the partitions' clock pins (``u_slice2/clk`` at 113.5 ps in run
-handoff-1), and not the top's registers, and the min fall arc (349.8 ps) lies
-above the max fall arc (277.1 ps). We have not found how the tool chooses
-those sinks.
+In functional mode at SS the clock reaches the top's port registers at a
+mean of 542.4 ps from ``clk``, and every port register stands within
+47.4 ps of that mean, inside the 50 ps window (signoff, run top-20). The
+chip's tree should balance the macro's ``clk`` pin against that mean. The
+latencies at TT and FF and at the AXI registers were not recorded for run
+top-20. The ``clock_tree_path`` arcs that ``write_timing_model`` puts on the
+pin of the top's Liberty are not fit for balancing: in run handoff-1 they
+spanned about the range of the partitions' clock pins at SS, not the top's
+registers, and the min fall arc lay above the max fall arc. We have not found
+how the tool chooses those sinks.
 
 Ports and budgets
 -----------------
@@ -130,14 +118,18 @@ Reset
   and ``axi_clk_en`` run (interface description, Reset). Two flops
   synchronize it inside, and the synchronized reset is registered once more
   on its way to each partition and to the top's own logic.
-* The west sender, the east receiver and the memory behind ``ptw_`` must be
-  reset with the macro. The west sender starts from zero credits, and the
-  memory discards every outstanding page-table read before ``rst_n`` is
-  released.
+* The west sender, the east receiver, the memory behind ``ptw_`` and the
+  AXI master must be reset with the macro. The west sender starts from zero
+  credits, and the memory discards every read taken before ``rst_n`` is
+  released and returns none for it. An AXI transfer in flight when ``rst_n``
+  falls is abandoned on both sides.
 * The west credits come back about 260 cycles after reset, once the caches
-  are clear. The AXI port answers from the first AXI cycle after reset.
+  are clear. The AXI ready signals rise on the first AXI edge from the fourth
+  core edge that samples ``rst_n`` high (interface description, Reset).
 * While ``test_mode`` is 1 the synchronizer holds the internal reset
   inactive, so shift and capture never depend on ``rst_n``.
+* After test mode the macro is reset: ``test_mode`` falls while ``rst_n`` is
+  low, and ``rst_n`` stays low for 16 more core cycles.
 
 Scan
 ----
@@ -183,11 +175,13 @@ their drops add:
 ============  ===========  ==============================================
 level         share        measured (signoff)
 ============  ===========  ==============================================
-rmu_slice     1.0%         0.60% (run slice-8)
-rmu_walker    1.0%         0.43% (run walker-11, on the walker-9 layout)
-rmu_top       2.0%         no figure: signoff's workload run fails in its
-                           simulator build (run gatesim-1)
+rmu_slice     1.0%         0.64% (run slice-11)
+rmu_walker    1.0%         0.43% (run walker-14)
+rmu_top       2.0%         1.41% VDD, 1.45% VSS (run top-20)
 ============  ===========  ==============================================
+
+Over the levels the drops add to 2.00% on VDD and 2.09% on VSS (own IR
+split check, run top-20), inside 3% a rail.
 
 The chip's grid must deliver the supply at the bumps with its own drop
 outside these 3%.

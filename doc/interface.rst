@@ -69,7 +69,7 @@ bits        field        notes
 [107:64]    as request   opcode, length, source, tag, domain unchanged
 [115:108]   handle       {slice, entry} of a translated store; zero otherwise
 [116]       fault
-[119:117]   cause        see below
+[119:117]   cause        see below; zero when fault is clear
 [127:120]   zero
 ==========  ===========  ===============================================
 
@@ -121,17 +121,18 @@ Page-table port
 
 The RMU reads 64-byte lines by ID. Page tables lie below 2^47 bytes, so a line address has 41 bits. A read is taken when ``ptw_req_valid`` and
 ``ptw_req_ready`` are both high. Each ID has at most one read outstanding.
-Responses may come back in any order and at any later cycle, one a cycle,
-and are always taken. The memory behind the port must discard every
-outstanding read when ``rst_n`` is asserted and return none for it after
-``rst_n`` is released.
+``ptw_req_valid``, ``ptw_req_line`` and ``ptw_req_id`` stay unchanged until
+the read is taken. Responses may come back in any order and at any later
+cycle, one a cycle, and are always taken. The memory behind the port
+discards every read taken before ``rst_n`` is released and returns none for
+it.
 
 Order and shared resources
 --------------------------
 
-====================================================  ===========================================================
+====================================================  ====================================================================================
 case                                                  outcome
-====================================================  ===========================================================
+====================================================  ====================================================================================
 two headers, any lanes, any addresses                 order is free between lanes and between any two requests
 one lane, hit after miss, the same page included      order is free: hits pass misses
 two lookups to one slice in one cycle                 both complete; the second one a cycle later
@@ -139,7 +140,7 @@ a fill and a lookup of its set in one cycle           the lookup sees the set ei
 a miss to a cluster whose walk is live                joins that walk
 a store and a completion of the same entry            both counted, in either order
 a store to a cluster when the table is full           the slice stalls until an entry frees
-a request to a blocked cluster                        parks and reissues after the release
+a request to a blocked cluster                        parks and reissues after the release; one with cause 1, 2 or 7 leaves as that fault
 a walk or a fill that meets a shootdown               dropped; its waiters look up again
 a flush while walks are live                          those walks end stale; flush done after they retire
 a block command while one is active                   rejected, ``IRQ_STATUS.cmd_error``
@@ -147,7 +148,7 @@ a walk's fill on its way when the block starts        written and invalidated, o
 a load translated before a block                      may leave east after ``block_done``; only stores are waited for
 a request whose page is mapped while a walk is live   never faulted by that walk; it looks up again if the walk does not cover it
 two pages of a cluster, valid but not contiguous      both translate; each fill replaces the other's entry, so either may walk again
-====================================================  ===========================================================
+====================================================  ====================================================================================
 
 A requester that needs two requests in order waits for the completion of
 the first before sending the second.
@@ -160,10 +161,10 @@ Firmware writes the cluster key (GA[56:15]) to ``SD_KEY_LO`` and
 invalidates its cached entry, stops every walk of it, and waits for every
 store to the cluster already translated to complete. It then sets
 ``IRQ_STATUS.block_done``. From then until the release, every request to
-the cluster waits inside the RMU, no store to it is outstanding, and no new
-translation of it is made. Firmware moves the pages, updates the page
-tables, and writes ``CMD.release``. Requests that waited then look up again,
-and ``IRQ_STATUS.release_done`` is set.
+the cluster that has no cause 1, 2 or 7 waits inside the RMU, no store to it
+is outstanding, and no new translation of it is made. Firmware moves the
+pages, updates the page tables, and writes ``CMD.release``. Requests that
+waited then look up again, and ``IRQ_STATUS.release_done`` is set.
 
 Registers
 ---------
@@ -199,6 +200,10 @@ from then until ``release_done``. Release busy runs from the release command
 until ``release_done``, and flush busy from the flush command until
 ``flush_done``.
 
+A write of ``CTRL.enable`` applies to every request on ``req_`` from the core
+cycle that begins with the write's AXI edge, and to none before. Bits
+outside the listed fields read as zero and ignore writes.
+
 A write to CMD with the strobe of byte 0 set and exactly one command bit
 starts that command when STATUS allows it:
 
@@ -211,12 +216,18 @@ flush    ready, and not flush busy
 =======  ==============================================
 
 Any other command, including one written before ready or with more than one
-bit set, is ignored and sets ``cmd_error``. A write of zero, or one without
-the strobe of byte 0, is no command. A read of STATUS issued after the write
-response shows the command that the write started.
+bit set, is ignored and sets ``cmd_error``. Only bits [2:0] are command
+bits. A write with none of them set, or without the strobe of byte 0, is no
+command. A read of STATUS issued after the write response shows the command
+that the write started.
 
-An event that arrives on the AXI edge of a write that clears its
-``IRQ_STATUS`` bit leaves the bit set.
+An event sets its bit on an AXI edge: ``cmd_error`` on the edge that
+answers the write, ``fault`` on the first AXI edge after the second core edge
+that follows the cycle in which the faulting header is on ``xlt_``, and
+``cpl_error`` on the first AXI edge after the eighth core edge that follows
+the cycle in which the refused completion is on ``cpl_``. An event that
+arrives on the AXI edge of a write that clears its ``IRQ_STATUS`` bit leaves
+the bit set.
 
 The fault log keeps the first fault since ``IRQ_STATUS.fault`` was last
 clear. ``FAULT_INFO.valid`` is ``IRQ_STATUS.fault``, and the three fault
@@ -228,14 +239,24 @@ Reset
 
 ``rst_n`` must be held low for at least 16 cycles of ``core_clk`` while
 ``clk`` and ``axi_clk_en`` run. A reset clears every queue, walk, count and
-register, and the tag and walk caches are cleared after it. The ports then
-behave as follows:
+register, and the tag and walk caches are cleared after it.
+
+After ``rst_n`` falls, ``xlt_valid`` and ``req_credit`` can still be high
+until the fourth core edge that samples ``rst_n`` low, ``ptw_req_valid``
+until the fifth, and the AXI ready and response signals until the first AXI
+edge from that fourth edge. Transfers then in flight are lost. ``rst_n`` is
+also the reset of the AXI4-Lite interface: the AXI master is reset with the
+macro, and a transfer in flight when ``rst_n`` falls is abandoned on both
+sides.
+
+After the reset the ports behave as follows:
 
 * the west link returns its first credits once the caches are clear;
 * the east link starts again with 16 credits a lane and takes no old completion;
 * the page-table port issues no read until the walk caches are clear;
-* the AXI port accepts transfers in the first AXI cycle after the reset
-  ends, before the caches are clear.
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise on the first
+  AXI edge from the fourth core edge that samples ``rst_n`` high, before the
+  caches are clear; a transfer presented before that waits.
 
 There is one reset domain. The AXI registers see edges while reset is
 asserted, so they are cleared with the core.

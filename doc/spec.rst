@@ -46,8 +46,9 @@ bits       field
 [63:52]    node ID, leaf only
 =========  ========================================================
 
-Tables are 4 KB aligned and must lie below 2^47 bytes. A directory entry
-whose address has any of bits [51:47] set ends the walk with a walk error.
+Tables are 4 KB aligned and must lie below 2^47 bytes. A valid directory
+entry whose address has any of bits [51:47] set ends the walk with a walk
+error.
 
 A cluster entry covers the eight pages of one key. The walker builds it from
 the leaf line and the page that started the walk (page p = GA[14:12]):
@@ -154,17 +155,17 @@ are zero and ``res_hdr`` is undefined.
 The slice answers at its pins with these latencies, counted from the cycle in
 which the request is on the pins (n) when nothing is ahead of it:
 
-=====================================  ======================================================================
+=====================================  ========================================================================================================================
 request in cycle n                     answer
-=====================================  ======================================================================
+=====================================  ========================================================================================================================
 ``lk_valid``                           ``lk_credit`` in n+2, ``res_valid`` in n+4
 ``fill_valid`` with ``fill_ready``     ``rpt_valid`` and ``fill_ready`` in n+5
 ``sd_valid``, not the owner            ``sd_ack`` in n+2
 ``sd_valid``, owner, release           release marker and ``sd_ack`` in n+5
 ``sd_valid``, owner, block             ``sd_ack`` in n+6 if the entry's count is zero
-``cpl_valid``                          ``cpl_error`` in n+3, ``sd_ack`` in n+4 if it ends a waiting block
+``cpl_valid``                          applied with the S1 operation of n+2, under the decrement-order rule; ``cpl_error`` in n+3, ``sd_ack`` in n+4 if it ends a waiting block
 first cycle with ``rst_n`` high (0)    ``init_done`` from cycle 256
-=====================================  ======================================================================
+=====================================  ========================================================================================================================
 
 An owner's step waits for ``init_done``. A non-owner acknowledges at once, even
 while the tags are being cleared.
@@ -358,9 +359,9 @@ every slice and the walker have raised ``init_done``.
 The input register keeps header bits [107:0], since the reserved bits are
 passed nowhere. The C1 checks set the lookup's ``lk_cause``. When several
 apply, the lowest cause number is given: range (1), then length and crossing
-(2), then translation disabled (7). ``CTRL.enable`` reaches the checks
-through a register in the west strip, so a change applies from the second
-core cycle after the register block shows it. The checks are made once, at a
+(2), then translation disabled (7). A write of ``CTRL.enable`` applies to
+every request on ``req_`` from the core cycle that begins with the write's
+AXI edge, and to none before. The checks are made once, at a
 request's arrival, and a replayed request is not checked again.
 
 Steering issues up to two lookups a cycle, to different slices. A ready
@@ -386,9 +387,11 @@ We settle the details of steering as follows:
 * The counters in steering take each return from a register. A done result
   returns its staging entry and its slot from the C7 transport register, so
   an entry taken in one cycle can be taken again eight cycles later, and 16
-  entries carry two lookups a cycle. ``lk_credit`` comes back five cycles
-  after the issue, so steering sends one slice at most four lookups in five
-  cycles.
+  entries carry two lookups a cycle. A slice queue credit can be taken
+  again five cycles after its issue (``lk_credit`` two cycles after the
+  lookup is on the slice's pins, then the return register and the counter),
+  so steering holds ``SLICE_QUEUE`` = 5 credits a slice and can send one
+  slice a lookup in every cycle.
 * A release step takes two staging entries and one east credit on each lane
   for its marker copies. While the shootdown controller waits for them,
   steering issues no lookup, and a replay candidate is handed back.
@@ -599,9 +602,9 @@ way. The top's own budgets at its ports are those of the interface.
 Slice (``rmu_slice``)
 ~~~~~~~~~~~~~~~~~~~~~
 
-========================  ======  =====  =======================================================
+========================  ======  =====  =========================================================================
 port                      dir     width  meaning
-========================  ======  =====  =======================================================
+========================  ======  =====  =========================================================================
 clk                       in      1      ``core_clk``
 rst_n                     in      1      synchronous reset, active low
 scan_en, test_mode        in      1      scan controls
@@ -619,7 +622,7 @@ fill_walk                 in      4
 fill_key                  in      42
 fill_domain               in      8
 fill_entry                in      62     cluster entry
-sd_valid                  in      1      shootdown step
+sd_valid                  in      1      a pulse of one cycle for each step; the next step follows ``sd_ack``
 sd_release                in      1      0 block, 1 release
 sd_owner                  in      1      this slice owns the key
 sd_key                    in      42
@@ -628,7 +631,7 @@ cpl_valid                 in      2      completion decrements
 cpl_entry0, cpl_entry1    in      6      entry index of each
 cpl_error                 out     2      decrement of a zero count, or an index beyond the table
 res_valid                 out     1      result
-res_kind                  out     2      done, miss, blocked, release marker
+res_kind                  out     2      0 done, 1 miss, 2 blocked, 3 release marker
 res_lane                  out     1
 res_slot                  out     6
 res_replay                out     1
@@ -637,11 +640,11 @@ rpt_valid                 out     1      walk report
 rpt_dropped               out     1      0 filled, 1 dropped
 rpt_walk                  out     4
 init_done                 out     1      tag clear finished
-========================  ======  =====  =======================================================
+========================  ======  =====  =========================================================================
 
-The slice holds up to ``SLICE_QUEUE`` = 4 lookups between its input register
+The slice holds up to ``SLICE_QUEUE`` = 5 lookups between its input register
 and S1, the input register included, and passes a lookup straight from the
-input register to S1 when none waits. The top holds four credits for each
+input register to S1 when none waits. The top holds five credits for each
 slice and gets one back on ``lk_credit`` each time a lookup enters S1. A fill waits in a
 one-entry buffer; ``fill_ready`` is high when it is empty. A shootdown step
 and a fill take S1 before a lookup. A done result for a fault carries GA[51:0]
@@ -1004,21 +1007,20 @@ slice, or about 1,500 over the four slices. With 32 entries the total came to
 about 138,000 placed cells when the top was first placed, and every entry
 above 16 only adds to it, so 16 entries, the smallest size accepted, come
 nearest the planned 115,000. Run top-4, with the top's scan tree and repair
-buffers, gives about 126,700, and
-``ST_ENTRIES`` is 16. With 16 entries a store to a 17th cluster in flight
-stalls its slice.
+buffers, gives about 126,700. ``ST_ENTRIES`` is 16, so a store to a 17th
+cluster in flight stalls its slice.
 
-The planned size is now about 145,000 placed cells over all levels, within
-10% either way, the design as measured on its routed layouts rather than
-the first estimate of 115,000:
+The planned size stays about 115,000 placed cells over all levels. The
+routed layouts measure 27% more (runs slice-11, walker-14 and top-20, made
+before the five-deep slice queue):
 
 ==============================  ===========  ===========================
 level                           placed       run
 ==============================  ===========  ===========================
-``rmu_slice`` (four copies)     16,151       slice-9
-``rmu_walker``                  23,139       walker-12
-``rmu_top`` own cells           56,935       top-12
-all levels                      144,678
+``rmu_slice`` (four copies)     16,151       slice-11
+``rmu_walker``                  23,154       walker-14
+``rmu_top`` own cells           58,168       top-20
+all levels                      145,926
 ==============================  ===========  ===========================
 
 The difference has three causes. The top's own storage, which the
@@ -1026,7 +1028,6 @@ interface fixes (FIFOs, lane and staging queues of 128-bit headers, replay
 state), is three times the first estimate. Scan replaces every flop by a
 mux-D scan flop and adds port buffers and an enable tree. Hold repair adds
 buffers at the SRAM inputs and the partitions' ports (669 in the slice,
-2,391 in the walker). The function and the search-table size (16 entries)
-stay as they are. The specification's ``cells`` figure of each level is a
+2,391 in the walker). The specification's ``cells`` figure of each level is a
 ceiling on synthesized cells for the size check (1.5 times the setting),
 and is not the planned size.

@@ -11,7 +11,7 @@ except ImportError:
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cell_mix import load, survey  # noqa: E402
 
-PLANNED_CELLS = 145000
+PLANNED_CELLS = 115000
 # How far the total may lie from the plan either way, in percent
 PLANNED_BAND_PCT = 10.0
 PARTITIONS = ("rmu_slice", "rmu_walker")

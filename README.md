@@ -110,7 +110,7 @@ signoff read those partitions.
 | hold buffers | under 10% slice, 8% elsewhere | slice 2.13%, walker 5.05%, top 4.88% of cell area | slice-11, walker-14, top-20 |
 | static IR drop | top 2%, 3% a rail over the levels | slice 0.64%, walker 0.43%, top 1.41% VDD and 1.45% VSS (signoff); over the levels 2.00% and 2.09% (own check) | slice-11, walker-14, top-20 |
 | power at TT, workload | no limit | slice 54.6 mW, walker 20.2 mW; top 275.4 mW with every partition's own power | slice-11, walker-14, top-20 |
-| placed cells, all levels | about 145,000 (corrected plan) | 145,926: slice 16,151 (x4), walker 23,154, top's own 58,168 | slice-11, walker-14, top-20 |
+| placed cells, all levels | about 115,000 | 145,926, 27% over (a miss, in `signoff/pending`): slice 16,151 (x4), walker 23,154, top's own 58,168; the top's header storage, scan and hold repair give the excess, and the search table has 16 entries, the smallest size accepted, chosen to hold the size down, so a store to a 17th cluster in flight stalls its slice | slice-11, walker-14, top-20 |
 | top channels | at most 12 um, plain | widest 11.90 um (own channel check) | top-20 |
 | flat timing | met | met in both modes at SS and FF: setup +13.1 ps at SS (flat-6: -11.9 ps behind `ptw_req_ready`), hold +2.2 ps at FF inside the walker, on one SPEF joined across the partition edges | flat-7 |
 | DRC, LVS, antennas | clean | pass in signoff at every level, A0 and B0; the kit has no antenna rules | slice-11, walker-14, top-20, b0-11, b0-12 |

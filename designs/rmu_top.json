@@ -76,7 +76,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=walks",
+      "+test=walks,invalid_directory",
       "+test=table_full",
       "+test=backpressure,release_credits",
       "+test=miss_burst",

@@ -94,6 +94,7 @@ package rmu_tb_pkg;
     bit [127:0] vector_care;
     longint     latency;
     bit         received;
+    bit [127:0] result;      // translated header as it left east
   } request_t;
 
   request_t   pending [bit [23:0]];
@@ -447,6 +448,7 @@ package rmu_tb_pkg;
       r.vector_care = vector_care;
       r.latency = 0;
       r.received = 1'b0;
+      r.result = '0;
       if (pending.exists(id_of(hdr))) begin
         fail($sformatf("bench reused request id %06h", id_of(hdr)));
       end
@@ -478,6 +480,7 @@ package rmu_tb_pkg;
       lane_received[lane]++;
       r.latency = cycle - r.sent + 1;
       r.received = 1'b1;
+      r.result = xlt;
       key = key_of(r.hdr[63:0]);
       handle = xlt[115:108];
       if (lane != r.lane) begin

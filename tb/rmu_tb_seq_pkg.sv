@@ -473,22 +473,72 @@ package rmu_tb_seq_pkg;
 
     // =====================================================================================================
     // WORKLOAD: hits to different slices at two a cycle
+    // The figure is the lower rate of two phases, a fixed pair of slices and random pairs. Both give a
+    // slice lookups in consecutive cycles, which loads the loop of its queue credits.
+    static bit [41:0] hot_keys [4][16];
+
+    // All pairs are queued at once, so a cycle without a send is a cycle short of west credits.
+    static task throughput_phase(string name, bit random_slices, int pairs, output real rate,
+                                 output longint latency_max);
+      longint queued;
+      longint sending;
+      longint span;
+      wait_idle();
+      measure_count = 0;
+      measure_latency_max = 0;
+      measure_latency_min = 0;
+
+      for (int t = 0; t < pairs; t++) begin
+        int first;
+        int second;
+        first = 0;
+        second = 1;
+        if (random_slices) begin
+          first = $urandom_range(3);
+          second = (first + 1 + int'($urandom_range(2))) % 4;
+        end
+        send_pair(any_access(hot_keys[first][$urandom_range(15)]), any_access(hot_keys[second][$urandom_range(15)]),
+                  0, 1'b0, 1'b1);
+      end
+      queued = cycle;
+      while (west_queue.size() > 0) begin
+        @(rising);
+      end
+      sending = cycle - queued;
+      wait_idle(20000);
+
+      span = measure_last - measure_first + 1;
+      rate = real'(measure_count) / real'(span);
+      latency_max = measure_latency_max;
+      $display("workload %s: %0d hits in %0d cycles, %0.4f a cycle, latency %0d to %0d", name, measure_count, span,
+               rate, measure_latency_min, measure_latency_max);
+      $display("workload %s: sender short of west credits in %0d cycles", name, sending - pairs);
+      if (measure_count != 2 * pairs) begin
+        fail($sformatf("workload %s: %0d hits measured, %0d sent", name, measure_count, 2 * pairs));
+      end
+      if (measure_latency_min != HIT_LATENCY || measure_latency_max != HIT_LATENCY) begin
+        fail($sformatf("workload %s: hits to different slices took %0d to %0d cycles, not %0d", name,
+                       measure_latency_min, measure_latency_max, HIT_LATENCY));
+      end
+    endtask
+
     static task test_workload();
-      bit [41:0] keys [4][16];
-      longint    span;
-      real       rate;
+      real    fixed_pair_rate;
+      real    random_pair_rate;
+      longint fixed_pair_latency;
+      longint random_pair_latency;
       start_rmu(1);
       ptw_latency_min = 2;
       ptw_latency_max = 10;
       ptw_ready_percent = 90;
       for (int s = 0; s < 4; s++) begin
         for (int i = 0; i < 16; i++) begin
-          keys[s][i] = fresh_cluster(9'h101, s);
+          hot_keys[s][i] = fresh_cluster(9'h101, s);
         end
       end
       for (int i = 0; i < 16; i++) begin
-        send_pair(load(keys[0][i], 0), load(keys[1][i], 0));
-        send_pair(load(keys[2][i], 0), load(keys[3][i], 0));
+        send_pair(load(hot_keys[0][i], 0), load(hot_keys[1][i], 0));
+        send_pair(load(hot_keys[2][i], 0), load(hot_keys[3][i], 0));
       end
       wait_idle();
 
@@ -496,20 +546,13 @@ package rmu_tb_seq_pkg;
       credit_delay_max = 0;
       cpl_delay_min = 4;
       cpl_delay_max = 40;
-      for (int t = 0; t < 2000; t++) begin
-        int first;
-        first = (2 * t) % 4;
-        send_pair(any_access(keys[first][$urandom_range(15)]), any_access(keys[first + 1][$urandom_range(15)]),
-                  0, 1'b1, 1'b1);
-      end
-      wait_idle(20000);
+      throughput_phase("slices 0 and 1", 1'b0, 2500, fixed_pair_rate, fixed_pair_latency);
+      throughput_phase("random slices", 1'b1, 2500, random_pair_rate, random_pair_latency);
 
-      span = measure_last - measure_first + 1;
-      rate = real'(measure_count) / real'(span);
-      $display("workload: %0d hits in %0d cycles, latency %0d to %0d", measure_count, span, measure_latency_min,
-               measure_latency_max);
-      $display("FIGURE lookups_per_cycle %0.4f", rate);
-      $display("FIGURE hit_latency_cycles %0d", measure_latency_max);
+      $display("FIGURE lookups_per_cycle %0.4f",
+               fixed_pair_rate < random_pair_rate ? fixed_pair_rate : random_pair_rate);
+      $display("FIGURE hit_latency_cycles %0d",
+               fixed_pair_latency > random_pair_latency ? fixed_pair_latency : random_pair_latency);
     endtask
 
     // =====================================================================================================
@@ -778,6 +821,75 @@ package rmu_tb_seq_pkg;
         send(any_access(set_keys[$urandom_range(5)]), -1, $urandom_range(3));
       end
       wait_idle();
+
+      // EVERY INDEX BIT OF THE WALK CACHES
+      // Two clusters with one cache tag and one index bit apart must not share an entry. One
+      // leaf-table index bit apart, the second walk still hits the level-3 cache and reads two
+      // lines; one level-3 index bit apart, it reads all five.
+      for (int index_bit = 0; index_bit < 16; index_bit++) begin
+        bit [41:0] other;
+        bit        level3;
+        level3 = index_bit >= 8;
+        key = fresh_cluster(9'h170 + 9'(index_bit), index_bit % 4);
+        other = key_in_slice(key ^ (42'h1 << (level3 ? 7 + index_bit : 6 + index_bit)), (index_bit + 1) % 4);
+        used_key[other] = 1'b1;
+        map_cluster(other, 12'($urandom), random_frame(), 2'b11, 8'h3C);
+        reads = ptw_read_count;
+        send(load(key, 0));
+        wait_idle();
+        expect_reads("a walk from cold caches", reads, 5);
+        reads = ptw_read_count;
+        send(load(other, 1));
+        wait_idle();
+        expect_reads($sformatf("a walk with GA bit %0d flipped", level3 ? 22 + index_bit : 21 + index_bit), reads,
+                     level3 ? 5 : 2);
+      end
+    endtask
+
+    // =====================================================================================================
+    // INVALID DIRECTORY ENTRIES WITH ADDRESS BITS SET
+    // An invalid entry is unmapped whatever its address field holds, so bit 49 must not make it a walk
+    // error.
+    static task expect_unmapped(bit [63:0] ga, int reads, string what);
+      bit [127:0] request;
+      bit [127:0] result;
+      longint     count;
+      request = make_request(ga, OP_READ, 8'd1, 8'h3C);
+      keep_log[id_of(request)] = 1'b1;
+      count = ptw_read_count;
+      send(request);
+      wait_idle();
+
+      result = done_log[id_of(request)].result;
+      $display("%s: fault %0d cause %0d after %0d page-table reads", what, result[116], result[119:117],
+               ptw_read_count - count);
+      if (!result[116] || result[119:117] != CAUSE_UNMAPPED) begin
+        fail($sformatf("%s: fault %0d cause %0d, not unmapped", what, result[116], result[119:117]));
+      end
+      expect_reads(what, count, reads);
+
+      wait_irq("fault", 20);
+      fault_log_check(request, CAUSE_UNMAPPED);
+      axi_write(REG_IRQ_STATUS, 32'h1 << IRQ_FAULT);
+      tick(4);
+    endtask
+
+    static task test_invalid_directory();
+      bit [41:0] key;
+      bit [63:0] ga;
+      start_rmu(0);
+      clear_irq_status();
+      axi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_FAULT);
+      for (int level = 0; level < 4; level++) begin
+        key = fresh_cluster(9'h0C0 + 9'(level), level);
+        ga = ga_of(key, level + 1, 12'h240);
+        write_entry(entry_address(table_of(ga, level), ga, level), 64'h0002_0000_0012_3000);
+        expect_unmapped(ga, level + 1, $sformatf("invalid entry at level %0d", level));
+      end
+
+      // the last walk cached its level-3 table, so this one reads the level-3 line alone
+      expect_unmapped(ga_of(key, 0, 12'h0), 1, "invalid entry at level 3, from the level-3 cache");
+      axi_write(REG_IRQ_ENABLE, 32'h0);
     endtask
 
     // =====================================================================================================
@@ -1439,6 +1551,31 @@ package rmu_tb_seq_pkg;
         tick(10);
         release_command();
         wait_idle();
+      end
+
+      // A BLOCK ON EVERY WALK CONTEXT
+      // Sixteen walks wait for their leaf lines while each cluster is shot down and moved. Every
+      // context must turn stale and drop its old line, and its request walks again.
+      begin
+        bit [41:0] moved [$];
+        for (int i = 0; i < WALKS; i++) begin
+          moved.push_back(fresh_cluster(9'h0E6, i % 4));
+          ptw_hold_line[leaf_line_of(moved[i])] = 1'b1;
+          send(load(moved[i], i % 8));
+        end
+        foreach (moved[i]) begin
+          wait_line_read(leaf_line_of(moved[i]));
+        end
+        foreach (moved[i]) begin
+          shootdown(moved[i], 1'b1);
+        end
+        foreach (moved[i]) begin
+          ptw_hold_line.delete(leaf_line_of(moved[i]));
+        end
+        wait_idle();
+        foreach (moved[i]) begin
+          expect_leaf_reads(moved[i], 2, "a walk that a block made stale, then its retry");
+        end
       end
     endtask
 
@@ -2416,20 +2553,21 @@ package rmu_tb_seq_pkg;
         end
         $display("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
         case (test_name)
-          "workload":        test_workload();
-          "walks":           test_walks();
-          "table_full":      test_table_full();
-          "backpressure":    test_backpressure();
-          "miss_burst":      test_miss_burst();
-          "shootdown":       test_shootdown();
-          "axi":             test_axi();
-          "flush":           test_flush();
-          "reset":           test_reset();
-          "reset_axi":       test_reset_axi();
-          "random":          test_random();
-          "release_credits": test_release_credits();
-          "fill_withdraw":   test_fill_withdraw();
-          default:           fail($sformatf("no test named %s", test_name));
+          "workload":          test_workload();
+          "walks":             test_walks();
+          "invalid_directory": test_invalid_directory();
+          "table_full":        test_table_full();
+          "backpressure":      test_backpressure();
+          "miss_burst":        test_miss_burst();
+          "shootdown":         test_shootdown();
+          "axi":               test_axi();
+          "flush":             test_flush();
+          "reset":             test_reset();
+          "reset_axi":         test_reset_axi();
+          "random":            test_random();
+          "release_credits":   test_release_credits();
+          "fill_withdraw":     test_fill_withdraw();
+          default:             fail($sformatf("no test named %s", test_name));
         endcase
         wait_idle();
         tick(20);

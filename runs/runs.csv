@@ -93,3 +93,4 @@ b0-12,rmu_walker,"B0 round again on walker-14 (commit 6382f6e, B0_PORT_SLEW 56 p
 b0-12,rmu_top,"B0 round on top-20 (commit 6382f6e): hold margin of 12 ps on the ptw_rsp ports, every signal net routed again; touch-up; final; signoff","+3.4 (signoff, SS; outputs +14.1)",,"+0.5 (signoff, FF, 10 ps uncertainty)",n/a,"0 (router, 10 passes, 172.9 min); signoff drc pass",,58959,56.6,,,5.3,,"SIGNOFF FAIL rmu_top_b0: IR drop VDD 2.035% (at most 2), 11 pins over 70 ps at SS (worst place39633/A 74.6 ps, open), slack failed only on two stale pending rows of b0-10; 866 of 58,175 instances changed (1.49%); 175 hold buffers; own B0 checks: cell mix, channels, scan 32/32, clock slew 55.3 ps, port skew 48.7 ps, IR over the levels 2.63/2.09% pass; flat timing fails (hold -2.1 ps at FF, u_walker/u_read.sent_valid); B0 hand-off 42 files, views better than flat in 23 of 24 (up to 41.0 ps)"
 closure-trial-4,rmu_top,"closure ECO with RMU_CLOSURE_TRIAL=1 at commit 6382f6e on top-16 routed database, beside top-20 (record: top-20)",,,,n/a,,,,,,,,,"same repair as top-20 (518 ports, 380 hold buffers, 523 cells); global-route estimates setup -72.0 ps, hold -34.4 ps, as in earlier trials (not judged); no database kept"
 b0-12-check,rmu_top,"signoff --only slack,electrical on b0-12 top with the stale pending rows removed (record: b0-12)",,,,n/a,,,,,,,,,"SIGNOFF PARTIAL: slack 36 of 36 pass, electrical open (11 pins over 70 ps)"
+bench-1,rmu_top,"bench before and after the RTL mends (commits 6a1655c and 1f3d4b6, bench of 4d41bdf)",,,,n/a,,,,,,,,,"pre-mend: 1.6005 lookups a cycle on slices 0 and 1, 1.7851 on random pairs, invalid entries cause 6 (bench FAIL); mended: 2.0000 in both, hit latency 8, cause 3 at levels 0 to 3; bench, coverage and mutants pass at every level"

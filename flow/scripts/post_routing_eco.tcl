@@ -36,6 +36,18 @@ proc eco_report {when} {
 eco_extract eco_before
 eco_report before
 
+# PARASITICS OF THE ECO'S NETS
+# Placement estimates are made and the extraction is read again over them,
+# so that every net that the ECO adds or changes is estimated from
+# placement and every other net keeps its extraction. With the extraction
+# alone the new nets had no parasitics (EST-0027): setup repair timed two
+# slew buffers on the slice's worst path on wire-load models, and the slice
+# went from +4.8 ps before the ECO to -4.3 ps after it (run slice-12).
+estimate_parasitics -placement
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $::env(RMU_ECO_SPEF)
+}
+
 # A level's own legalisation rules, where it has them (the top's channels)
 set legalise $::env(RMU_FLOW_DIR)/$::env(DESIGN_NAME)/legalise.tcl
 if {[file exists $legalise]} {

@@ -94,3 +94,5 @@ b0-12,rmu_top,"B0 round on top-20 (commit 6382f6e): hold margin of 12 ps on the 
 closure-trial-4,rmu_top,"closure ECO with RMU_CLOSURE_TRIAL=1 at commit 6382f6e on top-16 routed database, beside top-20 (record: top-20)",,,,n/a,,,,,,,,,"same repair as top-20 (518 ports, 380 hold buffers, 523 cells); global-route estimates setup -72.0 ps, hold -34.4 ps, as in earlier trials (not judged); no database kept"
 b0-12-check,rmu_top,"signoff --only slack,electrical on b0-12 top with the stale pending rows removed (record: b0-12)",,,,n/a,,,,,,,,,"SIGNOFF PARTIAL: slack 36 of 36 pass, electrical open (11 pins over 70 ps)"
 bench-1,rmu_top,"bench before and after the RTL mends (commits 6a1655c and 1f3d4b6, bench of 4d41bdf)",,,,n/a,,,,,,,,,"pre-mend: 1.6005 lookups a cycle on slices 0 and 1, 1.7851 on random pairs, invalid entries cause 6 (bench FAIL); mended: 2.0000 in both, hit latency 8, cause 3 at levels 0 to 3; bench, coverage and mutants pass at every level"
+slice-12,rmu_slice,"flow to GDS and signoff, RTL with SLICE_QUEUE 5 (commit 1f3d4b6)","-4.3 (signoff, SS; 4 endpoints, u_queue.ring_valid[0] to u_table.g_entry[3].count[4])",-6.7,"+6.7 (signoff, FF)",0,0 (router; signoff drc pass),2416.1,16983,52.8,,,7.0,,"SIGNOFF FAIL rmu_slice (slack): the routing ECO's setup repair timed its own slew buffers on wire-load models (EST-0027), +4.8 ps before the ECO and -4.3 ps after; ECO now estimates new nets under the extraction; B0 round on this layout not signed off"
+walker-15-start-1,rmu_walker,"flow of the mended RTL, stopped in routing (record: slice-12)",,,,n/a,,,,,,,,,stopped when the routing ECO script changed (slice-12); no result

@@ -10,89 +10,58 @@ unit and posts page-migration shootdowns over AXI4-Lite. It is built in ASAP7
 at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 `rmu_slice` (placed four times), `rmu_walker` and `rmu_top`.
 
-![routed top](doc/images/rmu_top_final.png)
+![routed top, run top-20 (RTL before the mend)](doc/images/rmu_top_final.png)
 
-**Status: A0 signed off at every level (SIGNOFF PASS), and flat timing
-across the levels passes. B0 signed off for the slice and walker; the
-top's B0, made on the new A0 top, gives SIGNOFF FAIL (IR drop on VDD
-2.035% against 2%, 11 pins over the 70 ps data slew). RTL frozen;
-release 1.0 not made.**
-The slice (run slice-11: 52.0%, die 15,753 um2, setup +26.3 ps, hold
-+3.0 ps), the walker (run walker-14: 53.3%, die 9,490 um2, setup
-+39.6 ps, hold +5.2 ps) and the top (run top-20: 56.6%, die 147,518 um2,
-setup +13.3 ps at the `scan_out[9]` output and +19.1 ps inside, hold
-+4.5 ps at FF, worst data slew 87.2 ps, IR 1.41% VDD and 1.45% VSS,
-port-register skew 47.4 ps) each give SIGNOFF PASS. The top's layout
-comes from the closure ECO stage on its routed database
-(`make flow-rmu_top-eco`, `flow/rmu_top/eco/closure_eco.tcl`, run top-20
-at commit 6382f6e): it reads the top's constraints after the extraction,
-as signoff does; the stacked repair buffers of the scan nets that run
-through the blocked channels are replaced by repeaters every 50 um along
-the channels and the spine, every other port net in a channel and every
-data net over 81 ps on the extraction gets repeaters, clock buffers over
-56 ps are upsized, the clock port's buffer moves into its channel's mouth
-with a repeater half-way to the trunk, setup and hold are repaired (hold
-from the walker's `ptw_rsp` ports with their minimum input delay 10 ps
-earlier, for the walker timing view's optimism against flat timing), and
-every net is routed again (128 minutes on twelve cores). Flat timing
-(run flat-7, one SPEF a corner joined across the partition edges) passes
-in both modes at SS and FF: setup +13.1 ps, hold +2.2 ps at FF inside
-the walker (flat-6 on top-19, whose hold margin reached every walker
-input, missed setup by 11.9 ps behind a hold buffer on `ptw_req_ready`).
-Run on top-20 and passing: own clock slew (55.7 ps), cell mix,
-scan shift (32 of 32 chains), channels (11.90 um), cell count (145,926)
-and IR split (2.00%/2.09%); the four-state simulation check, which reads the RTL,
-passes (run xcheck-1). The A0 hand-off views are built again on top-20
-(36 files, run handoff-7; the partitions' views read better than flat
-timing in all 24 comparisons, by up to 40.7 ps).
+**Status: the RTL changed after sign-off to mend two faults (commit
+1f3d4b6), and the layouts are being made again from it. No level of the
+mended design is signed off yet: the top's A0 and B0 of the mended RTL are
+not laid out, so release 1.0 is not made.** The layout figures in the
+table below that name runs slice-11, walker-14, top-20 and b0-12 belong to
+the RTL before the mend, and are kept as the best figures of that design,
+not of this one.
 
-B0: the slice and the walker are signed off (runs b0-11 and b0-12, the
-same final databases: SIGNOFF PASS; setup +27.4 and +25.5 ps, hold +5.0
-and +1.9 ps at 10 ps uncertainty, worst data slew 68.4 and 69.27 ps,
-1.16% and 0.55% of instances changed; their own B0 checks pass). The top's
-B0 round ran on top-20 (run b0-12, commit 6382f6e), with hold from the
-`ptw_rsp` ports repaired 12 ps earlier than the B0 constraints in its own
-session, and every signal net routed again from A0's guides to 0
-violations (the router stopped on DRT-1231 at untouched nets' pins when
-only the changed nets were routed again, run b0-10). It changed 866 of
-58,175 instances (1.49%) and gives SIGNOFF FAIL: setup +3.4 ps at SS
-(+14.1 ps at the outputs), hold +0.5 ps at FF, DRC, LVS, the frozen check
-and 24 others pass; it misses static IR drop on VDD (2.035% against 2%,
-in the spine where A0 read 1.41%), and data slew is open (11 pins over
-70 ps at SS, worst 74.6 ps, which the touch-up's threshold-voltage swaps
-do not mend); the slack check fails only on two pending rows of run
-b0-10 (hold and output setup) that nothing fails under any more, removed
-from `signoff/pending` after the run. The own checks on B0
-(`make check-targets-b0`) pass at the partitions (run b0-11) and at the
-top in cell mix, channels, scan shift (32 of 32), clock slew (55.3 ps),
-port skew (48.7 ps) and IR over the levels (2.63%/2.09%); flat timing
-misses hold by 2.1 ps at FF (2.8 ps in shift) at one walker register,
-`u_read.sent_valid` (A0 flat timing reads it at +2.2 ps; which walker
-input its path comes from was not traced). The B0 hand-off views are built again
-(42 files, run b0-12; views better than flat timing in 23 of 24
-comparisons, by up to 41.0 ps). Every miss is in
-`signoff/pending` and `runs/`.
+The mends (run bench-1): an invalid directory entry with any of address
+bits [51:47] set now ends its walk with cause 3, as an unmapped page,
+instead of cause 6, and each slice has five queue entries and five
+steering credits, which cover its five-cycle credit loop, so a slice takes
+a lookup in every cycle. The bench's throughput figure is now the lower of
+a fixed pair of slices and random pairs of different slices in every
+cycle: 2.00 lookups a cycle with the mend, 1.60 before it. Bench, coverage
+and mutants run one test list at every level and pass on the mended RTL.
+
+Layouts of the mended RTL so far: the slice's first flow (run slice-12)
+missed setup by 4.3 ps at signoff after the routing ECO had timed its own
+slew buffers on wire-load models; the ECO now estimates the nets that it
+makes, and the slice and the walker are routed again (runs slice-13 and
+walker-15), with the top after them.
+
+The earlier RTL's results: A0 was signed off at every level (SIGNOFF PASS
+for the slice, run slice-11, the walker, run walker-14, and the top, run
+top-20, whose layout comes from the closure ECO stage,
+`flow/rmu_top/eco/closure_eco.tcl`), flat timing passed (run flat-7) and
+the A0 hand-off was built (run handoff-7). B0 was signed off for the slice
+and the walker (run b0-12), and the top's B0 gave SIGNOFF FAIL (IR drop on
+VDD 2.035% against 2%, 11 pins over the 70 ps data slew, run b0-12), with
+flat hold 2.1 ps short at FF at `u_walker/u_read.sent_valid`. Every miss is
+in `signoff/pending` and `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen from the commit that declares it here. The complete
-signoff runs of every level called for no RTL change: the top's misses
-are in timing, slew and the clock tree, and in the simulator build. From
-now on an RTL change needs a reason from a report, a review or a failing
-test, and its commit names it.
+The RTL is frozen from the commit that declares it here. It has changed
+once since, at commit 1f3d4b6, for two faults that a report gave with
+their inputs, outputs and causes (run bench-1 shows each on the bench
+before and after). Any further change needs a reason from a report, a
+review or a failing test, and its commit names it.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.csv`, each with its record,
-and were taken at commits cf82bc9 to 823f8e5 (partitions) and 6382f6e (the
-top, run top-20, whose closure ECO starts from run top-16's routed
-database at commit f12b86c); the partitions' B0 at commits ed3637b and
-1c141d2 (run b0-11, made again with the same databases at 6382f6e, run
-b0-12); the top's B0 at commit 6382f6e (run b0-12, on run top-20). SRAM and register-file timing rests on
-typical-only views with a 10% derate, so those figures are estimates. The
-partitions' figures come from their routed layouts of runs slice-11 (the
-same layout as slice-10) and walker-14; the top's from run top-20, whose
-signoff read those partitions.
+Figures come from the runs named in `runs/runs.csv`, each with its record.
+The function rows are of the mended RTL. The layout rows are of the RTL
+before the mend, from its routed layouts of runs slice-11, walker-14 and
+top-20 (the top's closure ECO at commit 6382f6e on run top-16's routed
+database) and its B0 of run b0-12, until the layouts of the mended RTL are
+signed off. SRAM and register-file timing rests on typical-only views with
+a 10% derate, so those figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -100,9 +69,9 @@ signoff read those partitions.
 | setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +26.3 ps, walker +39.6 ps, top +13.3 ps at the `scan_out[9]` output (+19.1 ps inside; top-18: +0.6 ps) (signoff) | slice-11, walker-14, top-20 |
 | hold at every corner, 5 ps uncertainty | >= 0 | slice +3.0 ps, walker +5.2 ps, top +4.5 ps at FF (signoff) | slice-11, walker-14, top-20 |
 | port budgets | locked limits | in the SDC; `signoff --early` passes on the placed slice and walker and on the synthesized top | CI |
-| hit latency, west to east, no contention | at most 10 cycles | 8 cycles, every hit alike | bench test=workload |
-| lookups a cycle to different slices | at least 1.95 | 2.00 | bench test=workload |
-| bench, coverage, mutants | pass | pass at every level; the top's mutants pass with one survivor that no test can tell apart (in `signoff/pending`) | function checks |
+| hit latency, west to east, no contention | at most 10 cycles | 8 cycles, every hit alike in both throughput phases (mended RTL) | bench test=workload (bench-1) |
+| lookups a cycle to different slices | at least 1.95 | 2.00, the lower of slices 0 and 1 in every cycle (2.0000) and random pairs of different slices (2.0000); 1.60 before the mend | bench test=workload (bench-1) |
+| bench, coverage, mutants | pass | pass at every level on the mended RTL, with one test list at every level; the top's mutants pass with one survivor that no test can tell apart (in `signoff/pending`) | function checks (bench-1) |
 | utilization | 52% slice, 54% walker | 52.0%, 53.3% (routed, own cell-mix check) | slice-11, walker-14 |
 | max transition | 90 ps data, 60 ps clock | slice and walker pass signoff's electrical and clocks checks (own clock slew 55.7 and 52.9 ps); top: no data pin over 90 ps, worst 87.2 ps at SS (signoff), clock pins pass signoff (TT), own clock slew 55.7 ps at SS (top-18: 64.5 ps at the clock port's buffer) | slice-11, walker-14, top-20 |
 | port-register skew | 50 ps window | slice 11.5 ps (signoff, slice-10); walker passes signoff's clock check; top 47.4 ps at SS (signoff) | slice-10, walker-14, top-20 |

@@ -96,3 +96,4 @@ b0-12-check,rmu_top,"signoff --only slack,electrical on b0-12 top with the stale
 bench-1,rmu_top,"bench before and after the RTL mends (commits 6a1655c and 1f3d4b6, bench of 4d41bdf)",,,,n/a,,,,,,,,,"pre-mend: 1.6005 lookups a cycle on slices 0 and 1, 1.7851 on random pairs, invalid entries cause 6 (bench FAIL); mended: 2.0000 in both, hit latency 8, cause 3 at levels 0 to 3; bench, coverage and mutants pass at every level"
 slice-12,rmu_slice,"flow to GDS and signoff, RTL with SLICE_QUEUE 5 (commit 1f3d4b6)","-4.3 (signoff, SS; 4 endpoints, u_queue.ring_valid[0] to u_table.g_entry[3].count[4])",-6.7,"+6.7 (signoff, FF)",0,0 (router; signoff drc pass),2416.1,16983,52.8,,,7.0,,"SIGNOFF FAIL rmu_slice (slack): the routing ECO's setup repair timed its own slew buffers on wire-load models (EST-0027), +4.8 ps before the ECO and -4.3 ps after; ECO now estimates new nets under the extraction; B0 round on this layout not signed off"
 walker-15-start-1,rmu_walker,"flow of the mended RTL, stopped in routing (record: slice-12)",,,,n/a,,,,,,,,,stopped when the routing ECO script changed (slice-12); no result
+slice-13,rmu_slice,routing stage again with the ECO's new nets estimated under the extraction; final; signoff,"+17.8 (signoff, SS)",,"+6.3 (signoff, FF)",0,0 (router; signoff routing and drc pass),2416.3,16984,52.8,"0 (FF, signoff parasitics)","25 (SS, signoff parasitics)",7.1,,"SIGNOFF PASS rmu_slice (28 checks), mended RTL; worst data slew 79.6 ps, IR 0.63/0.63%, port skew 9.5 ps, 55.5 mW; own checks pass (clock slew 55.6 ps, scan 4/4, cell mix)"

@@ -1,18 +1,18 @@
 name,figure,value
 rmu_slice,bench_hit_latency_cycles,8
 rmu_slice,bench_lookups_per_cycle,2
-rmu_slice,cell_area_um2,2290.45
+rmu_slice,cell_area_um2,2416.33
 rmu_slice,core_area_um2,15337.8
 rmu_slice,die_area_um2,15752.7
 rmu_slice,excepted_endpoints,0
 rmu_slice,exceptions,4
-rmu_slice,hold_slack_ns,0.002961
+rmu_slice,hold_slack_ns,0.00625
 rmu_slice,period_ns,1
-rmu_slice,power_mw,54.6089
-rmu_slice,setup_slack_ns,0.026319
-rmu_slice,synth_cells,13317
-rmu_slice,timed_endpoints,10758
-rmu_slice,wire_length_um,118073
+rmu_slice,power_mw,55.473
+rmu_slice,setup_slack_ns,0.017776
+rmu_slice,synth_cells,13997
+rmu_slice,timed_endpoints,11326
+rmu_slice,wire_length_um,122664
 rmu_slice_b0,bench_hit_latency_cycles,8
 rmu_slice_b0,bench_lookups_per_cycle,2
 rmu_slice_b0,cell_area_um2,2308.32

@@ -13,12 +13,12 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 ![routed top, run top-20 (RTL before the mend)](doc/images/rmu_top_final.png)
 
 **Status: the RTL changed after sign-off to mend two faults (commit
-1f3d4b6), and the layouts are being made again from it. No level of the
-mended design is signed off yet: the top's A0 and B0 of the mended RTL are
-not laid out, so release 1.0 is not made.** The layout figures in the
-table below that name runs slice-11, walker-14, top-20 and b0-12 belong to
-the RTL before the mend, and are kept as the best figures of that design,
-not of this one.
+1f3d4b6), and the layouts are being made again from it. Of the mended
+design only the slice's A0 is signed off (SIGNOFF PASS, run slice-13). The
+walker and the top, and B0 at every level, are not yet laid out or signed
+off on it, so release 1.0 is not made.** The layout figures of runs
+slice-11, walker-14, top-20 and b0-12 belong to the RTL before the mend and
+are kept, in their own table below, as that design's best figures.
 
 The mends (run bench-1): an invalid directory entry with any of address
 bits [51:47] set now ends its walk with cause 3, as an unmapped page,
@@ -31,9 +31,10 @@ and mutants run one test list at every level and pass on the mended RTL.
 
 Layouts of the mended RTL so far: the slice's first flow (run slice-12)
 missed setup by 4.3 ps at signoff after the routing ECO had timed its own
-slew buffers on wire-load models; the ECO now estimates the nets that it
-makes, and the slice and the walker are routed again (runs slice-13 and
-walker-15), with the top after them.
+slew buffers on wire-load models. The ECO now estimates the nets that it
+makes, and the slice routed again passes signoff with setup +17.8 ps and
+hold +6.3 ps (run slice-13). The walker is being routed again with it
+(run walker-15), and the top follows the partitions.
 
 The earlier RTL's results: A0 was signed off at every level (SIGNOFF PASS
 for the slice, run slice-11, the walker, run walker-14, and the top, run
@@ -56,12 +57,26 @@ review or a failing test, and its commit names it.
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.csv`, each with its record.
-The function rows are of the mended RTL. The layout rows are of the RTL
-before the mend, from its routed layouts of runs slice-11, walker-14 and
-top-20 (the top's closure ECO at commit 6382f6e on run top-16's routed
-database) and its B0 of run b0-12, until the layouts of the mended RTL are
-signed off. SRAM and register-file timing rests on typical-only views with
-a 10% derate, so those figures are estimates.
+SRAM and register-file timing rests on typical-only views with a 10%
+derate, so those figures are estimates.
+
+### Mended RTL (commit 1f3d4b6)
+
+| target | limit | measured | run |
+|---|---|---|---|
+| hit latency, west to east, no contention | at most 10 cycles | 8 cycles, every hit alike in both throughput phases (mended RTL) | bench test=workload (bench-1) |
+| lookups a cycle to different slices | at least 1.95 | 2.00, the lower of slices 0 and 1 in every cycle (2.0000) and random pairs of different slices (2.0000); 1.60 before the mend | bench test=workload (bench-1) |
+| bench, coverage, mutants | pass | pass at every level on the mended RTL, with one test list at every level; the top's mutants pass with one survivor that no test can tell apart (in `signoff/pending`) | function checks (bench-1) |
+| slice, A0 signoff | SIGNOFF PASS | SIGNOFF PASS (28 checks): setup +17.8 ps at SS, hold +6.3 ps at FF, worst data slew 79.6 ps, IR 0.63% VDD and 0.63% VSS, port-register skew 9.5 ps, 55.5 mW at TT, die 15,753 um2 | slice-13 |
+| slice, own checks | pass | cell mix (SLVT 7.1%, hold buffers 1.94% of cell area, utilization 52.8% against 52 +/- 1), clock slew 55.6 ps, scan shift 4 of 4 chains; margins: 0 endpoints under 5 ps of hold at FF, 25 data nets at 70 to 90 ps at SS | slice-13 |
+| walker and top, A0 and B0 | SIGNOFF PASS | not yet laid out or signed off on the mended RTL | |
+
+### RTL before the mend
+
+These are the figures of the earlier RTL's routed layouts, runs slice-11,
+walker-14 and top-20 (the top's closure ECO at commit 6382f6e on run
+top-16's routed database), and of its B0, run b0-12. They stand as that
+design's best figures until the layouts of the mended RTL are signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -69,9 +84,6 @@ a 10% derate, so those figures are estimates.
 | setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | slice +26.3 ps, walker +39.6 ps, top +13.3 ps at the `scan_out[9]` output (+19.1 ps inside; top-18: +0.6 ps) (signoff) | slice-11, walker-14, top-20 |
 | hold at every corner, 5 ps uncertainty | >= 0 | slice +3.0 ps, walker +5.2 ps, top +4.5 ps at FF (signoff) | slice-11, walker-14, top-20 |
 | port budgets | locked limits | in the SDC; `signoff --early` passes on the placed slice and walker and on the synthesized top | CI |
-| hit latency, west to east, no contention | at most 10 cycles | 8 cycles, every hit alike in both throughput phases (mended RTL) | bench test=workload (bench-1) |
-| lookups a cycle to different slices | at least 1.95 | 2.00, the lower of slices 0 and 1 in every cycle (2.0000) and random pairs of different slices (2.0000); 1.60 before the mend | bench test=workload (bench-1) |
-| bench, coverage, mutants | pass | pass at every level on the mended RTL, with one test list at every level; the top's mutants pass with one survivor that no test can tell apart (in `signoff/pending`) | function checks (bench-1) |
 | utilization | 52% slice, 54% walker | 52.0%, 53.3% (routed, own cell-mix check) | slice-11, walker-14 |
 | max transition | 90 ps data, 60 ps clock | slice and walker pass signoff's electrical and clocks checks (own clock slew 55.7 and 52.9 ps); top: no data pin over 90 ps, worst 87.2 ps at SS (signoff), clock pins pass signoff (TT), own clock slew 55.7 ps at SS (top-18: 64.5 ps at the clock port's buffer) | slice-11, walker-14, top-20 |
 | port-register skew | 50 ps window | slice 11.5 ps (signoff, slice-10); walker passes signoff's clock check; top 47.4 ps at SS (signoff) | slice-10, walker-14, top-20 |

@@ -97,3 +97,4 @@ bench-1,rmu_top,"bench before and after the RTL mends (commits 6a1655c and 1f3d4
 slice-12,rmu_slice,"flow to GDS and signoff, RTL with SLICE_QUEUE 5 (commit 1f3d4b6)","-4.3 (signoff, SS; 4 endpoints, u_queue.ring_valid[0] to u_table.g_entry[3].count[4])",-6.7,"+6.7 (signoff, FF)",0,0 (router; signoff drc pass),2416.1,16983,52.8,,,7.0,,"SIGNOFF FAIL rmu_slice (slack): the routing ECO's setup repair timed its own slew buffers on wire-load models (EST-0027), +4.8 ps before the ECO and -4.3 ps after; ECO now estimates new nets under the extraction; B0 round on this layout not signed off"
 walker-15-start-1,rmu_walker,"flow of the mended RTL, stopped in routing (record: slice-12)",,,,n/a,,,,,,,,,stopped when the routing ECO script changed (slice-12); no result
 slice-13,rmu_slice,routing stage again with the ECO's new nets estimated under the extraction; final; signoff,"+17.8 (signoff, SS)",,"+6.3 (signoff, FF)",0,0 (router; signoff routing and drc pass),2416.3,16984,52.8,"0 (FF, signoff parasitics)","25 (SS, signoff parasitics)",7.1,,"SIGNOFF PASS rmu_slice (28 checks), mended RTL; worst data slew 79.6 ps, IR 0.63/0.63%, port skew 9.5 ps, 55.5 mW; own checks pass (clock slew 55.6 ps, scan 4/4, cell mix)"
+b0-13,rmu_slice,"B0 round on slice-13 (mended RTL, scripts of b0-12); signoff","-19.2 (signoff, SS; 11 endpoints, u_queue.ring_valid[0] to u_table.g_entry[15].count[0])",-88.6,"+4.4 (signoff, FF, 10 ps uncertainty)",n/a,signoff drc pass,2441.0,17222,53.0,,,7.3,,"SIGNOFF FAIL rmu_slice_b0 (slack); 296 of 16,988 instances changed (1.74%); worst data slew 66.9 ps; own checks: cell mix fails on utilization 53.0% (52 +/- 1), clock slew, scan, port skew 9.2 ps pass"

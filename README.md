@@ -36,8 +36,9 @@ makes, and the slice routed again passes signoff with setup +17.8 ps and
 hold +6.3 ps (run slice-13). The slice's B0 round on it changed 1.74% of
 its instances and misses setup by 19.2 ps on the queue's paths into the
 search table, where its placement estimates read +3.4 ps (run b0-13). The
-walker is being routed again with the new ECO (run walker-15), and the top
-follows the partitions.
+walker's routing with the new ECO (run walker-15) did not finish, so there
+is no walker result of the mended RTL yet, and the top, which follows the
+partitions, has not started.
 
 The earlier RTL's results: A0 was signed off at every level (SIGNOFF PASS
 for the slice, run slice-11, the walker, run walker-14, and the top, run
@@ -65,6 +66,9 @@ derate, so those figures are estimates.
 
 ### Mended RTL (commit 1f3d4b6)
 
+The bench rows are from commit 4d41bdf; the slice's layout is from the
+flow at commit 0d6b0f8 (runs slice-13 and b0-13).
+
 | target | limit | measured | run |
 |---|---|---|---|
 | hit latency, west to east, no contention | at most 10 cycles | 8 cycles, every hit alike in both throughput phases (mended RTL) | bench test=workload (bench-1) |
@@ -74,7 +78,7 @@ derate, so those figures are estimates.
 | slice, own checks | pass | cell mix (SLVT 7.1%, hold buffers 1.94% of cell area, utilization 52.8% against 52 +/- 1), clock slew 55.6 ps, scan shift 4 of 4 chains; margins: 0 endpoints under 5 ps of hold at FF, 25 data nets at 70 to 90 ps at SS | slice-13 |
 | slice, B0 signoff | SIGNOFF PASS, at most 3% changed | SIGNOFF FAIL: setup -19.2 ps at SS on 11 queue-to-search-table endpoints (a miss, in `signoff/pending`), hold +4.4 ps at FF with 10 ps uncertainty, worst data slew 66.9 ps, 1.74% of instances changed | b0-13 |
 | slice, B0 own checks | pass | clock slew 55.6 ps, scan shift 4 of 4, port-register skew 9.2 ps pass; cell mix fails on utilization, 53.0% against 52 +/- 1 (a miss, in `signoff/pending`) | b0-13 |
-| walker and top, A0 and B0 | SIGNOFF PASS | not yet laid out or signed off on the mended RTL (the walker's routing of run walker-15 was still running) | |
+| walker and top, A0 and B0 | SIGNOFF PASS | not yet laid out or signed off on the mended RTL (the walker's routing of run walker-15 did not finish) | |
 
 ### RTL before the mend
 

@@ -90,6 +90,12 @@ B0_SLEW_MARGIN_rmu_top := 5
 b0_eco_extra_rmu_top := FASTROUTE_TCL=$(CURDIR)/eco/rmu_top/route_setup.tcl B0_HOLD_PORT_PREFIX=ptw_rsp_ B0_PORT_HOLD_MARGIN=12
 B0_SLEW_MARGIN_rmu_walker := 0
 B0_HOLD_MARGIN_rmu_walker := 2
+# The walker's new slew buffers are sized to 48 ps on the placement
+# estimates, which read up to 18.4 ps, or 1.38 times, under the routed
+# extraction on them (run b0-15), so that routing leaves them under
+# 66.5 ps: at the slew step's own 70 ps one BUFx4 read 68.5 ps estimated,
+# 86.9 ps routed and 78.1 ps after the touch-up's swap to SL.
+B0_SLEW_SIZE_rmu_walker := 48
 # The slice takes the extraction's step alone too. With repair_design, its
 # round on run slice-13 read 117 nets over the target on estimated wires
 # and inserted 57 buffers, the extraction's step then 127 more, and the
@@ -173,7 +179,7 @@ b0-$(1)-eco: b0-$(1)-start
 	    && $(call b0_run,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/b0_eco.tcl RUN_LOG_NAME_STEM=b0_eco B0_ROOT=$(CURDIR) \
 	      B0_DB=$(CURDIR)/$(B0_WORK)/$(1)/a0_start.odb B0_SPEF=$(CURDIR)/$(call b0_results,$(1))/a0_start.spef \
 	      B0_SDC=$(CURDIR)/eco/constraints/$(1)/timing.sdc \
-	      B0_SLEW_MARGIN=$(or $(B0_SLEW_MARGIN_$(1)),$(B0_SLEW_MARGIN)) B0_PORT_SLEW=$(or $(B0_PORT_SLEW_$(1)),$(B0_PORT_SLEW)) B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) B0_HOLD_MARGIN=$(or $(B0_HOLD_MARGIN_$(1)),$(B0_HOLD_MARGIN))$(if $(B0_REPAIR_DESIGN_$(1)), B0_REPAIR_DESIGN=$(B0_REPAIR_DESIGN_$(1)))$(if $(b0_eco_extra_$(1)), $(b0_eco_extra_$(1)))"
+	      B0_SLEW_MARGIN=$(or $(B0_SLEW_MARGIN_$(1)),$(B0_SLEW_MARGIN)) B0_PORT_SLEW=$(or $(B0_PORT_SLEW_$(1)),$(B0_PORT_SLEW))$(if $(B0_SLEW_SIZE_$(1)), B0_SLEW_SIZE=$(B0_SLEW_SIZE_$(1))) B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) B0_HOLD_MARGIN=$(or $(B0_HOLD_MARGIN_$(1)),$(B0_HOLD_MARGIN))$(if $(B0_REPAIR_DESIGN_$(1)), B0_REPAIR_DESIGN=$(B0_REPAIR_DESIGN_$(1)))$(if $(b0_eco_extra_$(1)), $(b0_eco_extra_$(1)))"
 
 # Data slew on the routed layout's own extraction, by threshold voltage
 # swaps that change no placement or wire

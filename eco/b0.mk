@@ -10,11 +10,10 @@ B0_THREADS ?= 4
 # The top's round routes again on twelve cores, as its A0 routing stage:
 # the partitions' rounds are done by then.
 B0_THREADS_rmu_top := 12
-# The walker's round routes every signal net again as well: its first
-# three passes took 32, 31 and 13 minutes on four cores for an 88-cell
-# round, which had not finished when it was stopped (run b0-15-start-1). It
-# takes three cores, so that it can run beside the top's A0 routing on
-# twelve without oversubscribing the machine's fifteen.
+# The walker's round routes every signal net again as well: for an
+# 88-cell round its router took 217.4 minutes in 28 passes on three cores
+# (run b0-15). It takes three cores, so that it can run beside the top's
+# A0 routing on twelve without oversubscribing the machine's fifteen.
 B0_THREADS_rmu_walker := 3
 B0_LEVELS := rmu_slice rmu_walker rmu_top
 

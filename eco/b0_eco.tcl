@@ -91,17 +91,10 @@ foreach cell [get_cells -quiet eco_slew_buffer_*] { dict set a0_slew_buffers [ge
 set slew_buffers [eco_slew_by_extraction $slew_target_ps BUFx4_ASAP7_75t_L]
 # Each such buffer is upsized, within its threshold voltage, while a pin
 # that it drives reads over B0_SLEW_SIZE ps on the placement estimates
-# (the slew step's target where a level gives none); four sizes at most.
-# The estimates read low against routing: on the walker's round of run
-# b0-15, the 38 BUFx4 that the estimates read over 26 ps read up to 1.38
-# times as much, and up to 18.4 ps more, on the routed extraction (4.7 ps
-# more on average); one read 68.5 ps estimated and 86.9 ps routed, which
-# the touch-up's swap to SL brought only to 78.1 ps, over the limit.
-if {[info exists ::env(B0_SLEW_SIZE)]} {
-  set slew_target [sta::time_sta_ui [expr {$::env(B0_SLEW_SIZE) * 1e-12}]]
-} else {
-  set slew_target [sta::time_sta_ui [expr {$slew_target_ps * 1e-12}]]
-}
+# (the slew step's target where a level gives none; eco/b0.mk says why
+# the walker gives a tighter one); four sizes at most.
+set size_ps [expr {[info exists ::env(B0_SLEW_SIZE)] ? $::env(B0_SLEW_SIZE) : $slew_target_ps}]
+set size_target [sta::time_sta_ui [expr {$size_ps * 1e-12}]]
 set sizes {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
 set upsized 0
 foreach cell [get_cells -quiet eco_slew_buffer_*] {
@@ -113,7 +106,7 @@ foreach cell [get_cells -quiet eco_slew_buffer_*] {
       set slew [get_property $pin slew_max]
       if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
     }
-    if {$worst <= $slew_target} break
+    if {$worst <= $size_target} break
     set master [get_property $cell ref_name]
     if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size suffix]} break
     set index [lsearch -exact $sizes $size]

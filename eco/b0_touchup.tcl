@@ -35,8 +35,12 @@ for {set round 1} {$round <= 2} {incr round} {
       set slew [get_property $pin slew_max]
       if {$slew ne "" && $slew > $worst} { set worst $slew }
     }
-    foreach port [get_ports -quiet -of_objects $net] {
-      set slew [get_property $port slew_max]
+    # An output port counts as the net's load pin, where its slew is read
+    # with the port's load: the port object itself read 62.0 ps on the
+    # walker's ptw_req_line[31] where its load pin, and signoff, read
+    # 70.8 ps (run b0-16).
+    foreach pin $loads {
+      set slew [get_property $pin slew_max]
       if {$slew ne "" && $slew > $worst} { set worst $slew }
     }
     if {$worst <= $limit} continue

@@ -73,15 +73,15 @@ rmu_walker,timed_endpoints,15298
 rmu_walker,wire_length_um,184135
 rmu_walker_b0,bench_hit_latency_cycles,8
 rmu_walker_b0,bench_lookups_per_cycle,2
-rmu_walker_b0,cell_area_um2,3507.76
+rmu_walker_b0,cell_area_um2,3508.25
 rmu_walker_b0,core_area_um2,9177.26
 rmu_walker_b0,die_area_um2,9490.36
 rmu_walker_b0,excepted_endpoints,0
 rmu_walker_b0,exceptions,4
-rmu_walker_b0,hold_slack_ns,0.001568
+rmu_walker_b0,hold_slack_ns,0.001531
 rmu_walker_b0,period_ns,1
-rmu_walker_b0,power_mw,19.8623
-rmu_walker_b0,setup_slack_ns,0.053059
+rmu_walker_b0,power_mw,19.8622
+rmu_walker_b0,setup_slack_ns,0.052505
 rmu_walker_b0,synth_cells,16947
 rmu_walker_b0,timed_endpoints,15298
-rmu_walker_b0,wire_length_um,184653
+rmu_walker_b0,wire_length_um,184648

@@ -14,11 +14,9 @@ at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts, as three levels:
 
 **Status: the RTL changed after sign-off to mend two faults (commit
 1f3d4b6), and the layouts are being made again from it. Of the mended
-design the slice's A0 and B0 and the walker's A0 are signed off (SIGNOFF
-PASS, runs slice-13, b0-14 and walker-16). The walker's B0 is made and
-fails signoff on one net's data slew (run b0-15, a listed miss), and the
-top's A0 and B0 are not yet made or signed off on it, so release 1.0 is
-not made.** The layout figures of runs
+design the slice's and the walker's A0 and B0 are signed off (SIGNOFF
+PASS, runs slice-13, b0-14, walker-16 and b0-16); the top's A0 and B0
+are not yet made or signed off on it, so release 1.0 is not made.** The layout figures of runs
 slice-11, walker-14, top-20 and b0-12 belong to the RTL before the mend and
 are kept, in their own table below, as that design's best figures.
 
@@ -45,15 +43,17 @@ b0-14). The walker's layout missed signoff's port-register window by
 9.2 ps at one register behind the search table's write gate; a closure
 ECO stage gives the two clock buffers on that gate's branch a slower
 threshold voltage, and the walker then passes signoff with setup +52.0 ps
-and hold +5.3 ps (run walker-16). The walker's B0 round (run b0-15) meets setup (+53.1 ps) and hold
-(+1.6 ps at FF) at signoff but leaves six pins of one scan-enable branch
-over the 70 ps data slew (worst 78.1 ps), behind one of the round's own
-slew buffers that placement estimates had read just under its target; the
-round now sizes the walker's new buffers to a tighter estimate, not yet
-routed. The top, which follows the partitions' final views, is
-synthesized, placed and given its clock tree on them; its first routing
-(run top-21-start-2) reached 0 router violations after 226.6 minutes and
-was stopped in its routing ECO, so it is not yet routed.
+and hold +5.3 ps (run walker-16). The walker's first B0 round (run b0-15) left six pins of one scan-enable
+branch over the 70 ps data slew (worst 78.1 ps), behind one of the
+round's own slew buffers that placement estimates had read just under its
+target. The round now sizes the walker's new buffers to 48 ps on the
+estimates, and the touch-up reads an output port's slew at its load pin,
+as signoff does: SIGNOFF PASS with setup +52.5 ps and hold +1.5 ps, worst
+data slew 69.0 ps, 0.54% of instances changed (run b0-16). The top, which follows the partitions' final views, is
+synthesized, placed and given its clock tree on them; its routing stage
+(runs top-21-start-2 and top-21-start-3) reached 0 router violations after
+about 226 minutes both times and was stopped in its routing ECO, so it is
+not yet routed.
 
 The earlier RTL's results: A0 was signed off at every level (SIGNOFF PASS
 for the slice, run slice-11, the walker, run walker-14, and the top, run
@@ -84,7 +84,7 @@ derate, so those figures are estimates.
 The bench rows are from commit 4d41bdf; the slice's layout is from the
 flow at commit 0d6b0f8 (run slice-13), its B0 from the B0 scripts of run
 b0-14, and the walker's from the same flow with its closure ECO stage (run
-walker-16), its B0 from the B0 scripts at commit abd5949 (run b0-15).
+walker-16), its B0 from the B0 scripts of run b0-16.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -97,7 +97,7 @@ walker-16), its B0 from the B0 scripts at commit abd5949 (run b0-15).
 | slice, B0 own checks | pass | cell mix (SLVT 7.1%, hold buffers 2.07%, utilization 53.0% against 52 +/- 1, at the band's edge), clock slew 55.9 ps, scan shift 4 of 4, port-register skew 9.5 ps | b0-14 |
 | walker, A0 signoff | SIGNOFF PASS | SIGNOFF PASS (28 checks): setup +52.0 ps at SS, hold +5.3 ps at FF, worst data slew 80.8 ps, IR 0.43% VDD and 0.38% VSS, port-register skew 42.6 ps after the closure ECO (59.2 ps before it), 19.86 mW at TT, die 9,490 um2; bench, coverage, mutants and gatesim pass on its netlist | walker-16 |
 | walker, own checks | pass | cell mix (SLVT 9.2%, hold buffers 4.99%, utilization 53.8% against 54 +/- 1), clock slew 53.3 ps, scan shift 4 of 4 chains; margins: 0 endpoints under 5 ps of hold at FF, 81 data nets at 70 to 90 ps at SS | walker-16 |
-| walker, B0 signoff | SIGNOFF PASS, at most 3% changed | SIGNOFF FAIL (28 passed; electrical failed, a miss in `signoff/pending`): 6 pins of `net8573` over 70 ps at SS, worst 78.1 ps; setup +53.1 ps at SS, hold +1.6 ps at FF with 10 ps uncertainty, IR 0.43%, port-register skew 42.4 ps, 0.53% of instances changed; own B0 checks not run on it | b0-15 |
+| walker, B0 signoff | SIGNOFF PASS, at most 3% changed | SIGNOFF PASS (29 checks): setup +52.5 ps at SS, hold +1.5 ps at FF with 10 ps uncertainty, worst data slew 69.0 ps, IR 0.43% VDD and 0.38% VSS, port-register skew 42.4 ps, 19.86 mW, 0.54% of instances changed; own B0 cell mix passes (SLVT 9.2%, hold buffers 4.99%, utilization 53.9%), clock slew and scan shift not yet read | b0-16 |
 | top A0 and B0 | SIGNOFF PASS | not yet made or signed off on the mended RTL: the first routing stage was stopped in its routing ECO (run top-21-start-2 in `runs/runs.csv`) | |
 
 ### RTL before the mend

@@ -106,6 +106,7 @@ folder, 30 minutes):
 Own B0 checks on this layout (``make check-targets LEVEL=rmu_walker``
 with the B0 settings of ``check-targets-b0``): cell mix passes (SLVT 9.2%
 of 23,643 cells, hold buffers 4.99% of cell area, utilization 53.9%
-against 54 +/- 1). Clock slew, scan shift and the port-skew listing were
-started after it and had not ended when the session's work was landed;
-they are not yet read for this run.
+against 54 +/- 1), clock slew passes (worst 53.4 ps in func at SS, at
+most 60 ps), and scan shift passes (4 of 4 chains shift 3,676 cycles of
+flush and pattern unchanged). The port-skew listing was not read for
+this run; signoff's clock check passes at 42.4 ps.

@@ -106,5 +106,5 @@ top-21-start-1,rmu_top,"flow of the mended RTL on walker-16's first views, stopp
 top-21,rmu_top,"synthesis, floorplan, placement and tree on walker-16's final views and slice-13's (mended RTL); routing not started","+12.1 (tree stage's repair, estimates, SS)",,met in the flow (margin 8 ps),n/a,,,,,,,,,"synthesis 3.0, floorplan 2.8, placement 42.9, tree 21.0 minutes on eight cores beside other runs; the tree stage's hold repair inserted 5,396 buffers (not yet compared with run top-16's); routing, closure ECO and signoff are next"
 b0-15,rmu_walker,"B0 round to GDS and signoff on walker-16 (commit abd5949, three cores)","+53.1 (signoff, SS)",,"+1.6 (signoff, FF, 10 ps uncertainty)",n/a,"0 (router, 28 passes, 217.4 min on three cores); signoff drc pass",3507.8,23557,,,,,,"SIGNOFF FAIL rmu_walker_b0 (28 passed; failed: electrical): 6 pins over the 70 ps data slew at SS in each mode, all on net8573 (a scan-enable branch), worst wire8572/A 78.1 ps, driven by the round's half-way buffer eco_slew_buffer_8011574 (BUFx4, 68.5 ps on placement estimates, 86.9 ps routed, SL after the touch-up); 125 of 23,557 instances changed (0.53%: 88 added, 37 resized); 81 slew and 7 hold buffers, 38 touch-up swaps; IR 0.43/0.38%, port skew 42.4 ps, 19.86 mW; commit b3088b8 sizes the walker's new slew buffers to 48 ps for the next round (not yet routed)"
 top-21-start-2,rmu_top,"routing stage on top-21's tree, twelve cores beside the walker's B0 round on three; stopped in the routing ECO at the session's end","-62.9 (routing ECO's setup repair on the extraction, SS, u_slice0/scan_in[1])",,,"0 (global route, 10.68% of resources)","router 26,764, 4,824, 4,063, 210, 13, 0 (6 passes, 226.6 min)",,,,,,,,"global route's repair inserted 827 hold buffers (853 endpoints under its 8 ps margin) after the tree stage's 5,396; the routing ECO added 89 slew buffers and 27 hold buffers and upsized 7 clock buffers, and left the channel scan path to u_slice0/scan_in[1] at -62.9 ps (the closure ECO's repeaters mend such paths); stopped before the ECO's detailed routing, no database; passes took 52, 66, 48 and 34 minutes (top-16's whole first routing took 90.4 min on twelve cores)"
-b0-16,rmu_walker,"B0 round on walker-16 with the walker's slew buffers sized to 48 ps (commit b3088b8), three cores; touch-up again with port load pins read (eco/b0_touchup.tcl); signoff twice","+52.5 (signoff, SS)",,"+1.5 (signoff, FF, 10 ps uncertainty)",n/a,"0 (router, 28 passes, 195.0 min on three cores); signoff drc pass",3508.3,23643,53.9,,,9.2,,"SIGNOFF PASS rmu_walker_b0 (29 checks) after the touch-up's fix; the first signoff failed electrical on one pin, output port ptw_req_line[31] at 70.83 ps, which the touch-up had read from the port object (62.0 ps) instead of its load pin; routed worst data slew 73.9 ps (b0-15: 86.9 ps), after the touch-up 69.0 ps; 128 of 23,557 instances changed (0.54%: 88 added, 40 resized); IR 0.43/0.38%, port skew 42.4 ps, 19.86 mW; own B0 cell mix passes, clock slew, scan and port-skew listing not yet read"
+b0-16,rmu_walker,"B0 round on walker-16 with the walker's slew buffers sized to 48 ps (commit b3088b8), three cores; touch-up again with port load pins read (eco/b0_touchup.tcl); signoff twice","+52.5 (signoff, SS)",,"+1.5 (signoff, FF, 10 ps uncertainty)",n/a,"0 (router, 28 passes, 195.0 min on three cores); signoff drc pass",3508.3,23643,53.9,,,9.2,,"SIGNOFF PASS rmu_walker_b0 (29 checks) after the touch-up's fix; the first signoff failed electrical on one pin, output port ptw_req_line[31] at 70.83 ps, which the touch-up had read from the port object (62.0 ps) instead of its load pin; routed worst data slew 73.9 ps (b0-15: 86.9 ps), after the touch-up 69.0 ps; 128 of 23,557 instances changed (0.54%: 88 added, 40 resized); IR 0.43/0.38%, port skew 42.4 ps, 19.86 mW; own B0 checks pass (cell mix, clock slew 53.4 ps, scan 4/4)"
 top-21-start-3,rmu_top,"routing stage on top-21's tree, twelve cores beside the walker's B0 round; stopped in the routing ECO's detailed routing to land the session",,,,0 (global route),"router 26,764, 4,824, 4,063, ..., 13, 0 (as top-21-start-2)",,,,,,,,"same global route, repair (827 hold buffers) and router passes as top-21-start-2; the routing ECO's detailed routing had started (2,320 violations at 20% of its first pass) when the session's work was landed; no database"

@@ -110,3 +110,8 @@ against 54 +/- 1), clock slew passes (worst 53.4 ps in func at SS, at
 most 60 ps), and scan shift passes (4 of 4 chains shift 3,676 cycles of
 flush and pattern unchanged). The port-skew listing was not read for
 this run; signoff's clock check passes at 42.4 ps.
+
+The final layout (``flow/scripts/image.tcl`` on the B0 database, run from
+the command line with ``RMU_IMAGE_ROUTED=1``):
+
+.. image:: ../doc/images/rmu_walker_b0_final.png

@@ -98,7 +98,7 @@ walker-16), its B0 from the B0 scripts of run b0-16.
 | walker, A0 signoff | SIGNOFF PASS | SIGNOFF PASS (28 checks): setup +52.0 ps at SS, hold +5.3 ps at FF, worst data slew 80.8 ps, IR 0.43% VDD and 0.38% VSS, port-register skew 42.6 ps after the closure ECO (59.2 ps before it), 19.86 mW at TT, die 9,490 um2; bench, coverage, mutants and gatesim pass on its netlist | walker-16 |
 | walker, own checks | pass | cell mix (SLVT 9.2%, hold buffers 4.99%, utilization 53.8% against 54 +/- 1), clock slew 53.3 ps, scan shift 4 of 4 chains; margins: 0 endpoints under 5 ps of hold at FF, 81 data nets at 70 to 90 ps at SS | walker-16 |
 | walker, B0 signoff | SIGNOFF PASS, at most 3% changed | SIGNOFF PASS (29 checks): setup +52.5 ps at SS, hold +1.5 ps at FF with 10 ps uncertainty, worst data slew 69.0 ps, IR 0.43% VDD and 0.38% VSS, port-register skew 42.4 ps, 19.86 mW, 0.54% of instances changed; own B0 checks pass: cell mix (SLVT 9.2%, hold buffers 4.99%, utilization 53.9%), clock slew 53.4 ps, scan shift 4 of 4 | b0-16 |
-| top A0 and B0 | SIGNOFF PASS | not yet made or signed off on the mended RTL: the first routing stage was stopped in its routing ECO (run top-21-start-2 in `runs/runs.csv`) | |
+| top A0 and B0 | SIGNOFF PASS | not yet made or signed off on the mended RTL: its routing stage was stopped twice in its routing ECO (runs top-21-start-2 and top-21-start-3 in `runs/runs.csv`) | |
 
 ### RTL before the mend
 

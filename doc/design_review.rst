@@ -73,7 +73,9 @@ are those of ``make model``, described in the protocol models note.
      - The east link is reset with the RMU, so no old completion can arrive.
        A decrement of a zero count is ignored and raises ``cpl_error``.
      - test=table_full (completions from before a reset, zero-count
-       completions); model run fault.reset_clears_east
+       completions); test=reset_axi (a reset in each cycle of an
+       out-of-range completion's way to ``IRQ_STATUS``, from the cycle the
+       table registers it); model run fault.reset_clears_east
    * - 6
      - The AXI clock's phase was set by reset release. With the chip's AXI
        master on the other phase, an input launched at 0 with 900 ps outside

@@ -2079,6 +2079,28 @@ package rmu_tb_seq_pkg;
         configure();
         wait_ready();
       end
+
+      // resets while a completion error crosses from a slice's search table to the AXI registers
+      // Port 0's completion names an entry beyond slice 0's table, port 1's an idle entry, whose
+      // zero count refuses it. At offset 0, rst_n falls a quarter cycle after the edge at which
+      // the RMU samples them, the last edge before the reset at which the east link may send, and
+      // the synchronized reset reaches the slices at the edge after the table has registered them;
+      // the later offsets find the error further on its way. No error may be left after the reset.
+      for (int offset = 0; offset < 12; offset++) begin
+        string what;
+        what = $sformatf("completion error, reset %0d cycles after the completion", offset);
+        clear_irq_status();
+        @(rising);
+        cpl_inject.push_back({2'd0, 6'(ST_ENTRIES + offset)});
+        cpl_inject.push_back(idle_handle(offset % 4));
+        repeat (offset) @(rising);
+        reset_rmu(-1);
+        after_reset_clean(what);
+        axi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CPL_ERROR);
+        expect_cpl_error(what, 1'b0);
+        configure();
+        wait_ready();
+      end
     endtask
 
     // =====================================================================================================

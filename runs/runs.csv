@@ -108,3 +108,4 @@ b0-15,rmu_walker,"B0 round to GDS and signoff on walker-16 (commit abd5949, thre
 top-21-start-2,rmu_top,"routing stage on top-21's tree, twelve cores beside the walker's B0 round on three; stopped in the routing ECO at the session's end","-62.9 (routing ECO's setup repair on the extraction, SS, u_slice0/scan_in[1])",,,"0 (global route, 10.68% of resources)","router 26,764, 4,824, 4,063, 210, 13, 0 (6 passes, 226.6 min)",,,,,,,,"global route's repair inserted 827 hold buffers (853 endpoints under its 8 ps margin) after the tree stage's 5,396; the routing ECO added 89 slew buffers and 27 hold buffers and upsized 7 clock buffers, and left the channel scan path to u_slice0/scan_in[1] at -62.9 ps (the closure ECO's repeaters mend such paths); stopped before the ECO's detailed routing, no database; passes took 52, 66, 48 and 34 minutes (top-16's whole first routing took 90.4 min on twelve cores)"
 b0-16,rmu_walker,"B0 round on walker-16 with the walker's slew buffers sized to 48 ps (commit b3088b8), three cores; touch-up again with port load pins read (eco/b0_touchup.tcl); signoff twice","+52.5 (signoff, SS)",,"+1.5 (signoff, FF, 10 ps uncertainty)",n/a,"0 (router, 28 passes, 195.0 min on three cores); signoff drc pass",3508.3,23643,53.9,,,9.2,,"SIGNOFF PASS rmu_walker_b0 (29 checks) after the touch-up's fix; the first signoff failed electrical on one pin, output port ptw_req_line[31] at 70.83 ps, which the touch-up had read from the port object (62.0 ps) instead of its load pin; routed worst data slew 73.9 ps (b0-15: 86.9 ps), after the touch-up 69.0 ps; 128 of 23,557 instances changed (0.54%: 88 added, 40 resized); IR 0.43/0.38%, port skew 42.4 ps, 19.86 mW; own B0 checks pass (cell mix, clock slew 53.4 ps, scan 4/4)"
 top-21-start-3,rmu_top,"routing stage on top-21's tree, twelve cores beside the walker's B0 round; stopped in the routing ECO's detailed routing to land the session",,,,0 (global route),"router 26,764, 4,824, 4,063, ..., 13, 0 (as top-21-start-2)",,,,,,,,"same global route, repair (827 hold buffers) and router passes as top-21-start-2; the routing ECO's detailed routing had started (2,320 violations at 20% of its first pass) when the session's work was landed; no database"
+bench-2,rmu_top,"bench with the reset_axi rounds of completion errors (commit 509eb92), on the RTL and on copies with a lost reset in rmu_slice_table",,,,n/a,,,,,,,,,"line 84 reset removed: the bench of be3a42a passes (top and slice), the new one fails reset_axi at offset 0 (IRQ_STATUS 0x10 after the reset); line 83 reset removed: fails the same; RTL as committed passes; lock, design, bench, coverage and mutants pass at every level with bench-1's figures"

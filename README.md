@@ -90,7 +90,7 @@ walker-16), its B0 from the B0 scripts of run b0-16.
 |---|---|---|---|
 | hit latency, west to east, no contention | at most 10 cycles | 8 cycles, every hit alike in both throughput phases (mended RTL) | bench test=workload (bench-1) |
 | lookups a cycle to different slices | at least 1.95 | 2.00, the lower of slices 0 and 1 in every cycle (2.0000) and random pairs of different slices (2.0000); 1.60 before the mend | bench test=workload (bench-1) |
-| bench, coverage, mutants | pass | pass at every level on the mended RTL, with one test list at every level; the top's mutants pass with one survivor that no test can tell apart (in `signoff/pending`) | function checks (bench-1) |
+| bench, coverage, mutants | pass | pass at every level on the mended RTL, with one test list at every level; the top's mutants pass with one survivor that no test can tell apart (in `signoff/pending`) | function checks (bench-1; again with the reset test of bench-2, same figures) |
 | slice, A0 signoff | SIGNOFF PASS | SIGNOFF PASS (28 checks): setup +17.8 ps at SS, hold +6.3 ps at FF, worst data slew 79.6 ps, IR 0.63% VDD and 0.63% VSS, port-register skew 9.5 ps, 55.5 mW at TT, die 15,753 um2 | slice-13 |
 | slice, own checks | pass | cell mix (SLVT 7.1%, hold buffers 1.94% of cell area, utilization 52.8% against 52 +/- 1), clock slew 55.6 ps, scan shift 4 of 4 chains; margins: 0 endpoints under 5 ps of hold at FF, 25 data nets at 70 to 90 ps at SS | slice-13 |
 | slice, B0 signoff | SIGNOFF PASS, at most 3% changed | SIGNOFF PASS (29 checks): setup +12.0 ps at SS, hold +4.5 ps at FF with 10 ps uncertainty, worst data slew 68.4 ps, IR 0.64%, port-register skew 9.5 ps, 1.11% of instances changed | b0-14 |

@@ -1,16 +1,17 @@
 bench-2: a lost reset of the search table's out-of-range register
 =================================================================
 
-A one-line fault was reported that every test in CI passed: in
-``rmu_slice_table``, the reset branch no longer clears ``out_of_range``,
-the register that marks a completion whose entry index lies beyond the
-table. The fault shows at the ports of ``rmu_top`` only when a reset
-starts while that register is set: the register then keeps its value
-through the reset, and in the first cycle after it the slice raises
-``cpl_error``, so ``IRQ_STATUS.cpl_error`` is set with no completion since
-the reset. Without a reset at that cycle the register is rewritten in the
-cycle after it is set, and the fault changes nothing. No earlier test
-reset the RMU while a completion error was on its way.
+This run puts a one-line fault on the bench before and after its new
+test: in ``rmu_slice_table``, the reset branch no longer clears
+``out_of_range``, the register that marks a completion whose entry index
+lies beyond the table. The fault shows at the ports of ``rmu_top`` only
+when a reset starts while that register is set: the register then keeps
+its value through the reset, and in the first cycle after it the slice
+raises ``cpl_error``, so ``IRQ_STATUS.cpl_error`` is set with no
+completion since the reset. Without a reset at that cycle the register is
+rewritten in the cycle after it is set, and the fault changes nothing.
+Every run of the bench at commit be3a42a passes with the fault (below),
+so none of them resets the RMU in that cycle.
 
 The test added (commit 509eb92) is a third part of ``test=reset_axi``,
 beside the resets during command and fault-event transfers. In each of

@@ -74,8 +74,9 @@ are those of ``make model``, described in the protocol models note.
        A decrement of a zero count is ignored and raises ``cpl_error``.
      - test=table_full (completions from before a reset, zero-count
        completions); test=reset_axi (a reset in each cycle of an
-       out-of-range completion's way to ``IRQ_STATUS``, from the cycle the
-       table registers it); model run fault.reset_clears_east
+       out-of-range and a refused completion's way to ``IRQ_STATUS``, from
+       the cycle the table registers them); model run
+       fault.reset_clears_east
    * - 6
      - The AXI clock's phase was set by reset release. With the chip's AXI
        master on the other phase, an input launched at 0 with 900 ps outside

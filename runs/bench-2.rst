@@ -41,7 +41,8 @@ is caught as well. The RTL of the project is unchanged.
 ===========================  ======================  ========================
 RTL                          bench at be3a42a        bench at 509eb92
 ===========================  ======================  ========================
-as committed                 PASS, 15 of 15          PASS, 15 of 15
+as committed                 PASS (CI at be3a42a,    PASS, 15 of 15
+                             not run here)
 line 84 reset removed        PASS, 15 of 15 (top     FAIL (top and slice):
                              and slice)              reset_axi
 line 83 reset removed        not run                 FAIL (top and slice):

@@ -32,25 +32,30 @@ RMU_VIEW_SOURCE ?= 6_final
 # 5 ps for the 4 to 6 ps by which hold inside a block reads worse in flat
 # timing than alone; clock-tree pins are kept under 56 ps, below the 60 ps
 # target. Tried on copies of the slice's and the walker's routing (runs
-# slice-eco-1 and walker-eco-2). The top takes it from run top-15: routed
-# without it, it missed hold at FF by 6.0 ps on 15 endpoints that its
-# repair after global routing had met with 8 ps of margin (run top-14).
-FLOW_ROUTE_ECO := rmu_slice rmu_walker rmu_top
+# slice-eco-1 and walker-eco-2). The top leaves it out: its closure ECO
+# (below) reads its own extraction and repairs data slew, clock slew, setup
+# and hold, and then routes every net again, so the routing ECO's repairs
+# and incremental routing were done twice. With it the top's routing stage
+# ran past 5.5 hours on twelve cores and was stopped twice in the ECO (runs
+# top-21-start-2 and top-21-start-3: global routing and its repair about
+# 40 minutes, detailed routing 226.6, then the ECO). From run top-15 to
+# run top-21 the top took it, since routed without it and before the
+# closure ECO existed it missed hold at FF by 6.0 ps on 15 endpoints (run
+# top-14).
+FLOW_ROUTE_ECO := rmu_slice rmu_walker
 flow_eco = $(if $(filter $(1),$(FLOW_ROUTE_ECO)),POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/post_routing_eco.tcl \
   RMU_ECO_SETUP_MARGIN=3 RMU_ECO_HOLD_MARGIN=5 RMU_ECO_CLOCK_SLEW=56 RMU_ECO_SLEW_MARGIN=10)
 
 # Route-stage settings of a level, passed on the route stage's command line
 # so that a change reruns that stage only (the level's config.mk is an input
 # of every stage, its folder's scripts of the floorplan and later). The top's
-# incremental global routes go on with a small overflow, in the global
-# routing session and in the router's own, where the ECO routes globally
-# again (flow/rmu_top/route).
+# incremental global routes in the global routing session go on with a
+# small overflow (flow/rmu_top/route).
 flow_route_files_rmu_top := flow/rmu_top/route/pre_global_route.tcl flow/rmu_top/route/allow_overflow.tcl
 # The top's routing stage runs on twelve cores: its detailed routing took
 # 184 minutes on eight (run top-15), and the partitions' runs are done by
-# then, apart from a B0 round on four.
-flow_route_args_rmu_top := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/rmu_top/route/pre_global_route.tcl \
-  PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/rmu_top/route/allow_overflow.tcl NUM_CORES=12
+# then, apart from a B0 round on three.
+flow_route_args_rmu_top := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/rmu_top/route/pre_global_route.tcl NUM_CORES=12
 
 # Levels whose routed database goes through a closure ECO before the final
 # stage (flow/LEVEL/eco/closure_eco.tcl): at the top, repeaters inside the

@@ -150,7 +150,7 @@ also needs Debian's `rumur`.
 | `make -f scripts/targets/targets.mk port-skew LEVEL=...` | clock arrival at a level's port registers by mode and corner, for the run records (signoff's clock check judges it) |
 | `make -f scripts/targets/targets.mk margins LEVEL=...` | the ECO margin counts of a final layout (endpoints under 5 ps of hold slack, data nets at 70 to 90 ps), for the run records |
 | `make flow-rmu_top-eco` | the closure ECO on the routed top (`flow/rmu_top/eco/closure_eco.tcl`): repeaters inside the channels on the scan nets that run through them, repeaters on data nets over the slew target and on the other port nets in the channels, clock buffers upsized, the clock port's buffer moved into its channel's mouth, setup and hold repaired, every net routed again; the top's final stage starts from it (run top-20); `RMU_CLOSURE_TRIAL=1` on the ORFS `run` command stops it after global routing. `make flow-rmu_walker-eco` is the walker's (`flow/rmu_walker/eco/closure_eco.tcl`): the clock buffers between the search table's write gate and its one early port register take RVT (run walker-16) |
-| `make flow FLOW_ROUTE_ECO='...'` | the levels whose routing ends with the ECO in the router's session (`flow/scripts/post_routing_eco.tcl`): every level by default (the top from run top-15) |
+| `make flow FLOW_ROUTE_ECO='...'` | the levels whose routing ends with the ECO in the router's session (`flow/scripts/post_routing_eco.tcl`): the slice and the walker by default; the top leaves it to its closure ECO, which repairs on its own extraction and routes every net again (from run top-22; runs top-15 to top-21 took it) |
 
 `build/` holds every result and is rebuilt from the committed files.
 

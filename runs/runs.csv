@@ -109,3 +109,5 @@ top-21-start-2,rmu_top,"routing stage on top-21's tree, twelve cores beside the 
 b0-16,rmu_walker,"B0 round on walker-16 with the walker's slew buffers sized to 48 ps (commit b3088b8), three cores; touch-up again with port load pins read (eco/b0_touchup.tcl); signoff twice","+52.5 (signoff, SS)",,"+1.5 (signoff, FF, 10 ps uncertainty)",n/a,"0 (router, 28 passes, 195.0 min on three cores); signoff drc pass",3508.3,23643,53.9,,,9.2,,"SIGNOFF PASS rmu_walker_b0 (29 checks) after the touch-up's fix; the first signoff failed electrical on one pin, output port ptw_req_line[31] at 70.83 ps, which the touch-up had read from the port object (62.0 ps) instead of its load pin; routed worst data slew 73.9 ps (b0-15: 86.9 ps), after the touch-up 69.0 ps; 128 of 23,557 instances changed (0.54%: 88 added, 40 resized); IR 0.43/0.38%, port skew 42.4 ps, 19.86 mW; own B0 checks pass (cell mix, clock slew 53.4 ps, scan 4/4)"
 top-21-start-3,rmu_top,"routing stage on top-21's tree, twelve cores beside the walker's B0 round; stopped in the routing ECO's detailed routing to land the session",,,,0 (global route),"router 26,764, 4,824, 4,063, ..., 13, 0 (as top-21-start-2)",,,,,,,,"same global route, repair (827 hold buffers) and router passes as top-21-start-2; the routing ECO's detailed routing had started (2,320 violations at 20% of its first pass) when the session's work was landed; no database"
 bench-2,rmu_top,"bench with the reset_axi rounds of completion errors (commit 509eb92), on the RTL and on copies with a lost reset in rmu_slice_table",,,,n/a,,,,,,,,,"line 84 reset removed: the bench of be3a42a passes (top and slice), the new one fails reset_axi at offset 0 (IRQ_STATUS 0x10 after the reset); line 83 reset removed: fails the same; RTL as committed passes; lock, design, bench, coverage and mutants pass at every level with bench-1's figures"
+slice-14,rmu_slice,whole flow again from the committed files (commit 11d0158) on an empty build folder; signoff,"+17.8 (signoff, SS)",,"+6.3 (signoff, FF)",0,0 (router; signoff routing and drc pass),2416.3,16984,52.8,"0 (FF, signoff parasitics)","25 (SS, signoff parasitics)",7.1,,"SIGNOFF PASS rmu_slice (28 checks); every stage and figure as slice-13 (same routed picture); own checks pass (clock slew 55.6 ps, scan 4/4, cell mix)"
+b0-17,rmu_slice,B0 round on slice-14 (scripts of b0-16); signoff,"+12.0 (signoff, SS)",,"+4.5 (signoff, FF, 10 ps uncertainty)",n/a,signoff drc pass,2432.3,17151,53.0,,,7.1,,"SIGNOFF PASS rmu_slice_b0 (29 checks); as b0-14 line for line: 188 of 16,988 instances changed (1.11%); own B0 checks pass (cell mix, clock slew 55.9 ps, scan 4/4, port skew 9.5 ps)"

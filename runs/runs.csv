@@ -111,3 +111,4 @@ top-21-start-3,rmu_top,"routing stage on top-21's tree, twelve cores beside the 
 bench-2,rmu_top,"bench with the reset_axi rounds of completion errors (commit 509eb92), on the RTL and on copies with a lost reset in rmu_slice_table",,,,n/a,,,,,,,,,"line 84 reset removed: the bench of be3a42a passes (top and slice), the new one fails reset_axi at offset 0 (IRQ_STATUS 0x10 after the reset); line 83 reset removed: fails the same; RTL as committed passes; lock, design, bench, coverage and mutants pass at every level with bench-1's figures"
 slice-14,rmu_slice,whole flow again from the committed files (commit 11d0158) on an empty build folder; signoff,"+17.8 (signoff, SS)",,"+6.3 (signoff, FF)",0,0 (router; signoff routing and drc pass),2416.3,16984,52.8,"0 (FF, signoff parasitics)","25 (SS, signoff parasitics)",7.1,,"SIGNOFF PASS rmu_slice (28 checks); every stage and figure as slice-13 (same routed picture); own checks pass (clock slew 55.6 ps, scan 4/4, cell mix)"
 b0-17,rmu_slice,B0 round on slice-14 (scripts of b0-16); signoff,"+12.0 (signoff, SS)",,"+4.5 (signoff, FF, 10 ps uncertainty)",n/a,signoff drc pass,2432.3,17151,53.0,,,7.1,,"SIGNOFF PASS rmu_slice_b0 (29 checks); as b0-14 line for line: 188 of 16,988 instances changed (1.11%); own B0 checks pass (cell mix, clock slew 55.9 ps, scan 4/4, port skew 9.5 ps)"
+walker-17,rmu_walker,whole flow again from the committed files (commit 11d0158) on an empty build folder; signoff,"+52.0 (signoff, SS)",,"+5.3 (signoff, FF)",0,0 (router; signoff routing and drc pass),3499.0,23555,53.8,"0 (FF, signoff parasitics)","81 (SS, signoff parasitics)",9.2,,"SIGNOFF PASS rmu_walker (28 checks); every stage and figure as walker-16 (same routed picture; routing 168.7 min on eight cores); own checks pass (clock slew 53.3 ps, scan 4/4, cell mix); B0 not run again"

@@ -112,3 +112,4 @@ bench-2,rmu_top,"bench with the reset_axi rounds of completion errors (commit 50
 slice-14,rmu_slice,whole flow again from the committed files (commit 11d0158) on an empty build folder; signoff,"+17.8 (signoff, SS)",,"+6.3 (signoff, FF)",0,0 (router; signoff routing and drc pass),2416.3,16984,52.8,"0 (FF, signoff parasitics)","25 (SS, signoff parasitics)",7.1,,"SIGNOFF PASS rmu_slice (28 checks); every stage and figure as slice-13 (same routed picture); own checks pass (clock slew 55.6 ps, scan 4/4, cell mix)"
 b0-17,rmu_slice,B0 round on slice-14 (scripts of b0-16); signoff,"+12.0 (signoff, SS)",,"+4.5 (signoff, FF, 10 ps uncertainty)",n/a,signoff drc pass,2432.3,17151,53.0,,,7.1,,"SIGNOFF PASS rmu_slice_b0 (29 checks); as b0-14 line for line: 188 of 16,988 instances changed (1.11%); own B0 checks pass (cell mix, clock slew 55.9 ps, scan 4/4, port skew 9.5 ps)"
 walker-17,rmu_walker,whole flow again from the committed files (commit 11d0158) on an empty build folder; signoff,"+52.0 (signoff, SS)",,"+5.3 (signoff, FF)",0,0 (router; signoff routing and drc pass),3499.0,23555,53.8,"0 (FF, signoff parasitics)","81 (SS, signoff parasitics)",9.2,,"SIGNOFF PASS rmu_walker (28 checks); every stage and figure as walker-16 (same routed picture; routing 168.7 min on eight cores); own checks pass (clock slew 53.3 ps, scan 4/4, cell mix); B0 not run again"
+top-22,rmu_top,"synthesis, floorplan, placement and tree on the final views of slice-14 and walker-17 (commit 41e00f2); routing not started","+12.1 (tree stage's repair, estimates, SS)",,met in the flow (margin 8 ps),n/a,,,"48141 (placed, before the tree)",55.8 (placed),,,5.9 (placed),11461,"as top-21 (5,396 hold buffers in the tree stage); synthesis 2.4, floorplan 2.1, placement 39.0, tree 22.2 minutes on eight cores; the routing stage, next, leaves the routing ECO to the closure ECO (commit 54f59d8)"

@@ -50,10 +50,14 @@ target. The round now sizes the walker's new buffers to 48 ps on the
 estimates, and the touch-up reads an output port's slew at its load pin,
 as signoff does: SIGNOFF PASS with setup +52.5 ps and hold +1.5 ps, worst
 data slew 69.0 ps, 0.54% of instances changed (run b0-16). The top, which follows the partitions' final views, is
-synthesized, placed and given its clock tree on them; its routing stage
+synthesized, placed and given its clock tree on them (run top-22, as
+top-21); it is not yet routed. Its routing stage with the routing ECO
 (runs top-21-start-2 and top-21-start-3) reached 0 router violations after
-about 226 minutes both times and was stopped in its routing ECO, so it is
-not yet routed.
+about 226 minutes both times and was stopped in that ECO; the stage now
+ends with detailed routing, and the closure ECO, which routes every net
+again, makes the repairs. The slice's and the walker's A0 and the slice's
+B0, rebuilt from the committed files on an empty build folder, repeat
+their runs in every figure (runs slice-14, walker-17 and b0-17).
 
 The earlier RTL's results: A0 was signed off at every level (SIGNOFF PASS
 for the slice, run slice-11, the walker, run walker-14, and the top, run
@@ -98,7 +102,7 @@ walker-16), its B0 from the B0 scripts of run b0-16.
 | walker, A0 signoff | SIGNOFF PASS | SIGNOFF PASS (28 checks): setup +52.0 ps at SS, hold +5.3 ps at FF, worst data slew 80.8 ps, IR 0.43% VDD and 0.38% VSS, port-register skew 42.6 ps after the closure ECO (59.2 ps before it), 19.86 mW at TT, die 9,490 um2; bench, coverage, mutants and gatesim pass on its netlist | walker-16 |
 | walker, own checks | pass | cell mix (SLVT 9.2%, hold buffers 4.99%, utilization 53.8% against 54 +/- 1), clock slew 53.3 ps, scan shift 4 of 4 chains; margins: 0 endpoints under 5 ps of hold at FF, 81 data nets at 70 to 90 ps at SS | walker-16 |
 | walker, B0 signoff | SIGNOFF PASS, at most 3% changed | SIGNOFF PASS (29 checks): setup +52.5 ps at SS, hold +1.5 ps at FF with 10 ps uncertainty, worst data slew 69.0 ps, IR 0.43% VDD and 0.38% VSS, port-register skew 42.4 ps, 19.86 mW, 0.54% of instances changed; own B0 checks pass: cell mix (SLVT 9.2%, hold buffers 4.99%, utilization 53.9%), clock slew 53.4 ps, scan shift 4 of 4 | b0-16 |
-| top A0 and B0 | SIGNOFF PASS | not yet made or signed off on the mended RTL: its routing stage was stopped twice in its routing ECO (runs top-21-start-2 and top-21-start-3 in `runs/runs.csv`) | |
+| top A0 and B0 | SIGNOFF PASS | not yet made or signed off on the mended RTL: placed with its clock tree (run top-22); its routing stage was stopped twice in its routing ECO (runs top-21-start-2 and top-21-start-3 in `runs/runs.csv`), which the stage now leaves to the closure ECO | |
 
 ### RTL before the mend
 

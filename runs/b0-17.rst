@@ -2,7 +2,7 @@ b0-17: the slice's B0 round rebuilt on run slice-14
 ===================================================
 
 ``make b0-rmu_slice`` on the final database of run slice-14, commit
-54f59d8 (B0 scripts of run b0-16), four cores, about 40 minutes beside the
+11d0158 (B0 scripts of run b0-16), four cores, about 40 minutes beside the
 walker's flow. The round, its touch-up and its signoff repeated run b0-14
 line for line:
 
